@@ -1,0 +1,628 @@
+Gooding-PEA interface
+=====================
+
+This document gives everything that is visible at the ports of ``pea_top``
+and at the ports of the hardened tile ``pea_tile``. It is written so that a
+testbench can be built from it without reading the RTL. Numbers that the
+verification depends on are given here once.
+
+Data formats
+------------
+
+A complex word is 32 bits in Q1.15. The real part is in bits 31:16 and the
+imaginary part in bits 15:0, both two's complement.
+
+The accumulators hold 40-bit two's-complement values in the scale of a product
+of two Q1.15 numbers (Q10.30 with 2^-30 as the least bit). A Q1.15 value ``v``
+enters that scale as ``v * 2^15`` (sign-extended).
+
+A result is the accumulator rounded half-up to Q1.15 and saturated, for each
+component::
+
+    r = (acc + 2^14) >>> 15            (arithmetic shift of the 40-bit sum)
+    r = min(max(r, -32768), 32767)
+
+The 40-bit add wraps in two's complement. Products are exact 32-bit values.
+
+Ports of ``pea_top``
+--------------------
+
+Every input is sampled on the rising edge of its clock. Every output is driven
+by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 153.6 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``clk_ring``
+     - 1
+     - in
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     - reset of the ``clk_ring`` domain, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - clk
+     - stream in, two complex words a beat, the earlier in bits 31:0
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     -
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk
+     - ends a block
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - clk
+     - block type, read on the first beat of a block: 0 samples, 1 coefficients
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk
+     -
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - clk
+     - results, two a beat, the earlier in bits 31:0
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     -
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - last beat of a packet
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     -
+   * - ``op_data``
+     - 32
+     - in
+     - clk
+     - operation word
+   * - ``op_valid``
+     - 1
+     - in
+     - clk
+     -
+   * - ``op_ready``
+     - 1
+     - out
+     - clk
+     -
+   * - ``ring_in``
+     - 1
+     - in
+     - clk_ring
+     - serial data in
+   * - ``ring_out``
+     - 1
+     - out
+     - clk_ring
+     - serial data out, to the next block of the ring
+   * - ``ring_shift``
+     - 1
+     - in
+     - clk_ring
+     - shift one bit
+   * - ``ring_update``
+     - 1
+     - in
+     - clk_ring
+     - copy the shift register to the array
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - test mode: clock gates open, resets held inactive
+   * - ``scan_in``
+     - 9
+     - in
+     -
+     - chains 0 to 7 on ``clk``, chain 8 on ``clk_ring``
+   * - ``scan_out``
+     - 9
+     - out
+     -
+     - chain outputs
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. The RTL drives
+``scan_out`` low; the chains are stitched during layout.
+
+All three valid/ready interfaces follow the AXI4-Stream rules: a transfer
+happens on a rising edge where valid and ready are both 1, and a source that
+raises valid holds its data and valid until the transfer. This applies to
+``op_data`` too, and the array relies on it (see `Flow control`_).
+
+Array and numbering
+-------------------
+
+The eight processing elements (PEs) form a mesh of two rows and four columns.
+PE(r, c) is in row r (0 is north) and column c (0 is west). Column c is tile c.
+The PE number is ``n = 4r + c``; masks and tables below are indexed by it.
+
+The serpentine chain visits PEs at positions p = 0 to 7 in this order:
+
+====  ===  ===  ===  ===  ===  ===  ===  ===
+p     0    1    2    3    4    5    6    7
+PE    0,0  0,1  0,2  0,3  1,3  1,2  1,1  1,0
+n     0    1    2    3    7    6    5    4
+====  ===  ===  ===  ===  ===  ===  ===  ===
+
+Configuration ring
+------------------
+
+The ring is a 45-bit shift register on ``clk_ring``. On a rising edge with
+``ring_shift`` = 1 it shifts towards the most significant bit::
+
+    sr <= {sr[43:0], ring_in}
+
+``ring_out`` is ``sr[44]``. A host therefore sends the most significant bit
+first, and 45 shifts move a whole word through. Several blocks can be chained
+through ``ring_out`` and ``ring_in``.
+
+On a rising edge with ``ring_update`` = 1 and ``ring_shift`` = 0, the shift
+register is copied into the shadow register, and a transfer to the ``clk``
+domain starts. An update while a transfer is still running is ignored. A
+transfer ends within 16 ``clk_ring`` cycles, drain included, so a host leaves
+at least 16 ``clk_ring`` cycles between updates.
+
+.. list-table:: Configuration word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 0
+     - ``mode``
+     - 0 SIMD, 1 systolic
+   * - 1
+     - ``distribution``
+     - 0 every slice takes every beat, 1 beat i goes to slice i mod 4
+   * - 4:2
+     - ``taps``
+     - T - 1, where T (1 to 8) is the number of taps a PE holds in systolic mode
+   * - 12:5
+     - ``enable``
+     - bit n enables PE n
+   * - 20:13
+     - ``emit``
+     - bit n lets PE n emit results
+   * - 44:21
+     - ``source``
+     - bits 21+3n to 23+3n: the switch input of PE n. 0 north, 1 south,
+       2 east, 3 west, 4 broadcast, 5 to 7 read zero
+
+A neighbour that does not exist (north of row 0, south of row 1, west of
+column 0, east of column 3) reads zero. The south input of PE(0,0) is
+PE(1,0), which closes the serpentine chain into a ring inside tile 0.
+
+The ``clk`` side applies a transferred word only between operations: once a
+transfer is seen, ``op_ready`` falls, the port waits until every accepted
+operation has left the array (no operation accepted for 16 cycles), and the
+whole word then takes effect on one edge. ``op_ready`` then rises again.
+
+After ``rst_n``, the active configuration is all zeros: every PE is disabled
+and nothing is emitted. A ``ring_update`` pulse without shifting restores the
+word still held in the shift register.
+
+Operation port
+--------------
+
+One 32-bit word is accepted per cycle at most. Bits not listed below are
+ignored. Reserved opcodes execute as a NOP without fields.
+
+.. list-table:: Opcodes (bits 31:29)
+   :header-rows: 1
+
+   * - code
+     - name
+     - effect
+   * - 0
+     - ``NOP``
+     - feed fields only
+   * - 1
+     - ``MAC``
+     - multiply-accumulate in every enabled PE, with the feed fields
+   * - 2
+     - ``CLOAD``
+     - load one coefficient-file entry from the coefficient bank
+   * - 3
+     - ``CSTREAM``
+     - expect one coefficient block on the stream
+   * - 4 to 7
+     - reserved
+     - no effect
+
+.. list-table:: Feed fields (``NOP`` and ``MAC``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - effect
+   * - 15
+     - ``read``
+     - read the next word (SIMD) or sample (systolic) from the active bank
+   * - 14
+     - ``release``
+     - after this operation's read (if any), return the active bank to the
+       writer; the next read uses the other bank from its start
+   * - 13
+     - ``shift``
+     - systolic mode only: shift every window by one entry
+   * - 11:9
+     - ``step``
+     - systolic mode only: window entry j used as the sample operand
+
+.. list-table:: ``MAC`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - effect
+   * - 2:0
+     - ``entry``
+     - coefficient-file entry used as the coefficient operand
+   * - 4:3
+     - ``source``
+     - accumulator source: 0 zero, 1 own accumulator, 2 switch input,
+       3 broadcast
+   * - 6:5
+     - ``send``
+     - switch output: 0 hold, 1 load the new sum, 2 load the sample operand,
+       3 hold
+   * - 7
+     - ``emit``
+     - PEs in both the enable and emit masks emit the rounded new sum
+   * - 8
+     - ``last``
+     - with ``emit``: the last result of this operation ends an output packet
+
+.. list-table:: ``CLOAD`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - effect
+   * - 7:0
+     - ``address``
+     - coefficient bank address, read in every slice
+   * - 10:8
+     - ``entry``
+     - coefficient-file entry written
+   * - 12:11
+     - ``rows``
+     - bit r: the enabled PE of row r in each tile takes its slice's word
+
+Execution
+~~~~~~~~~
+
+Every enabled PE executes an accepted operation on the same edge, exactly five
+``clk`` edges after the edge that accepted it. Disabled PEs do nothing: their
+operands, accumulators, switch output and coefficient file hold.
+
+A ``MAC`` in PE n, with sample operand ``a``, coefficient ``b = file[entry]``
+and switch input ``s``::
+
+    src  = 0 | acc | s | broadcast        (by source)
+    acc' = src + (a.re*b.re - a.im*b.im) + i*(a.re*b.im + a.im*b.re)
+
+computed per component in 40 bits. On the same edge the switch output takes
+``acc'`` (send = 1) or ``a * 2^15`` per component (send = 2). A neighbour that
+adds this PE's switch output in the next operation sees the new value, so a
+partial sum moves one PE per operation with no extra cycle. With emit, the
+result is ``round_saturate(acc')``.
+
+The sample operand ``a`` of PE n:
+
+- SIMD mode: half r of the word most recently read by slice c (row 0 takes
+  bits 31:0, row 1 bits 63:32). Before the first read after ``rst_n`` it is
+  unknown.
+- systolic mode: entry ``step`` of window p, where p is the PE's chain position.
+
+The broadcast operand of every PE is the sample operand of PE(0,0) in the same
+operation, in accumulator scale. It is the ``source`` = 3 value and the value
+that the switch input gives with source code 4.
+
+Windows
+~~~~~~~
+
+In systolic mode there are eight windows, one for each chain position, of
+T + 1 entries each (entries 0 to T). A ``shift`` moves, in one step, entry j-1
+to entry j in every window, entry T of window p to entry 0 of window p+1, and
+the most recently read sample into entry 0 of window 0. The sample that a shift
+takes is the one read by an earlier operation: when one operation has both
+``read`` and ``shift``, the shift uses the previous read. The ``step`` operand
+is read after the operation's own shift. Windows are not cleared by reset.
+
+For a T-tap-per-PE FIR over 8T taps, each period of T operations is::
+
+    step 0:      MAC entry 0, source switch, read, shift, step 0
+    step j:      MAC entry j, source accumulator, step j          (0 < j < T-1)
+    step T-1:    MAC entry T-1, source accumulator, send sum, emit, step T-1
+
+with the last sample of a bank read together with ``release``, PE(0,0)
+configured to read north (zero), PE at position p+1 reading from position p,
+the emit mask holding only PE(1,0), and the taps of chain position p in its
+entries 0 to T-1. A ``NOP`` with ``read`` primes the read register before the
+first period. The chain then gives one output every T operations.
+
+Coefficient loads
+~~~~~~~~~~~~~~~~~
+
+``CLOAD`` reads ``address`` of the coefficient bank in every slice, and the
+enabled PE of each row selected by ``rows`` in tile c writes the word of slice
+c into ``entry`` of its coefficient file, on the execution edge.
+
+Stream input
+------------
+
+The stream carries blocks. A block starts with the first beat after reset,
+after a beat with ``s_axis_tlast``, or after a block that reached its length
+limit. ``s_axis_tuser`` on the first beat sets the block's type; on later beats
+it is ignored. The ``distribution`` field of the active configuration is taken
+on the first beat as well, so a change of distribution takes effect at the next
+block boundary.
+
+.. list-table:: Where beat i of a block is written
+   :header-rows: 1
+
+   * - type
+     - distribution 0
+     - distribution 1
+     - length limit
+   * - samples
+     - word i of the write bank in every slice
+     - word floor(i/4) of the write bank in slice i mod 4
+     - 256 beats, or 1024 beats
+   * - coefficients
+     - addresses 2i and 2i+1 of the coefficient bank in every slice
+     - addresses 2 floor(i/4) and 2 floor(i/4)+1 in slice i mod 4
+     - 128 beats, or 512 beats
+
+In a coefficient beat the word in bits 31:0 goes to the even address. Each
+slice has two sample banks (0 and 1) of 256 words of 64 bits and one
+coefficient bank of 256 words of 32 bits. Sample blocks go to bank 0, bank 1,
+bank 0 and so on. A sample block waits (``s_axis_tready`` low) until its bank
+has been released by the array. A coefficient block waits until no
+coefficient load is in flight, and is accepted at one beat every two cycles
+at most.
+
+After reset both banks are free and empty, the first sample block goes to
+bank 0 and the array reads bank 0 first.
+
+Bank reads
+~~~~~~~~~~
+
+The array reads the bank most recently filled and not yet released, from word
+0 (sample 0) on. In SIMD mode a read takes one word in every slice; in
+systolic mode a read takes one sample in slice 0, sample k being half k mod 2
+of word floor(k/2). The read pointer is not limited by the block's length:
+a read past it returns whatever the bank holds at that address. A
+``release`` returns the bank to the writer and sets the read pointer to the
+start of the other bank.
+
+Flow control
+------------
+
+``op_ready`` is a register. It is 0 in reset and for two to eight cycles after
+``rst_n`` rises, and so is ``s_axis_tready``. Otherwise it is 1 unless one of these holds for the word
+that would be accepted next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - waits while
+   * - every word
+     - a configuration transfer is pending
+   * - ``read`` set
+     - the bank that the read would use is not full
+   * - ``CLOAD``
+     - a ``CSTREAM`` is not yet matched by a complete coefficient block, or a
+       coefficient block is being written
+   * - ``CSTREAM``
+     - three ``CSTREAM`` words are already unmatched
+   * - ``MAC`` with ``emit`` and at least one PE in both masks
+     - the output FIFO has no entry left for it after every emitting operation
+       already accepted
+
+While the array cannot accept any word, ``op_ready`` falls. While ``op_valid``
+is 1 and ``op_ready`` is 0, the array decodes the presented word, and raises
+``op_ready`` within two cycles once that word's own resources are there. So an
+operation that reads no bank is never held up by an empty bank, and an
+operation that emits nothing is never held by a full FIFO.
+
+Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
+comes first: a block that completes before its ``CSTREAM`` is accepted still
+counts.
+
+Results and stream output
+-------------------------
+
+An emitting ``MAC`` gives one result for each PE in both masks, in order of PE
+number. Results of later operations follow. Two results make a beat, the
+earlier in bits 31:0, and results of one operation can share a beat with the
+next operation's. ``m_axis_tlast`` is set on the beat that holds the last
+result of a ``MAC`` with ``last``; if that result is in bits 31:0, the beat is
+sent at once with bits 63:32 zero. The output FIFO holds the results of eight
+operations. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and
+``m_axis_tlast`` hold their last value; after ``rst_n`` they are 0.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a read and the fill of the same bank
+     - cannot meet: the read waits in ``op_ready`` until the bank is full
+   * - a coefficient load and a coefficient block
+     - the block waits for loads in flight; loads wait for the block
+   * - an emit and a full output FIFO
+     - the emitting word waits in ``op_ready``
+   * - a configuration transfer and operations in flight
+     - the transfer waits for the drain; new words wait for the transfer
+   * - two ``ring_update`` pulses during one transfer
+     - the second is ignored
+   * - ``rst_ring_n`` during a transfer
+     - the array keeps either the old or the complete new configuration,
+       never a mixture
+   * - ``rst_n`` during a transfer
+     - the transfer completes after the reset, with the complete new word
+   * - a distribution change and a block in progress
+     - the block keeps the distribution of its first beat
+
+Resets
+------
+
+``rst_n`` and ``rst_ring_n`` are asserted asynchronously and released
+synchronously inside the array.
+
+``rst_n`` clears the ``clk`` domain: accumulators and switch outputs to zero,
+both banks free and empty, the read pointer, the output FIFO, the
+coefficient-block matching, and the active configuration. ``s_axis_tready``,
+``m_axis_tvalid`` and ``op_ready`` are 0 during the reset. Coefficient files,
+windows and SRAM contents are not cleared. The ring, its shift register and its
+shadow keep running and keep their contents.
+
+``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
+handshake. The shadow register is not cleared, so the ``clk`` side keeps or
+takes only whole words. The ``clk`` domain keeps running.
+
+While ``scan_mode`` is 1, both resets are held inactive inside the array.
+
+Ports of ``pea_tile``
+---------------------
+
+A tile holds PE(0,c) in its north half and PE(1,c) in its south half. Buses
+that carry both rows put row r at the offset given. All inputs are driven by
+registers in ``pea_top`` (the switch inputs by the neighbour tile's
+registers), and every output is a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - function
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - clock; reset, synchronised at the top and registered once more inside
+   * - ``scan_en``, ``scan_mode``
+     - 1
+     - in
+     -
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - in, out
+     - two chains
+   * - ``cfg_source``
+     - 6
+     - in
+     - row r at 3r
+   * - ``cfg_enable``, ``cfg_emit``
+     - 2
+     - in
+     - bit r for row r
+   * - ``issue_mac``, ``issue_cload``
+     - 1
+     - in
+     - the operation executes on the next edge
+   * - ``issue_entry``
+     - 3
+     - in
+     - coefficient entry (``MAC``) or entry written (``CLOAD``)
+   * - ``issue_source``, ``issue_send``
+     - 2
+     - in
+     - as in the ``MAC`` word
+   * - ``issue_emit``
+     - 1
+     - in
+     -
+   * - ``issue_rows``
+     - 2
+     - in
+     - as in the ``CLOAD`` word
+   * - ``feed_sample``
+     - 64
+     - in
+     - sample operand, row r at 32r, with the issue
+   * - ``feed_coef``
+     - 32
+     - in
+     - coefficient word, with the issue
+   * - ``feed_bcast``
+     - 32
+     - in
+     - broadcast word, one cycle after the issue
+   * - ``sw_w_in``, ``sw_e_in``
+     - 160
+     - in
+     - switch inputs from the west and east neighbours, row r at 80r
+   * - ``sw_w_out``, ``sw_e_out``
+     - 160
+     - out
+     - switch outputs towards west and east (equal copies), row r at 80r
+   * - ``res_valid``
+     - 2
+     - out
+     - a result of row r, three cycles after the execution edge
+   * - ``res_data``
+     - 64
+     - out
+     - results, row r at 32r
+
+An 80-bit switch word is ``{re[39:0], im[39:0]}``.
+
+.. list-table:: Tile pipeline, counted from the execution edge
+   :header-rows: 1
+
+   * - edge
+     - registers
+   * - 0 (X)
+     - operands, coefficient-file write
+   * - 1 (M)
+     - four products, broadcast word
+   * - 2 (A)
+     - accumulators and switch outputs
+   * - 3 (R)
+     - rounded result, ``res_valid``

@@ -1,0 +1,24 @@
+# pea_tile: the array tile, hardened once and placed four times in pea_top
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.51
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
