@@ -1,0 +1,390 @@
+Gooding-PEA specification
+=========================
+
+Gooding-PEA is the complex multiply-accumulate array of the baseband chip. Eight
+processing elements (PEs) in a mesh of two rows and four columns run channel
+filters, FFT butterflies and beam-weight matrix products on 16-bit I/Q samples.
+The array runs at 153.6 MHz (6.510 ns), five clocks per sample at 30.72 Msps,
+and is built in IHP SG13G2 as two levels: ``pea_tile``, hardened once and placed
+four times, and ``pea_top``, which holds the four tiles, twelve SRAMs and the
+feeders between them.
+
+Everything visible at the ports, the operation word and the ring's register map
+are in the interface document (Gooding-PEA interface). This document explains
+how the array is built and why, and derives its sizes and margins. The switch
+model, the complex format and the twin-bank buffering follow "The ManArray
+Embedded Processor Architecture", sections 2 and 3.
+
+Overview
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - PEs
+     - 8 (``PES_PER_TILE`` = 2, four tiles)
+   * - complex MACs a cycle
+     - 8 (four 16x16 products each)
+   * - accumulators
+     - 40 bits a component, round half-up and saturate to Q1.15
+   * - sample banks
+     - 8 x 256 x 64 bits (two a slice), 4,096 complex samples
+   * - coefficient banks
+     - 4 x 256 x 32 bits
+   * - coefficient file
+     - 8 entries of 32 bits in flops, in each PE
+   * - core clock
+     - ``clk``, 153.6 MHz
+   * - ring clock
+     - ``clk_ring``, 25 MHz, asynchronous
+   * - scan shift
+     - 50 MHz, nine chains at the top
+
+A 40-tap complex FIR runs in systolic mode with five taps in each PE and gives
+one output every five cycles, which is exactly the sample rate.
+
+The sizing parameter ``PES_PER_TILE`` in ``pea_pkg`` may be 1 or 2. The design
+is built and verified at 2. At 1 the mesh is 1 x 4, a pass holds at most 32
+taps, and the ring closure is not offered, since its return would cross three
+tiles in one cycle.
+
+Processing element
+------------------
+
+A PE holds an eight-entry coefficient file, a complex multiplier, two 40-bit
+accumulators and a registered switch output. Every PE executes the same
+operation on the same edge. The pipeline has four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - work
+   * - X
+     - sample and coefficient operands
+     - operands load only for a ``MAC`` in an enabled PE, so they hold
+       otherwise (operand isolation)
+   * - M
+     - four 32-bit products, sample, broadcast word
+     - four signed 16 x 16 multiplies
+   * - A
+     - accumulators, switch output (two copies)
+     - source mux and a three-input 40-bit add per component
+   * - R
+     - 32-bit result
+     - round half-up to Q1.15 and saturate
+
+The switch output loads on the accumulators' edge, from the adder output or
+from the operation's sample. A neighbour can therefore add a finished sum on the
+very next edge, which is what makes the systolic chain run at one period per T
+operations. The switch path is the tile's critical path: the neighbour's
+switch output register, the tile pins, the 20 um channel, the receive mux, the
+source mux and the 40-bit add into the accumulator all fit in one cycle. Each
+PE keeps one copy of its switch output register near the east edge of the tile
+and one near the west edge, so that the wire before the channel is short on
+both sides.
+
+A 40-tap sum of Q1.15 products stays below 2^37 in magnitude, so the 40-bit
+accumulator cannot wrap in the FIR. Wrap is possible only with long chains of
+large sums, and then it is two's complement.
+
+Modes of the array
+------------------
+
+In systolic mode partial sums pass along the serpentine chain PE(0,0),
+PE(0,1), PE(0,2), PE(0,3), PE(1,3), PE(1,2), PE(1,1), PE(1,0). PE(0,0) can
+take PE(1,0)'s output through its south input, which closes the chain into a
+ring inside the west tile. Each PE selects its switch input from north, south,
+east, west or the broadcast by its configured source.
+
+A FIR with T taps in each PE works as follows. The PE at chain position p holds
+taps Tp to Tp+T-1. A partial sum enters the PE, takes T products in T cycles
+(the first added to the switch input, the rest to the PE's own accumulator)
+and leaves through the switch output at the last step. So every PE finishes
+one output every T cycles, and the chain gives one output every T cycles. The
+PE at position p needs sample x[N - (T+1)p - j] at step j of period N. The
+slices keep a chain of eight windows of T+1 samples, one for each PE, that
+follows the serpentine through the slices. At each period window p+1 takes
+entry T of window p, and window 0 takes one new sample from tile 0's bank.
+Because the chain carries the history, one read pointer walks the banks and
+blocks join without overlap.
+
+For T = 5 and x[0] read in period 0, the PE at position 2 uses x[N-12] to
+x[N-16] in period N, so its window holds x[N-12] to x[N-17], and entry 5
+(x[N-17]) moves on to position 3 at the next shift, where it becomes x[(N+1)-18].
+
+In SIMD mode every PE works on its own data with the same operation. Each
+slice reads one 64-bit word a cycle, one sample for each PE of its tile. The
+switch then serves neighbour exchange (FFT butterflies) or the broadcast.
+
+Feeders
+-------
+
+The top holds the feeders in a band between the SRAM row and the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - job
+   * - ``pea_stream_in``
+     - west end
+     - AXI4-Stream slave, skid buffer, block type and distribution, bank
+       ping-pong, sample bus to the four slices
+   * - ``pea_slice`` (x4)
+     - under each tile
+     - bank writer, bank reads, read registers at the SRAM pins, window chain
+       segment, coefficient bank, issue and feed registers, result collection
+   * - ``pea_op_port``
+     - centre
+     - operation port, decoder, flow control, read pointer
+   * - ``pea_ring``
+     - centre
+     - serial ring on ``clk_ring``, shadow register, handshake to ``clk``,
+       active configuration
+   * - ``pea_stream_out``
+     - east end
+     - result train, output FIFO of eight operation vectors, packing,
+       AXI4-Stream master
+
+Operation pipeline
+~~~~~~~~~~~~~~~~~~
+
+Every PE executes an accepted operation on edge 5, the same edge in all tiles,
+and once accepted an operation never waits. This fixes the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - 0
+     - accepted into the port register
+     - op pins, south centre
+   * - 1
+     - decoded
+     - ``pea_op_port``
+   * - 2
+     - slice register, bank address to the SRAM pins
+     - each slice, up to 3.1 mm from the centre
+   * - 3
+     - SRAM captures the address
+     - SRAM row
+   * - 4
+     - read registers capture DOUT, windows shift, tile issue pins
+     - each slice
+   * - 5
+     - PE operand registers (X)
+     - every PE
+   * - 8
+     - PE results (R)
+     - every PE
+
+All flow control is in ``op_ready``. It is a register whose next value comes
+from the array's state and from a few gates that decode the word on
+``op_data``. The decode serves two purposes. It lets the port count the word
+that is accepted on the same edge, so the margin is exactly one word, and it
+lets a word that needs no missing resource pass while ``op_ready`` would
+otherwise be low (an operation that reads no bank is never held by an empty
+bank). The resources are the bank under the next read, output FIFO entries,
+the coefficient bank and the configuration transfer.
+
+Results
+~~~~~~~
+
+The results of one operation travel together on a positional train of eight
+32-bit lanes, one for each PE, and enter the output FIFO as one entry. The FIFO
+holds eight entries, and an emitting operation takes one FIFO credit when it is
+accepted, so the train never collides and the FIFO never overflows, whatever
+the emit mask. The output side packs two results a beat in PE order.
+
+Memories
+--------
+
+Each slice has two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` sample banks (512
+complex samples each) and one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` coefficient
+bank. The stream writer fills one bank of each slice while the array reads the
+other. A block's type comes with the block (``s_axis_tuser`` on its first
+beat), so the front end, not a race between two ports, decides whether a block
+is samples or coefficients. The SRAMs are used only through the wrappers
+``pea_sram_256x64`` and ``pea_sram_256x32``. BIST inputs are tied inactive,
+the bit masks are tied to all ones and ``A_DLY`` is tied to 1.
+
+The SRAM read path binds the top. At the slow corner, clock to DOUT is 5.04 to
+5.29 ns at small loads (kit Liberty), 5.55 ns with the 5% late derate, leaving
+about 0.5 ns of the 6.31 ns budget (period less setup uncertainty) for setup
+and wire. So every SRAM output goes straight into a read register placed at
+its pins. The SRAM clock pins are balanced with the read registers, and an
+early SRAM clock is a reserve of at most 0.1 ns. DIN, ADDR and the enables
+need hold buffers, since the SRAM's hold time is about 0.85 ns at the slow
+corner.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - drives
+   * - ``clk``
+     - ``clk``
+     - 6.510 ns (func), 20 ns (shift)
+     - everything but the ring
+   * - ``clk_ring``
+     - ``clk_ring``
+     - 40 ns (func), 20 ns (shift)
+     - the register ring
+
+The two clocks are asynchronous. They meet only in ``pea_ring``, through
+four-phase handshakes with a ``pea_sync`` in each direction. The word that
+crosses is held in a shadow register that changes only while the handshake is
+idle on both sides and that has no reset, so neither clock's reset can corrupt
+a word in transfer. A transferred word takes effect between operations, after
+the port has drained the pipeline, so every PE changes mode on the same edge.
+
+``rst_n`` resets the ``clk`` domain and ``rst_ring_n`` the ring. Each is
+asserted asynchronously and released through ``pea_reset_sync``, and
+``rst_n`` is registered once more in each tile. A reset of one domain leaves
+the other running. What each keeps is listed in the interface document.
+
+The modes are ``func`` and ``shift``. Shift is scan shift at 50 MHz with
+``scan_en`` = 1 and ``scan_mode`` = 1. Scan is full scan with mux-D scan
+flops, inserted by the flow. Each tile has two chains. The top has eight
+``clk`` chains, two for each slice, each passing through its tile's chains,
+and one ``clk_ring`` chain.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``pea_clock_gate``, open while
+``scan_en`` is 1. Resets are held inactive while ``scan_mode`` is 1. At least
+90% of the flops sit behind clock gates: a root gate at each tile's clock pin, a
+gate for each PE, and gates for each register group (coefficient entry,
+operands, products, accumulators, switch outputs, results, windows, read
+registers, FIFO entries, sample bus stages, result train, operation pipeline
+data, configuration). Only valid bits, state machines, counters and port
+registers run free. A disabled PE stops at its PE gate, and an idle array stops
+every tile at its root gate.
+
+Floorplan
+---------
+
+The outline is a rectangle with the tiles in a row along the north, the SRAM
+row along the south and the feeder band between them.
+
+The SRAM row sets the width. A slice's three SRAMs are 784.48 + 416.64 +
+784.48 = 1,985.6 um wide and 118.78 um high, in the order bank 0, coefficient
+bank, bank 1 under each tile, in orientation MX so that their pins face north
+towards the read registers. Four slices and a 120 um gap at the centre for the
+south pins give 8,062 um. The tiles are about 2,045 um wide, so four tiles and
+three 20 um channels take 8,240 um. With the core margins the die is about
+8,300 um wide.
+
+The height is the sum of the SRAM row (119 um), the feeder band (about 150 um),
+the tile row and the margins. The tile height follows from 68% utilization at
+RTL freeze; the trial synthesis figures below give the planned value.
+
+Pins: the stream input on the west edge, the stream output on the east edge,
+the operation port, ring, scan, clocks and resets at the south centre. Each
+tile has its switch pins on Metal3 on its east and west edges, matched bit for
+bit in height, so that tile t's east outputs face tile t+1's west inputs across
+the channel, and all other pins on its south edge.
+
+Tiles route on Metal1 to Metal4 with their supply pins on Metal5 (Metal1
+followpins, Metal4 straps, Metal5 stripes). The top routes on Metal1 to Metal5
+and TopMetal1. Its grid uses Metal5 straps over the SRAMs to reach their
+Metal4 supply pins, TopMetal1 straps over everything and TopMetal2 straps as
+the top's supply pins. The static IR-drop limit of 3% is split as 1.5% in the
+tile and 1.5% at the top, since the drops add.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre. A trunk on Metal5 with double width and
+spacing runs from the centre to the two quarter points and on to the centre of
+each slice, where a leaf tree serves the tile's clock pin, the slice's SRAMs and
+its flops. Gated subtrees hang under the gates. The targets at the slow corner
+are an insertion delay of about 3.5 ns (limit 5.1 ns) to every flop and SRAM
+clock pin, with the tile's internal latency taken from its timing view, and a
+skew under 0.3 ns (limit 0.7 ns). ``clk_ring`` has its own small tree at the
+centre.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner with 0.2 ns setup uncertainty and 5% OCV,
+so a register-to-register path has 6.31 ns less setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - estimate
+   * - SRAM clock to DOUT into the read register
+     - 5.7 to 6.0 ns
+   * - switch output to a neighbour's accumulator across a tile edge
+     - 4.5 ns
+   * - 16 x 16 multiply into the product register
+     - 4.4 ns
+   * - decoder to a slice register, 3.1 mm
+     - 2.2 ns
+   * - port inputs to the first register
+     - 2.6 to 3.3 ns outside, 3.0 ns inside
+
+Port budgets count from the mean clock arrival at the registers, in both
+directions, with 0 ns as the minimum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - budget outside
+   * - stream in
+     - west
+     - 2.6 ns
+   * - stream out
+     - east
+     - 2.9 ns
+   * - operation port
+     - south centre
+     - 3.3 ns
+   * - ring
+     - south centre
+     - 16 ns
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells planned
+     - area
+   * - ``pea_tile``
+     - 22,000 each
+     - about 0.61 mm2 at 68%
+   * - ``pea_top``
+     - 27,000
+     - feeder band about 1.2 mm2, SRAMs 0.94 mm2
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact and executes the operation
+stream as the interface document defines it. Its generator writes the vectors
+in ``tests/cases/``. The top-level testbench in ``tb/`` is self-checking and
+was written from this specification and the interface document, not from the
+RTL. Its runs are listed in the README.
+
+The project's own scripts cover what the sign-off command does not measure:
+scan shift through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, clock
+insertion and skew over all flops and SRAM clock pins, tile utilization and
+channel width, and the three power ratios.
