@@ -19,10 +19,12 @@ enters that scale as ``v * 2^15`` (sign-extended).
 A result is the accumulator rounded half-up to Q1.15 and saturated, for each
 component::
 
-    r = (acc + 2^14) >>> 15            (arithmetic shift of the 40-bit sum)
+    r = floor((acc + 2^14) / 2^15)
     r = min(max(r, -32768), 32767)
 
-The 40-bit add wraps in two's complement. Products are exact 32-bit values.
+The rounding add does not wrap, so the largest accumulator values saturate to
+32767. The accumulating add wraps in 40-bit two's complement. Products are
+exact 32-bit values.
 
 Ports of ``pea_top``
 --------------------
