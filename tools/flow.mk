@@ -1,0 +1,249 @@
+# Synthesis, layout and equivalence for both levels
+
+PEA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PEA_ROOT
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_THREADS ?= 8
+
+SYNTH ?= gatesyn
+PNR ?= $(shell command -v laypnr)
+EQUIV ?= eqcheck
+
+comma := ,
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export PLATFORM_DIR
+
+RTL_FILES := $(PEA_ROOT)/rtl/pea_pkg.sv $(filter-out %/pea_pkg.sv,$(sort $(wildcard $(PEA_ROOT)/rtl/*.sv)))
+
+TILE_BUILD := $(PEA_ROOT)/build/tile
+TOP_BUILD := $(PEA_ROOT)/build/top
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/ihp-sg13g2/pea_tile/base
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/pea_top/base
+TILE_VIEWS := $(TILE_BUILD)/views
+
+ORFS = $(MAKE) --no-print-directory -C $(PEA_ROOT) -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS)
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_BUILD)/orfs
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
+	PEA_TILE_VIEWS=$(TILE_VIEWS)
+
+.PHONY: FORCE synth place tile-synth tile-floorplan tile-place tile-cts tile-views tile-timing \
+	top-synth top-floorplan top-place top-cts top-timing flow-place tile-equiv top-equiv \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+# Each stage keeps the sha256 of its inputs as a key under build/LEVEL/key,
+# which is rewritten only when that content moves, so a stage runs again only
+# when one of its inputs changed. $(call update_key,FILES)
+define update_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call save_def,BUILD,RESULTS,STEM): the stage's database as DEF, for the
+# sign-off command and open tools, which can't read the router's database
+define save_def
+	@mkdir -p $(1)/def
+	PEA_ODB=$(2)/$(3).odb PEA_DEF=$(1)/def/$(3).def $(PNR) -exit $(PEA_ROOT)/flow/write_def.tcl \
+		> $(1)/def/$(3).log 2>&1 || (tail -20 $(1)/def/$(3).log; false)
+endef
+
+# synthesis
+SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(FLOW_THREADS) \
+	PEA_MODE=func PEA_SCAN_EN_FREE=1
+
+$(TILE_BUILD)/key/synth: FORCE
+	$(call update_key,$(RTL_FILES) $(PEA_ROOT)/tools/synth_tile.tcl $(PEA_ROOT)/flow/pea_tile.sdc)
+
+$(TILE_BUILD)/stamp/synth: $(TILE_BUILD)/key/synth
+	@mkdir -p $(TILE_BUILD)/synth $(TILE_RESULTS) $(@D)
+	cd $(PEA_ROOT) && $(SYNTH_ENV) $(SYNTH) --run-record $(TILE_BUILD)/synth/run.json \
+		tools/synth_tile.tcl $(TILE_BUILD)/synth $(RTL_FILES) > $(TILE_BUILD)/synth/synth.log 2>&1 \
+		|| (tail -30 $(TILE_BUILD)/synth/synth.log; false)
+	grep -E 'FLOW-040|^cells|^registers|^area' $(TILE_BUILD)/synth/synth.log
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ {n += $$1} END {print "logic cells without buffers and ties:", n}' \
+		$(TILE_BUILD)/synth/cells.txt | tee $(TILE_BUILD)/synth/logic_cells.txt
+	cp $(TILE_BUILD)/synth/pea_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(PEA_ROOT)/flow/pea_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	@touch $@
+
+$(TOP_BUILD)/key/synth: FORCE
+	$(call update_key,$(RTL_FILES) $(PEA_ROOT)/tools/synth_top.tcl $(PEA_ROOT)/flow/pea_top.sdc)
+
+$(TOP_BUILD)/stamp/synth: $(TOP_BUILD)/key/synth
+	@mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS) $(@D)
+	cd $(PEA_ROOT) && $(SYNTH_ENV) $(SYNTH) --run-record $(TOP_BUILD)/synth/run.json \
+		tools/synth_top.tcl $(TOP_BUILD)/synth $(RTL_FILES) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+		|| (tail -30 $(TOP_BUILD)/synth/synth.log; false)
+	grep -E 'FLOW-040|^cells|^registers|^area' $(TOP_BUILD)/synth/synth.log
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ {n += $$1} END {print "logic cells without buffers and ties:", n}' \
+		$(TOP_BUILD)/synth/cells.txt | tee $(TOP_BUILD)/synth/logic_cells.txt
+	cp $(TOP_BUILD)/synth/pea_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(PEA_ROOT)/flow/pea_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	@touch $@
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,ORFS TARGETS,RESULT STEM,INPUTS)
+define layout_stage
+$$($(1)_BUILD)/key/$(2): $$($(1)_BUILD)/stamp/$(3) FORCE
+	$$(call update_key,$(6))
+
+$$($(1)_BUILD)/stamp/$(2): $$($(1)_BUILD)/key/$(2)
+	@test -n "$$(PNR)" || (echo "laypnr is not on the path"; false)
+	$$($(1)_ORFS) $(4)
+	$$(call save_def,$$($(1)_BUILD),$$($(1)_RESULTS),$(5))
+	@touch $$@
+endef
+
+TILE_CONFIG := $(PEA_ROOT)/flow/tile/config.mk $(PEA_ROOT)/flow/pea_tile.sdc
+TILE_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_outline.tcl floorplan_cells.tcl scan_swap.tcl \
+	tile_pins.tcl tracks.tcl tile_route.tcl tile_pdn.tcl)
+TILE_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_scan.tcl scan_chains.tcl place_repair.tcl)
+TILE_CTS_HOOKS := $(PEA_ROOT)/flow/post_cts.tcl
+
+$(eval $(call layout_stage,TILE,odb,synth,do-1_synth,1_synth,\
+	$(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG)))
+$(eval $(call layout_stage,TILE,floorplan,odb,do-floorplan,2_floorplan,\
+	$(TILE_RESULTS)/1_synth.odb $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)))
+$(eval $(call layout_stage,TILE,place,floorplan,do-place,3_place,\
+	$(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) $(TILE_PLACE_HOOKS)))
+$(eval $(call layout_stage,TILE,cts,place,do-cts,4_cts,\
+	$(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_CTS_HOOKS)))
+
+# The top is placed against views of the placed tile, one corner a session,
+# from constraints without drivers.
+$(TILE_BUILD)/key/views: $(TILE_BUILD)/stamp/place FORCE
+	$(call update_key,$(TILE_RESULTS)/3_place.odb $(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl)
+
+$(TILE_BUILD)/stamp/views: $(TILE_BUILD)/key/views
+	@mkdir -p $(TILE_VIEWS)
+	for corner in slow fast typ; do \
+		PEA_MODE=func PEA_VIEWS=1 PEA_CORNER=$$corner PEA_ODB=$(TILE_RESULTS)/3_place.odb PEA_OUT=$(TILE_VIEWS) \
+		PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/tile_views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
+		|| { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+TOP_CONFIG := $(PEA_ROOT)/flow/top/config.mk $(PEA_ROOT)/flow/pea_top.sdc
+TOP_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_VIEWS)/pea_tile_slow.lib
+TOP_VIEW_FILES = $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_slow.lib $(TILE_VIEWS)/pea_tile_fast.lib
+TOP_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_outline.tcl top_floorplan.tcl top_macros.tcl top_pins.tcl \
+	floorplan_cells.tcl scan_swap.tcl tracks.tcl top_route.tcl top_pdn.tcl)
+TOP_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_scan.tcl scan_chains.tcl place_repair.tcl)
+
+$(TOP_BUILD)/stamp/tile_views: $(TILE_BUILD)/stamp/views
+	@mkdir -p $(@D)
+	@touch $@
+
+$(eval $(call layout_stage,TOP,odb,synth $(TOP_BUILD)/stamp/tile_views,do-1_synth,1_synth,\
+	$(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_VIEW_FILES)))
+$(eval $(call layout_stage,TOP,floorplan,odb,do-floorplan,2_floorplan,\
+	$(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)))
+$(eval $(call layout_stage,TOP,place,floorplan,do-place,3_place,\
+	$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_PLACE_HOOKS)))
+$(eval $(call layout_stage,TOP,cts,place,do-cts,4_cts,\
+	$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(PEA_ROOT)/flow/post_cts.tcl))
+
+# placed databases as DEF, for sign-off's early run and the floorplan check
+$(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamp/place
+	cp $(TILE_BUILD)/def/3_place.def $@
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamp/place
+	cp $(TOP_BUILD)/def/3_place.def $@
+
+tile-synth: $(TILE_BUILD)/stamp/synth
+tile-floorplan: $(TILE_BUILD)/stamp/floorplan
+tile-place: $(TILE_BUILD)/placed.def $(TILE_BUILD)/reports/place_timing.txt
+tile-cts: $(TILE_BUILD)/stamp/cts
+tile-views: $(TILE_BUILD)/stamp/views
+top-synth: $(TOP_BUILD)/stamp/synth
+top-floorplan: $(TOP_BUILD)/stamp/floorplan
+top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/place_timing.txt
+top-cts: $(TOP_BUILD)/stamp/cts
+flow-place: tile-place top-place
+synth: tile-synth top-synth
+place: flow-place
+
+# timing at placement: slow corner, func mode
+TIMING_REPORT = PEA_MODE=func $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/report_timing.tcl
+
+$(TILE_BUILD)/reports/place_timing.txt: $(TILE_BUILD)/stamp/place
+	@mkdir -p $(@D)
+	PEA_ODB=$(TILE_RESULTS)/3_place.odb PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc PEA_EXTRA_LIBS="" \
+		$(TIMING_REPORT) > $@ 2>&1 || (tail -20 $@; false)
+	grep -E '^(wns|tns)' $@
+
+$(TOP_BUILD)/reports/place_timing.txt: $(TOP_BUILD)/stamp/place
+	@mkdir -p $(@D)
+	PEA_ODB=$(TOP_RESULTS)/3_place.odb PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc \
+		PEA_EXTRA_LIBS="$(TOP_SLOW_LIBS)" $(TIMING_REPORT) > $@ 2>&1 || (tail -20 $@; false)
+	grep -E '^(wns|tns)' $@
+
+tile-timing: $(TILE_BUILD)/reports/place_timing.txt
+top-timing: $(TOP_BUILD)/reports/place_timing.txt
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one folder below.
+STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# $(call equiv,LEVEL,BUILD,REFERENCE OPTIONS,LIBERTY,CLOCKS,EXTRA JOB LINES)
+define equiv
+	rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in
+	cd $(PEA_ROOT) && $(SYNTH) ref --top pea_$(1) --lib $(STD_SLOW_LIB) $(3) \
+		-o $(2)/equiv/in/reference.v $(RTL_FILES) > $(2)/equiv/reference.log 2>&1 \
+		|| (tail -20 $(2)/equiv/reference.log; false)
+	cp $(2)/synth/pea_$(1).v $(2)/equiv/in/netlist.v
+	cp -r $(2)/synth/stages $(2)/equiv/in/stages
+	printf '%s\n' "input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: 'pea_$(1)'" "verilog_design2_top: 'pea_$(1)'" \
+		"liberty_files: [$(4)]" "mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: [$(5)]" "hints: ['in/stages']" "budget_wall_s: 3600" "threads: $(FLOW_THREADS)" \
+		$(6) > $(2)/equiv/job.yaml
+	cd $$(realpath $(2)/equiv) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+		|| (tail -20 equiv.log; false)
+	grep Verdict $(2)/equiv/equiv.log
+endef
+
+tile-equiv: $(TILE_BUILD)/stamp/synth
+	$(call equiv,tile,$(TILE_BUILD),,'$(STD_SLOW_LIB)','clk',)
+
+# The ring clock makes a second clock, so the pulse guard is off; its
+# crossings are judged by sign-off's crossing check instead.
+top-equiv: $(TOP_BUILD)/stamp/synth
+	$(call equiv,top,$(TOP_BUILD),--blackbox pea_tile \
+		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
+		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
+		'clk'$(comma) 'clk_ring',"control_rule: off")
+
+# floorplan and scan targets on the placed DEF
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PEA_ROOT)/flow/check_floorplan.tcl
+TILE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+TOP_LEFS = $(TILE_LEFS) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/pea_tile.lef
+
+check-floorplan-tile: $(TILE_BUILD)/placed.def
+	@mkdir -p $(TILE_BUILD)/reports
+	PEA_LEVEL=tile PEA_DEF=$< PEA_CONFIG=$(PEA_ROOT)/flow/tile/config.mk PEA_LEFS="$(TILE_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(TILE_BUILD)/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(TILE_BUILD)/reports/check_floorplan.txt; exit $$status
+
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	@mkdir -p $(TOP_BUILD)/reports
+	PEA_LEVEL=top PEA_DEF=$< PEA_CONFIG=$(PEA_ROOT)/flow/top/config.mk PEA_LEFS="$(TOP_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(TOP_BUILD)/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(TOP_BUILD)/reports/check_floorplan.txt; exit $$status
+
+# The checker must reject this tile, whose side pins are swapped and whose
+# second chain runs through a plain flop.
+check-floorplan-bad:
+	if PEA_LEVEL=tile PEA_DEF=$(PEA_ROOT)/tests/cases/flow/tile_pins_swapped.def \
+		PEA_CONFIG=$(PEA_ROOT)/flow/tile/config.mk PEA_LEFS="$(TILE_LEFS)" $(CHECK_FLOORPLAN); then \
+		echo "the floorplan check passed a bad tile"; exit 1; fi
+
+check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
