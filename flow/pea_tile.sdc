@@ -1,0 +1,66 @@
+# pea_tile constraints; PEA_MODE selects func or shift
+source /opt/signoff/sdc.tcl
+
+set mode $::env(PEA_MODE)
+if {$mode ni {func shift}} {
+    error "PEA_MODE is $mode, expected func or shift"
+}
+
+# clk
+if {$mode eq "func"} {
+    set clk_period 6.51
+} else {
+    set clk_period 20.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test pins are static in each mode. The layout flow sets PEA_SCAN_EN_FREE so
+# that scan_en stays live and the shift paths get their hold repair together
+# with the func paths.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_mode]
+    if {![info exists ::env(PEA_SCAN_EN_FREE)]} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+} else {
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers are left out of the timing views (PEA_VIEWS), because the model
+# would otherwise count the driver into every arc of the tile.
+if {![info exists ::env(PEA_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# switch links, from and to the neighbour tiles
+set switch_in [get_ports {sw_w_in[*] sw_e_in[*]}]
+set switch_out [get_ports {sw_w_out[*] sw_e_out[*]}]
+set_input_delay {*}$outside -max 1.30 $switch_in
+set_input_delay {*}$outside -min 0.0 $switch_in
+set_output_delay {*}$outside -max 5.21 $switch_out
+set_output_delay {*}$outside -min 0.0 $switch_out
+
+# south edge, from and to the registers of the slice below
+set south_in [get_ports {feed_* issue_* cfg_* rst_n scan_in[*]}]
+set south_out [get_ports {res_* scan_out[*]}]
+set_input_delay {*}$outside -max 3.00 $south_in
+set_input_delay {*}$outside -min 0.0 $south_in
+set_output_delay {*}$outside -max 4.31 $south_out
+set_output_delay {*}$outside -min 0.0 $south_out
+
+if {[info exists ::env(PEA_SCAN_EN_FREE)] && $mode eq "func"} {
+    set_input_delay {*}$outside -max 3.00 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}

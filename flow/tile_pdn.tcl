@@ -1,0 +1,16 @@
+# Tile power grid: Metal1 followpins, Metal4 straps, Metal5 stripes as the
+# tile's supply pins, which the top joins from TopMetal1 above
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name tile -voltage_domains CORE -pins Metal5
+
+add_pdn_stripe -grid tile -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid tile -layer Metal4 -width 1.60 -pitch 50.40 -offset 25.20
+add_pdn_stripe -grid tile -layer Metal5 -width 2.60 -pitch 30.24 -offset 15.12
+
+add_pdn_connect -grid tile -layers {Metal1 Metal4}
+add_pdn_connect -grid tile -layers {Metal4 Metal5}

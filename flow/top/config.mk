@@ -1,0 +1,55 @@
+# Layout settings of pea_top, by stage of the flow
+export DESIGN_NAME = pea_top
+export DESIGN_NICKNAME = pea_top
+export PLATFORM = ihp-sg13g2
+export PEA_FLOW = $(PEA_ROOT)/flow
+
+export SDC_FILE = $(PEA_FLOW)/pea_top.sdc
+export PEA_SDC = $(SDC_FILE)
+export PEA_MODE = func
+export PEA_SCAN_EN_FREE = 1
+export CORNERS = slow fast
+
+# kit memories and the placed tile's views (PEA_TILE_VIEWS)
+PEA_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PEA_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/lef/$(sram).lef) \
+	$(PEA_TILE_VIEWS)/pea_tile.lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(PEA_TILE_VIEWS)/pea_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+	$(PEA_TILE_VIEWS)/pea_tile_fast.lib
+
+# floorplan
+# Tiles in a row along the north, the memories in a row along the south and
+export PEA_DIE_WIDTH = 8299.68
+export PEA_FEEDER_BAND = 150
+export PEA_CHANNEL = 19.68
+export PEA_CENTRE_GAP = 120
+export PEA_MACRO_HALO = 2
+export MACRO_PLACE_HALO = $(PEA_MACRO_HALO) $(PEA_MACRO_HALO)
+export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(PEA_FLOW)/top_floorplan.tcl
+export IO_CONSTRAINTS = $(PEA_FLOW)/top_pins.tcl
+export MAKE_TRACKS = $(PEA_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PEA_FLOW)/top_route.tcl
+export PDN_TCL = $(PEA_FLOW)/top_pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# place
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PEA_FLOW)/top_scan.tcl
+export POST_RESIZE_TCL = $(PEA_FLOW)/place_repair.tcl
+
+# cts
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PEA_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/top_route_layers.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
