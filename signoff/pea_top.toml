@@ -1,0 +1,93 @@
+include = "signoff/pea_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/pea_top.v"
+def = "build/top/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pea_top.sdc"]
+vars = { PEA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pea_top.sdc"]
+vars = { PEA_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "pea_tile"
+lef = "build/tile/views/pea_tile.lef"
+lib = { slow = "build/tile/views/pea_tile_slow.lib", typical = "build/tile/views/pea_tile_typ.lib", fast = "build/tile/views/pea_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
+# Port budgets the locked limits leave open: the tile's are its share of
+# the flat paths (see the specification), the top's are the scan ports and
+# the shift mode.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+[[timing.port]]
+name = "scan_*[8]"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.604]
+output_ns = [0.0, 2.604]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+[power]
+workload = "test=workload"
