@@ -102,7 +102,7 @@ module pea_pe
 
   pea_clock_gate u_pe_gate (
     .clk         (tile_clk),
-    .enable      (exec_now | busy),
+    .enable      (exec_now | busy | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pe_clk)
   );
@@ -259,7 +259,7 @@ module pea_pe
 
   pea_clock_gate u_acc_gate (
     .clk         (pe_clk),
-    .enable      (mac_m),
+    .enable      (mac_m | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
@@ -293,14 +293,14 @@ module pea_pe
 
   pea_clock_gate u_switch_east_gate (
     .clk         (pe_clk),
-    .enable      (send_load),
+    .enable      (send_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (switch_east_clk)
   );
 
   pea_clock_gate u_switch_west_gate (
     .clk         (pe_clk),
-    .enable      (send_load),
+    .enable      (send_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (switch_west_clk)
   );

@@ -42,7 +42,7 @@ module pea_ring
   // shift register
   pea_clock_gate u_gate_shift (
     .clk         (clk_ring),
-    .enable      (ring_shift),
+    .enable      (ring_shift | ~rst_ring_n),
     .test_enable (scan_en),
     .gated_clk   (clk_shift)
   );
@@ -122,7 +122,7 @@ module pea_ring
   // active configuration
   pea_clock_gate u_gate_active (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_active)
   );

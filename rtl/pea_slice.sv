@@ -172,7 +172,7 @@ module pea_slice
   // configuration copy
   pea_clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (config_load),
+    .enable      (config_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_config)
   );

@@ -326,7 +326,7 @@ module pea_stream_out
 
   pea_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_out)
   );

@@ -69,7 +69,10 @@ module pea_tile
   logic root_enable;
   logic tile_clk;
 
-  assign root_enable = issue_mac | issue_cload | issued | (|pe_busy);
+  // The root gate and the gates above reset registers stay open during reset,
+  // so that those registers also clear where the reset net never falls, as in
+  // a simulation from a random start.
+  assign root_enable = issue_mac | issue_cload | issued | (|pe_busy) | ~local_rst_n;
 
   pea_clock_gate u_root_gate (
     .clk         (clk),
@@ -183,7 +186,7 @@ module pea_tile
   // Every enabled PE must hold its X-stage valid bit exactly one edge after
   // the issue, all on the same edge.
   always @(posedge clk) begin
-    if (reset_q && !scan_mode) begin
+    if (rst_n && reset_q && !scan_mode) begin
       for (int row = 0; row < PES_PER_TILE; row++) begin
         assert (exec_valid[row] == (issued & cfg_enable[row]))
           else $error("PE row %0d missed the execution edge", row);
