@@ -40,3 +40,5 @@ load_ff = 10
 
 [power]
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

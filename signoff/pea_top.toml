@@ -91,3 +91,5 @@ driver = "sg13g2_buf_4"
 
 [power]
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

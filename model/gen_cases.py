@@ -1,0 +1,901 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors of every run into tests/cases."""
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pea_model import (  # noqa: E402
+    CHAIN, PES, RX_BROADCAST, RX_EAST, RX_NORTH, RX_SOUTH, RX_WEST, SEND_SAMPLE, SEND_SUM,
+    SOURCE_ACC, SOURCE_BROADCAST, SOURCE_SWITCH, SOURCE_ZERO, Config, PeaModel,
+    cload_word, cstream_word, join_complex, mac_word, nop_word, round_saturate, split_complex)
+
+# record kinds, shared with tb/pea_tb.sv
+END = 0x00
+HEADER = 0x01
+BEAT = 0x10
+OP = 0x20
+SHIFT = 0x30
+SHIFT_PART = 0x31
+UPDATE = 0x32
+SETTLE = 0x33
+WAIT_OPS = 0x40
+WAIT_BEATS = 0x41
+WAIT_MARK = 0x42
+MARK = 0x43
+DELAY = 0x44
+DELAY_CLK = 0x45
+PHASE = 0x46
+FIGURE = 0x47
+CORE_ASSERT = 0x50
+CORE_RELEASE = 0x51
+RING_ASSERT = 0x52
+RING_RELEASE = 0x53
+EXP_BEAT = 0x60
+EXP_RESET = 0x61
+EXP_CHOICE = 0x62
+EXP_MEASURE = 0x63
+EXP_SWITCH = 0x64
+EXP_OUTCOME = 0x65
+
+MAGIC = 0x50454131
+SCRIPTS = ("stream", "ops", "ring", "expect")
+STREAM, OPS, RING = 0, 1, 2
+
+# run flags
+OP_GAPS = 1
+STREAM_GAPS = 2
+OUTPUT_STALLS = 4
+
+FIGURE_POWER_FROM = 0
+FIGURE_POWER_TO = 1
+
+SETTLE_RING_CYCLES = 20
+RING_PERIOD_IN_CLK = 40.0 / 6.51
+
+
+# one hex line a record: kind in bits 79:72, aux in 71:64, data in 63:0
+def record(kind, aux=0, data=0):
+    return (kind << 72) | ((aux & 0xFF) << 64) | (data & ((1 << 64) - 1))
+
+
+class Scenario:
+    """Builds the four scripts of one run and keeps the model in step with them."""
+
+    def __init__(self, name, seed, flags=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.flags = flags
+        self.model = PeaModel()
+        self.alternative = None
+        self.scripts = {script: [] for script in SCRIPTS}
+        self.ops = 0
+        self.beats = 0
+        self.block_started = 0
+        self.ring_marks = 0
+        self.ring_word = 0
+        self.choice = None
+        self.measure_from = None
+        self.result_counts = {}
+        self.cycles = 2000
+
+    def add(self, script, kind, aux=0, data=0):
+        self.scripts[script].append(record(kind, aux, data))
+
+    def models(self):
+        return [self.model] + ([self.alternative] if self.alternative else [])
+
+    # expected beats
+    def expect(self, beats, alternative_beats=None):
+        if self.choice is not None:
+            self.choice[0].extend(beats)
+            self.choice[1].extend(alternative_beats)
+            return
+        expect = self.scripts["expect"]
+        for data, last, count in beats:
+            if self.measure_from == "next":
+                self.measure_from = len(expect)
+            self.result_counts[len(expect)] = count
+            expect.append(record(EXP_BEAT, int(last), data))
+
+    def measure_start(self):
+        self.measure_from = "next"
+
+    def measure_end(self, cycles_per_output):
+        """Marks the window between two beats over which the bench times the results."""
+        expect = self.scripts["expect"]
+        start = self.measure_from
+        end = len(expect) - 1
+        if not isinstance(start, int) or end <= start:
+            raise ValueError("measurement window holds no beats")
+        results = sum(self.result_counts[index] for index in range(start + 1, end + 1))
+        expect[start] |= 2 << 64
+        expect[end] |= 4 << 64
+        expect.insert(start, record(EXP_MEASURE, 0, results | (cycles_per_output << 32)))
+        self.measure_from = None
+
+    # operations
+    def op(self, word):
+        self.add("ops", OP, 0, word)
+        self.ops += 1
+        self.cycles += 1
+        beats = self.model.operation(word)
+        alternative = self.alternative.operation(word) if self.alternative else None
+        self.expect(beats, alternative)
+
+    def ops_delay(self, cycles):
+        self.add("ops", DELAY, 0, cycles)
+        self.cycles += cycles
+
+    def figure(self, which):
+        self.add("ops", FIGURE, which)
+
+    # stream
+    def beat_records(self, beats, user, last, coefficient, noisy_user, beat_delay, pause_at):
+        for index, beat in enumerate(beats):
+            if pause_at is not None and index == pause_at:
+                self.add("stream", WAIT_MARK, RING, self.ring_marks + 1)
+            if index == 0:
+                tuser = user
+            else:
+                tuser = self.rng.randrange(2) if noisy_user else user
+            aux = int(last and index == len(beats) - 1) | (tuser << 1)
+            aux |= (int(coefficient) << 2) | (int(index == 0) << 3)
+            self.add("stream", BEAT, aux, beat)
+            if beat_delay:
+                self.add("stream", DELAY, 0, beat_delay)
+        self.block_started = self.beats + 1
+        self.beats += len(beats)
+        self.cycles += len(beats) * (1 + beat_delay + int(coefficient))
+
+    def sample_block(self, beats, last=True, noisy_user=False, beat_delay=0, pause_at=None):
+        limit = 1024 if self.model.config.distribution else 256
+        if not (last or len(beats) == limit) or len(beats) > limit:
+            raise ValueError("sample block does not end where the array ends it")
+        self.add("stream", WAIT_MARK, RING, self.ring_marks)
+        self.beat_records(beats, 0, last, False, noisy_user, beat_delay, pause_at)
+        for model in self.models():
+            model.sample_block(beats)
+
+    def cstream(self, beats, last=True, block_first=False, noisy_user=False, index=None):
+        """A coefficient block with its CSTREAM, or matching the CSTREAM at index."""
+        limit = 512 if self.model.config.distribution else 128
+        if not (last or len(beats) == limit) or len(beats) > limit:
+            raise ValueError("coefficient block does not end where the array ends it")
+        # the block must not overwrite the bank under loads issued before its CSTREAM
+        self.add("stream", WAIT_OPS, 0, self.ops if index is None else index)
+        self.add("stream", WAIT_MARK, RING, self.ring_marks)
+        self.beat_records(beats, 1, last, True, noisy_user, 0, None)
+        if index is None and block_first:
+            self.add("ops", WAIT_BEATS, 0, self.beats)
+        if index is not None or block_first:
+            for model in self.models():
+                model.coef_block(beats)
+        if index is None:
+            self.op(cstream_word())
+        if index is None and not block_first:
+            for model in self.models():
+                model.coef_block(beats)
+
+    def stream_delay(self, cycles):
+        self.add("stream", DELAY, 0, cycles)
+
+    # ring
+    def ring_shift(self, config, pad=0, bits=None):
+        word = config.encode() if isinstance(config, Config) else config
+        if bits is None:
+            self.add("ring", SHIFT, pad, word)
+            self.ring_word = word
+        else:
+            self.add("ring", SHIFT_PART, bits, word)
+            self.ring_word = None
+        self.cycles += int((45 + pad) * RING_PERIOD_IN_CLK)
+
+    def ring_apply(self, after_beats=None, check_fall=True, settle=SETTLE_RING_CYCLES,
+                   double=False):
+        if self.ring_word is None:
+            raise ValueError("shift register content unknown")
+        self.add("ring", WAIT_OPS, 0, self.ops)
+        self.add("ring", WAIT_BEATS, 0, self.block_started if after_beats is None else after_beats)
+        self.add("ring", UPDATE)
+        if double:
+            self.add("ring", UPDATE)
+        self.add("ring", SETTLE, int(check_fall), settle)
+        self.ring_mark()
+        self.join()
+        self.model.set_config(self.ring_word)
+
+    def ring_mark(self):
+        self.add("ring", MARK)
+        self.ring_marks += 1
+        self.add("ops", WAIT_MARK, RING, self.ring_marks)
+        self.cycles += int(SETTLE_RING_CYCLES * RING_PERIOD_IN_CLK) + 20
+
+    def ring_update(self, config, after_beats=None):
+        self.ring_shift(config)
+        self.ring_apply(after_beats)
+
+    def ring_reset(self, hold=3):
+        self.add("ring", RING_ASSERT)
+        self.add("ring", DELAY, 0, hold)
+        self.add("ring", RING_RELEASE)
+        self.ring_word = None
+
+    # a configuration that may or may not have been taken
+    def fork(self, new_word):
+        self.alternative = copy.deepcopy(self.model)
+        self.alternative.set_config(new_word)
+        self.choice = ([], [])
+
+    def join(self):
+        if self.alternative is None:
+            return
+        if self.model.state() != self.alternative.state():
+            raise ValueError("the two configurations leave different array state")
+        old, new = self.choice
+        self.choice = None
+        self.alternative = None
+        if not old or not new or old[0][0] == new[0][0]:
+            raise ValueError("the two outcomes cannot be told apart by their first beat")
+        expect = self.scripts["expect"]
+        expect.append(record(EXP_CHOICE, 0, len(old) | (len(new) << 32)))
+        for data, last, _ in old + new:
+            expect.append(record(EXP_BEAT, int(last), data))
+
+    def update_in_traffic(self, config, words, lead=8):
+        """A ring update taken while the operation port keeps accepting the words.
+
+        The bench notes how many operations were accepted when op_ready fell, and the
+        outputs must match the model with the new word taking effect right there.
+        """
+        new = config.encode()
+        base = self.ops
+        self.ring_shift(new)
+        self.add("ring", MARK)
+        self.ring_marks += 1
+        self.add("ops", WAIT_MARK, RING, self.ring_marks)
+        self.add("ring", WAIT_OPS, 0, base + lead)
+        self.add("ring", WAIT_BEATS, 0, self.block_started)
+        self.add("ring", UPDATE, 2)
+        self.add("ring", SETTLE, 1, SETTLE_RING_CYCLES)
+        self.add("ring", MARK)
+        self.ring_marks += 1
+        outcomes = []
+        for boundary in range(len(words) + 1):
+            model = copy.deepcopy(self.model)
+            beats = []
+            for index, word in enumerate(words):
+                if index == boundary:
+                    model.set_config(new)
+                beats.extend(model.operation(word))
+            model.set_config(new)
+            if model.pending is not None:
+                raise ValueError("the outcomes must end on a whole beat")
+            outcomes.append((beats, model))
+        if any(model.state() != outcomes[0][1].state() for _, model in outcomes):
+            raise ValueError("the outcomes leave different array state")
+        self.model = outcomes[0][1]
+        for word in words:
+            self.add("ops", OP, 0, word)
+            self.ops += 1
+        expect = self.scripts["expect"]
+        expect.append(record(EXP_SWITCH, 0, base | (len(outcomes) << 32)))
+        for beats, _ in outcomes:
+            expect.append(record(EXP_OUTCOME, 0, len(beats)))
+            for data, last, _ in beats:
+                expect.append(record(EXP_BEAT, int(last), data))
+        self.cycles += len(words) + int(60 * RING_PERIOD_IN_CLK)
+
+    # resets of the clk domain
+    def core_reset(self, after_ops, after_beats, delay_clk, hold_clk=12, update_first=False,
+                   strict=False, bound_ready=True, keep_windows=False, uncertain_from=None):
+        self.add("ring", WAIT_OPS, 0, after_ops)
+        self.add("ring", WAIT_BEATS, 0, after_beats)
+        if update_first:
+            self.add("ring", UPDATE)
+        self.add("ring", DELAY_CLK, 0, delay_clk)
+        self.add("ring", CORE_ASSERT)
+        self.add("ring", DELAY_CLK, 0, hold_clk)
+        self.add("ring", CORE_RELEASE)
+        self.add("ops", PHASE, int(not bound_ready))
+        self.add("stream", PHASE)
+        self.scripts["expect"].append(record(EXP_RESET, int(strict)))
+        self.model.reset(keep_windows=keep_windows, uncertain_from=uncertain_from)
+        if not strict:
+            self.model.forget_sample_banks()
+        self.ops = 0
+        self.beats = 0
+        self.block_started = 0
+        self.cycles += hold_clk + delay_clk + 20
+
+    def write(self, folder):
+        transfers = sum(1 for script in ("ops", "stream") for value in self.scripts[script]
+                        if value >> 72 in (OP, BEAT))
+        watchdog = 3 * self.cycles + 4 * transfers + 20000
+        for script in SCRIPTS:
+            header = record(HEADER, SCRIPTS.index(script),
+                            MAGIC | (self.flags << 32) | (((watchdog >> 10) + 1) << 48))
+            path = os.path.join(folder, "%s_%s.hex" % (self.name, script))
+            with open(path, "w") as handle:
+                handle.write("// generated by model/gen_cases.py\n")
+                for value in [header] + self.scripts[script] + [record(END)]:
+                    handle.write("%020x\n" % value)
+
+
+# data
+def random_word(rng, scale=1.0):
+    limit = int(32767 * scale)
+    return join_complex(rng.randint(-limit - 1, limit), rng.randint(-limit - 1, limit))
+
+
+def corner_word(rng):
+    values = [-32768, -32767, -1, 0, 1, 32767, 16384, -16384]
+    return join_complex(rng.choice(values), rng.choice(values))
+
+
+def beats_of(samples):
+    if len(samples) % 2:
+        samples = samples + [0]
+    return [samples[2 * i] | (samples[2 * i + 1] << 32) for i in range(len(samples) // 2)]
+
+
+def random_beats(rng, count, corners=0.0):
+    beats = []
+    for _ in range(count):
+        halves = [corner_word(rng) if rng.random() < corners else random_word(rng) for _ in range(2)]
+        beats.append(halves[0] | (halves[1] << 32))
+    return beats
+
+
+def negate(word):
+    real, imag = split_complex(word)
+    return join_complex(max(-32768, min(32767, -real)), max(-32768, min(32767, -imag)))
+
+
+# configurations
+def chain_sources(ring=False):
+    sources = [0] * PES
+    sources[0] = RX_SOUTH if ring else RX_NORTH
+    for pe in (1, 2, 3):
+        sources[pe] = RX_WEST
+    sources[7] = RX_NORTH
+    for pe in (6, 5, 4):
+        sources[pe] = RX_EAST
+    return sources
+
+
+def rows_sources(row0, row1):
+    return [row0] * 4 + [row1] * 4
+
+
+def load_files(scenario, files, last=True):
+    """Loads per-PE coefficient files through one coefficient block."""
+    if scenario.model.config.distribution != 1:
+        raise ValueError("per-PE coefficients need distribution 1")
+    words = [[0] * 16 for _ in range(4)]
+    for pe, entries in files.items():
+        row, column = divmod(pe, 4)
+        for entry, word in enumerate(entries):
+            words[column][8 * row + entry] = word
+    beats = []
+    for pair in range(8):
+        for column in range(4):
+            beats.append(words[column][2 * pair] | (words[column][2 * pair + 1] << 32))
+    scenario.cstream(beats, last=last)
+    depth = max(len(entries) for entries in files.values())
+    rows = {pe // 4 for pe in files}
+    for entry in range(depth):
+        for row in sorted(rows):
+            scenario.op(cload_word(8 * row + entry, entry, 1 << row))
+
+
+def fir_files(rng, taps, chain_length, scale):
+    files = {}
+    for position in range(chain_length):
+        files[CHAIN[position]] = [random_word(rng, scale) for _ in range(taps)]
+    return files
+
+
+def run_fir(scenario, taps, samples, block_samples, emit_from, packets, chain_length, files,
+            first_block_limit=False, beat_delay=0, noisy_user=False, measure=None,
+            power_window=None, check=True):
+    """Systolic FIR over the samples, with the blocks written as banks come free."""
+    blocks = []
+    for start in range(0, len(samples), block_samples):
+        chunk = beats_of(samples[start:start + block_samples])
+        limited = first_block_limit and not blocks and len(chunk) == 256
+        blocks.append((chunk, not limited))
+    model = scenario.model
+
+    def feed_blocks():
+        while blocks and not model.bank_full[model.write_bank]:
+            chunk, last = blocks.pop(0)
+            scenario.sample_block(chunk, last=last, noisy_user=noisy_user, beat_delay=beat_delay)
+
+    feed_blocks()
+    emitted_before = len(model.emitted)
+    ends = set()
+    total = 0
+    for length in packets:
+        total += length
+        ends.add(total)
+    count = len(samples)
+    scenario.op(nop_word(read=True, release=(block_samples == 1)))
+    emitted = 0
+    emit_periods = count - emit_from
+    for period in range(count):
+        for step in range(taps):
+            first = step == 0
+            final = step == taps - 1
+            read = first and period + 1 < count
+            release = read and ((period + 1) % block_samples == block_samples - 1
+                                or period + 1 == count - 1)
+            emit = final and period >= emit_from
+            last = emit and (emitted + 1 in ends or emitted + 1 == emit_periods)
+            word = mac_word(entry=step, source=SOURCE_SWITCH if first else SOURCE_ACC,
+                            send=SEND_SUM if final else 0, emit=emit, last=last,
+                            read=read, release=release, shift=first, step=step)
+            if measure and emit and emitted == measure[0]:
+                scenario.measure_start()
+            scenario.op(word)
+            if emit:
+                emitted += 1
+                if measure and emitted == emit_periods - measure[1]:
+                    scenario.measure_end(taps)
+            if power_window and emit and emitted == power_window[0]:
+                scenario.figure(FIGURE_POWER_FROM)
+            if power_window and emit and emitted == emit_periods - power_window[1]:
+                scenario.figure(FIGURE_POWER_TO)
+            if release:
+                feed_blocks()
+    if blocks:
+        raise ValueError("sample blocks left over")
+    if check:
+        coefficients = []
+        for position in range(chain_length):
+            coefficients.extend(files[CHAIN[position]][:taps])
+        got = model.emitted[emitted_before:]
+        for index, period in enumerate(range(emit_from, count)):
+            real = imag = 0
+            for k, coefficient in enumerate(coefficients):
+                x = split_complex(samples[period - (chain_length - 1) - k])
+                h = split_complex(coefficient)
+                real += x[0] * h[0] - x[1] * h[1]
+                imag += x[0] * h[1] + x[1] * h[0]
+            want = join_complex(round_saturate(real), round_saturate(imag))
+            if got[index] != want:
+                raise ValueError("model FIR differs from the direct sum at period %d" % period)
+
+
+def fir_config(taps, enable, emit, distribution, ring=False):
+    return Config(mode=1, distribution=distribution, taps=taps, enable=enable, emit=emit,
+                  sources=chain_sources(ring))
+
+
+def fir_setup(scenario, taps, enable, emit, chain_length, scale, ring=False):
+    scenario.ring_update(fir_config(taps, enable, emit, 1, ring))
+    files = fir_files(scenario.rng, taps, chain_length, scale)
+    load_files(scenario, files)
+    scenario.ring_update(fir_config(taps, enable, emit, 0, ring))
+    return files
+
+
+# runs
+def workload():
+    scenario = Scenario("workload", 101)
+    files = fir_setup(scenario, 5, 0xFF, 1 << 4, 8, 0.1)
+    samples = [random_word(scenario.rng) for _ in range(3 * 512)]
+    run_fir(scenario, 5, samples, 512, 46, [127] + [128] * 20, 8, files,
+            first_block_limit=True, measure=(40, 8), power_window=(40, 8))
+    return scenario
+
+
+def half():
+    scenario = Scenario("half", 102)
+    files = fir_setup(scenario, 5, 0x0F, 1 << 3, 4, 0.15)
+    samples = [random_word(scenario.rng) for _ in range(2 * 512)]
+    run_fir(scenario, 5, samples, 512, 22, [128] * 20, 4, files,
+            measure=(40, 8), power_window=(40, 8))
+    return scenario
+
+
+def simd_setup(scenario, config, files=None):
+    scenario.ring_update(config)
+    rng = scenario.rng
+    if files is None:
+        files = {pe: [random_word(rng) for _ in range(8)] for pe in range(PES)}
+    load_files(scenario, files)
+    return files
+
+
+def idle():
+    scenario = Scenario("idle", 103)
+    config = Config(mode=0, distribution=1, taps=1, enable=0xFF, emit=0xFF,
+                    sources=rows_sources(RX_EAST, RX_WEST))
+    simd_setup(scenario, config)
+    scenario.sample_block(random_beats(scenario.rng, 16))
+    for index in range(2):
+        scenario.op(mac_word(entry=index, source=SOURCE_ZERO, send=SEND_SAMPLE, read=True))
+        scenario.op(mac_word(entry=index + 2, source=SOURCE_SWITCH, emit=True, last=True))
+    scenario.ops_delay(200)
+    scenario.figure(FIGURE_POWER_FROM)
+    scenario.ops_delay(3000)
+    scenario.figure(FIGURE_POWER_TO)
+    scenario.op(mac_word(entry=5, source=SOURCE_ACC, emit=True, read=True))
+    scenario.op(mac_word(entry=6, source=SOURCE_SWITCH, emit=True, last=True, read=True,
+                         release=True))
+    return scenario
+
+
+def twiddle_half(column):
+    angle = -2 * math.pi * column / 8
+    return join_complex(round(16384 * math.cos(angle)), round(16384 * math.sin(angle)))
+
+
+def exchange_pattern(scenario, reads):
+    for _ in range(reads // 2):
+        scenario.op(mac_word(entry=0, source=SOURCE_ZERO, send=SEND_SAMPLE, read=True))
+        scenario.op(mac_word(entry=1, source=SOURCE_SWITCH, emit=True))
+        scenario.op(mac_word(entry=7, source=SOURCE_ACC, send=SEND_SUM, emit=True, read=True))
+        scenario.op(mac_word(entry=5, source=SOURCE_SWITCH, emit=True, last=True))
+
+
+def simd():
+    scenario = Scenario("simd", 104, OUTPUT_STALLS)
+    rng = scenario.rng
+    half = 0x4000 << 16
+    files = {}
+    for pe in range(PES):
+        row, column = divmod(pe, 4)
+        twiddle = twiddle_half(column)
+        files[pe] = [random_word(rng), random_word(rng), random_word(rng),
+                     half if row == 0 else twiddle,
+                     half if row == 0 else negate(twiddle),
+                     random_word(rng, 0.05), join_complex(-32768, 32767), corner_word(rng)]
+    base = dict(mode=0, distribution=1, taps=1, enable=0xFF)
+    simd_setup(scenario, Config(emit=0xFF, sources=rows_sources(RX_EAST, RX_WEST), **base), files)
+    scenario.sample_block(random_beats(rng, 64, corners=0.2))
+    scenario.sample_block([0x80008000_80008000] * 4)
+
+    # neighbour exchange over every tile edge, both directions and both rows
+    exchange_pattern(scenario, 4)
+    scenario.ring_update(Config(emit=0xFF, sources=rows_sources(RX_WEST, RX_EAST), **base))
+    exchange_pattern(scenario, 2)
+
+    # reserved opcodes ignore their feed bits, a NOP reads, send 3 holds the switch output
+    for opcode in range(4, 8):
+        scenario.op((opcode << 29) | 0xFFFF)
+    scenario.op(nop_word(read=True))
+    scenario.op(mac_word(entry=2, source=SOURCE_ZERO, send=3, emit=True))
+    scenario.op(mac_word(entry=1, source=SOURCE_SWITCH, emit=True, last=True))
+
+    # radix-2 butterflies between the rows of each tile, seven PEs emitting
+    scenario.ring_update(Config(emit=0x7F, sources=rows_sources(RX_SOUTH, RX_NORTH), **base))
+    for index in range(4):
+        scenario.op(mac_word(entry=3, source=SOURCE_ZERO, send=SEND_SUM, read=True))
+        scenario.op(mac_word(entry=4, source=SOURCE_SWITCH, emit=True, last=index == 3))
+
+    # broadcast and the zero codes of the receive mux
+    sources = [RX_BROADCAST, 5, 6, 7, RX_BROADCAST, RX_SOUTH, RX_EAST, RX_WEST]
+    scenario.ring_update(Config(emit=0xFF, sources=sources, **base))
+    scenario.op(mac_word(entry=0, source=SOURCE_BROADCAST, emit=True, read=True))
+    scenario.op(mac_word(entry=1, source=SOURCE_ZERO, send=SEND_SAMPLE, read=True))
+    scenario.op(mac_word(entry=2, source=SOURCE_SWITCH, emit=True))
+    scenario.op(mac_word(entry=2, source=SOURCE_ZERO, send=SEND_SUM, read=True))
+    scenario.op(mac_word(entry=0, source=SOURCE_SWITCH, emit=True, last=True))
+    scenario.op(mac_word(entry=7, source=SOURCE_ACC, emit=True, last=True, read=True,
+                         release=True))
+
+    # 40-bit wrap of the accumulators
+    scenario.op(mac_word(entry=6, source=SOURCE_ZERO, read=True, release=True))
+    for index in range(1, 261):
+        emit = index in (200, 256, 257, 260)
+        scenario.op(mac_word(entry=6, source=SOURCE_ACC, emit=emit, last=index == 260))
+
+    # every PE emitting in consecutive operations
+    for index in range(24):
+        scenario.op(mac_word(entry=index % 8, source=SOURCE_ZERO, emit=True, last=index == 23))
+
+    # a block ended by its length limit, and a short one read past its end
+    scenario.sample_block(random_beats(rng, 1024), last=False)
+    scenario.sample_block(random_beats(rng, 3))
+    for index in range(256):
+        emit = index % 16 == 15
+        scenario.op(mac_word(entry=index % 8, source=SOURCE_ZERO if index % 2 else SOURCE_ACC,
+                             emit=emit, last=emit and index % 32 == 31, read=True,
+                             release=index == 255))
+    scenario.op(mac_word(entry=3, source=SOURCE_ZERO, emit=True, last=True, read=True))
+    return scenario
+
+
+def ring():
+    scenario = Scenario("ring", 105)
+    rng = scenario.rng
+    base = dict(mode=0, distribution=1, taps=5, enable=0xFF)
+    files = {pe: [random_word(rng, 0.004) for _ in range(5)] + [random_word(rng) for _ in range(3)]
+             for pe in range(PES)}
+    simd_setup(scenario, Config(emit=0xFF, sources=[RX_WEST] * 8, **base), files)
+    scenario.sample_block(random_beats(rng, 32))
+    for index in range(8):
+        scenario.op(mac_word(entry=5, source=SOURCE_ZERO, send=SEND_SAMPLE, read=True,
+                             release=index == 7))
+        scenario.op(mac_word(entry=6, source=SOURCE_SWITCH, emit=True, last=index % 2 == 1))
+
+    # an update while operations keep coming: every one accepted before op_ready fell
+    # must finish under the old word
+    words = [mac_word(entry=index % 5, source=SOURCE_SWITCH, send=SEND_SUM) for index in range(40)]
+    words.append(mac_word(entry=0, source=SOURCE_ACC, emit=True, last=True))
+    words.append(mac_word(entry=1, source=SOURCE_ZERO, send=SEND_SUM))
+    scenario.update_in_traffic(Config(emit=0xFF, sources=[RX_EAST] * 8, **base), words)
+
+    # mode change to the systolic ring through PE(1,0) -> PE(0,0)
+    scenario.ring_update(fir_config(5, 0xFF, 0x11, 0, ring=True))
+    samples = [random_word(rng) for _ in range(120)]
+    scenario.sample_block(beats_of(samples))
+    scenario.op(nop_word(read=True))
+    for index in range(48):
+        scenario.op(nop_word(read=True, shift=True))
+    periods = 30
+    for period in range(periods):
+        for step in range(5):
+            final = step == 4
+            scenario.op(mac_word(entry=step, source=SOURCE_SWITCH if step == 0 else SOURCE_ACC,
+                                 send=SEND_SUM if final else 0, emit=final,
+                                 last=final and period % 5 == 4, read=step == 0,
+                                 shift=step == 0, step=step))
+
+    # open the ring again and drain through the chain's end; a second update pulse
+    # during the transfer must be ignored
+    scenario.ring_shift(fir_config(5, 0xFF, 0x10, 0, ring=False))
+    scenario.ring_apply(double=True)
+    for period in range(12):
+        for step in range(5):
+            final = step == 4
+            read = step == 0 and period < 11
+            scenario.op(mac_word(entry=step, source=SOURCE_SWITCH if step == 0 else SOURCE_ACC,
+                                 send=SEND_SUM if final else 0, emit=final, last=final,
+                                 read=read, shift=step == 0, step=step))
+
+    # one tap a PE, so every operation starts, sends and emits
+    scenario.ring_update(fir_config(1, 0xFF, 0x90, 0, ring=False))
+    for period in range(20):
+        read = period < 19
+        scenario.op(mac_word(entry=0, source=SOURCE_SWITCH, send=SEND_SUM, emit=True,
+                             last=period % 4 == 3, read=read, release=read and period == 18,
+                             shift=True, step=0))
+    return scenario
+
+
+def backpressure():
+    scenario = Scenario("backpressure", 106, OP_GAPS | STREAM_GAPS | OUTPUT_STALLS)
+    rng = scenario.rng
+    files = fir_setup(scenario, 3, 0xFF, 1 << 4, 8, 0.12)
+    samples = [random_word(rng) for _ in range(4 * 128)]
+    run_fir(scenario, 3, samples, 128, 30, [50] * 20, 8, files, noisy_user=True)
+
+    config = Config(mode=0, distribution=0, taps=3, enable=0xFF, emit=0xFF,
+                    sources=[RX_EAST, RX_WEST, RX_SOUTH, RX_BROADCAST,
+                             RX_NORTH, RX_EAST, RX_WEST, RX_EAST])
+    scenario.ring_update(config)
+    scenario.sample_block(random_beats(rng, 40), noisy_user=True)
+    for index in range(40):
+        scenario.op(mac_word(entry=index % 3, source=index % 4, send=1 + index % 2,
+                             emit=index % 3 != 1, last=index % 5 == 4 or index == 39,
+                             read=True, release=index == 39))
+    return scenario
+
+
+def coef():
+    scenario = Scenario("coef", 107)
+    rng = scenario.rng
+
+    # CSTREAM as the first operation after reset, both banks empty, distribution 0
+    scenario.cstream(random_beats(rng, 8))
+    base = dict(mode=0, taps=1, enable=0xFF, emit=0xFF)
+    scenario.ring_update(Config(distribution=0, sources=rows_sources(RX_EAST, RX_WEST), **base))
+    for entry in range(8):
+        scenario.op(cload_word(entry * 2 + (entry & 1), entry, 3))
+
+    # coefficient load and distribution change armed in the middle of a sample block
+    scenario.sample_block(random_beats(rng, 24), pause_at=8)
+    middle = scenario.block_started + 7
+    scenario.add("ops", WAIT_BEATS, 0, middle)
+    index = scenario.ops
+    scenario.op(cstream_word())
+    scenario.ring_update(Config(distribution=1, sources=rows_sources(RX_EAST, RX_WEST), **base),
+                         after_beats=middle)
+    scenario.cstream(random_beats(rng, 32), noisy_user=True, index=index)
+    for entry in range(4):
+        scenario.op(cload_word(entry, entry, 1))
+        scenario.op(cload_word(entry + 8, entry, 2))
+    for index in range(24):
+        scenario.op(mac_word(entry=index % 4, source=SOURCE_ZERO if index % 2 else SOURCE_ACC,
+                             send=SEND_SUM, emit=True, last=index % 4 == 3, read=True,
+                             release=index == 23))
+
+    # a coefficient block that completes before its CSTREAM
+    scenario.cstream(random_beats(rng, 24), block_first=True)
+    for entry in range(4, 8):
+        scenario.op(cload_word(entry - 2, entry, 3))
+
+    # four CSTREAMs ahead of their blocks, at distribution 0
+    scenario.ring_update(Config(distribution=0, sources=rows_sources(RX_WEST, RX_EAST), **base))
+    indices = []
+    for _ in range(4):
+        indices.append(scenario.ops)
+        scenario.op(cstream_word())
+    for length, index in zip((4, 3, 2, 1), indices):
+        scenario.cstream(random_beats(rng, length), index=index)
+    for entry in range(8):
+        scenario.op(cload_word(entry, entry, 3))
+
+    # coefficient blocks ended by their length limits, the second followed at once by samples
+    scenario.ring_update(Config(distribution=1, sources=rows_sources(RX_WEST, RX_EAST), **base))
+    scenario.cstream(random_beats(rng, 512), last=False)
+    scenario.op(cload_word(255, 6, 1))
+    scenario.op(cload_word(254, 6, 2))
+    scenario.ring_update(Config(distribution=0, sources=rows_sources(RX_WEST, RX_EAST), **base))
+    scenario.cstream(random_beats(rng, 128), last=False)
+    scenario.op(cload_word(255, 0, 1))
+    scenario.op(cload_word(254, 0, 2))
+    scenario.op(cload_word(129, 1, 3))
+
+    # loads into one row only, the other row keeping its entry
+    scenario.op(cload_word(100, 5, 1))
+    scenario.op(cload_word(101, 4, 2))
+
+    # the burst drains with operations that read no bank
+    scenario.sample_block(random_beats(rng, 6))
+    scenario.sample_block(random_beats(rng, 5))
+    for index in range(11):
+        release = index in (5, 10)
+        scenario.op(mac_word(entry=index % 8, source=SOURCE_SWITCH if index % 2 else SOURCE_ZERO,
+                             send=SEND_SAMPLE, emit=True, read=True, release=release))
+    for index in range(5):
+        scenario.op(mac_word(entry=index + 2, source=SOURCE_ACC, emit=True, last=index == 4))
+    return scenario
+
+
+def fir_periods(scenario, taps, periods, emit_from, packet, first_read=True, release_at=None,
+                reads=None):
+    """Operations of a systolic FIR that reads one sample a period."""
+    if first_read:
+        scenario.op(nop_word(read=True))
+    for period in range(periods):
+        for step in range(taps):
+            final = step == taps - 1
+            read = step == 0 and (reads is None or period < reads)
+            emit = final and period >= emit_from
+            scenario.op(mac_word(entry=step, source=SOURCE_SWITCH if step == 0 else SOURCE_ACC,
+                                 send=SEND_SUM if final else 0, emit=emit,
+                                 last=emit and (period % packet == packet - 1
+                                                or period == periods - 1),
+                                 read=read, release=read and period == release_at,
+                                 shift=step == 0, step=step))
+
+
+def reset_core():
+    scenario = Scenario("reset_core", 108)
+    rng = scenario.rng
+    taps = 5
+    fir_setup(scenario, taps, 0xFF, 1 << 4, 8, 0.1)
+    after_reset = fir_config(taps, 0xFF, (1 << 4) | (1 << 3), 0)
+    later = fir_config(taps, 0xFF, 1 << 7, 0)
+    scenario.ring_shift(after_reset)
+
+    # traffic that the reset interrupts, with the second block still arriving
+    samples = [random_word(rng) for _ in range(1024)]
+    scenario.sample_block(beats_of(samples[:512]))
+    scenario.sample_block(beats_of(samples[512:]), beat_delay=6)
+    trigger = scenario.ops + 1200
+    offset = scenario.model.operation_index - scenario.ops
+    fir_periods(scenario, taps, 1023, 46, 16, release_at=510)
+    scenario.core_reset(trigger, 256 + 40, 3, update_first=True, bound_ready=False,
+                        uncertain_from=offset + trigger - 8)
+    scenario.model.set_config(after_reset.encode())
+
+    # accesses in the first cycle after the reset: a CSTREAM, its block and a ring shift
+    scenario.ring_shift(later)
+    scenario.add("ring", SETTLE, 0, SETTLE_RING_CYCLES)
+    scenario.cstream(random_beats(rng, 4))
+    scenario.ring_mark()
+    scenario.op(cload_word(3, 5, 3))
+
+    # the filter again, on coefficient files that the reset kept
+    samples = [random_word(rng) for _ in range(128)]
+    scenario.sample_block(beats_of(samples))
+    fir_periods(scenario, taps, 128, 56, 8, release_at=126, reads=127)
+    scenario.op(mac_word(entry=5, source=SOURCE_ZERO, emit=True, last=True, step=2))
+
+    # a quiet reset, then an update without shifting restores the ring's word
+    scenario.core_reset(scenario.ops, scenario.block_started, 80, hold_clk=10, strict=True,
+                        keep_windows=True)
+    scenario.add("ring", DELAY, 0, 2)
+    scenario.ring_apply()
+    samples = [random_word(rng) for _ in range(64)]
+    scenario.sample_block(beats_of(samples))
+    fir_periods(scenario, taps, 64, 0, 8, release_at=62, reads=63)
+    return scenario
+
+
+def reset_ring():
+    scenario = Scenario("reset_ring", 109, OUTPUT_STALLS)
+    rng = scenario.rng
+    base = dict(mode=0, distribution=0, taps=1, enable=0xFF,
+                sources=[RX_WEST, RX_SOUTH, RX_EAST, RX_BROADCAST,
+                         RX_EAST, RX_NORTH, RX_WEST, RX_EAST])
+    scenario.ring_update(Config(emit=0xFF, **dict(base, distribution=1)))
+    load_files(scenario, {pe: [random_word(rng) for _ in range(8)] for pe in range(PES)})
+    scenario.ring_update(Config(emit=0xFF, **base))
+    scenario.sample_block(random_beats(rng, 128, corners=0.1))
+    scenario.sample_block(random_beats(rng, 128), beat_delay=3)
+    reads = [0]
+
+    def traffic(count, last_index=None):
+        for index in range(count):
+            emit = index % 3 == 0 or index == last_index
+            reads[0] += 1
+            scenario.op(mac_word(entry=rng.randrange(8), source=rng.randrange(4),
+                                 send=rng.randrange(3), emit=emit,
+                                 last=emit and (index % 12 == 0 or index == last_index),
+                                 read=True, release=reads[0] == 128))
+
+    # ring reset in the middle of a shift, with operations running under the old word
+    traffic(60)
+    scenario.ring_shift(Config(emit=0x3C, **base), bits=20)
+    scenario.ring_reset()
+    scenario.ring_shift(Config(emit=0x3C, **base), pad=8)
+    traffic(60)
+    scenario.ring_apply()
+    traffic(24, last_index=23)
+
+    # ring reset while a configuration crosses to the clk domain
+    for delay, new_emit, next_emit in ((None, 0x0F, 0xF0), (1, 0x3C, 0x81), (4, 0x18, 0x42)):
+        scenario.ring_shift(Config(emit=new_emit, **base))
+        scenario.add("ring", WAIT_OPS, 0, scenario.ops)
+        scenario.add("ring", WAIT_BEATS, 0, scenario.block_started)
+        if delay is None:
+            scenario.add("ring", UPDATE, 1)
+            scenario.add("ring", DELAY, 0, 3)
+            scenario.add("ring", RING_RELEASE)
+            scenario.ring_word = None
+        else:
+            scenario.add("ring", UPDATE)
+            scenario.add("ring", DELAY, 0, delay)
+            scenario.ring_reset()
+        scenario.ring_shift(Config(emit=next_emit, **base), pad=8)
+        scenario.add("ring", SETTLE, 0, SETTLE_RING_CYCLES)
+        scenario.ring_mark()
+        scenario.fork(Config(emit=new_emit, **base).encode())
+        traffic(12, last_index=11)
+        scenario.ring_apply()
+        traffic(12, last_index=11)
+    traffic(3, last_index=2)
+    return scenario
+
+
+RUNS = [workload, half, idle, simd, ring, backpressure, coef, reset_core, reset_ring]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", nargs="?", default=os.path.join(
+        os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.folder, exist_ok=True)
+    for build in RUNS:
+        scenario = build()
+        scenario.write(arguments.folder)
+        print("%-13s %6d ops %5d beats %5d expected" % (
+            scenario.name, sum(1 for r in scenario.scripts["ops"] if r >> 72 == OP),
+            sum(1 for r in scenario.scripts["stream"] if r >> 72 == BEAT),
+            sum(1 for r in scenario.scripts["expect"] if r >> 72 == EXP_BEAT)))
+
+
+if __name__ == "__main__":
+    main()
