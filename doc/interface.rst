@@ -433,7 +433,9 @@ The array reads the bank most recently filled and not yet released, from word
 0 (sample 0) on. In SIMD mode a read takes one word in every slice; in
 systolic mode a read takes one sample in slice 0, sample k being half k mod 2
 of word floor(k/2). The read pointer is not limited by the block's length:
-a read past it returns whatever the bank holds at that address. A
+a read past it returns whatever the bank holds at that address, and it wraps
+after word 255 (sample 511). It counts reads, so a change of mode between two
+releases keeps the count. A
 ``release`` returns the bank to the writer and sets the read pointer to the
 start of the other bank.
 
@@ -470,7 +472,8 @@ operation that emits nothing is never held by a full FIFO.
 
 Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
 comes first: a block that completes before its ``CSTREAM`` is accepted still
-counts.
+counts. At most eight coefficient blocks may complete ahead of their
+``CSTREAM`` words.
 
 Results and stream output
 -------------------------
@@ -481,7 +484,7 @@ earlier in bits 31:0, and results of one operation can share a beat with the
 next operation's. ``m_axis_tlast`` is set on the beat that holds the last
 result of a ``MAC`` with ``last``; if that result is in bits 31:0, the beat is
 sent at once with bits 63:32 zero. The output FIFO holds the results of eight
-operations. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and
+operations, and the packer those of a ninth. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and
 ``m_axis_tlast`` hold their last value; after ``rst_n`` they are 0.
 
 Requests on one resource
@@ -524,7 +527,8 @@ windows and SRAM contents are not cleared. The ring, its shift register and its
 shadow keep running and keep their contents.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
-handshake. The shadow register is not cleared, so the ``clk`` side keeps or
+handshake, and ``ring_update`` is ignored for two ``clk_ring`` cycles after
+it ends. The shadow register is not cleared, so the ``clk`` side keeps or
 takes only whole words. The ``clk`` domain keeps running.
 
 While ``scan_mode`` is 1, both resets are held inactive inside the array.

@@ -285,9 +285,16 @@ south pins give 8,062 um. The tiles are about 2,045 um wide, so four tiles and
 three 20 um channels take 8,240 um. With the core margins the die is about
 8,300 um wide.
 
-The height is the sum of the SRAM row (119 um), the feeder band (about 150 um),
-the tile row and the margins. The tile height follows from 68% utilization at
-RTL freeze; the trial synthesis figures below give the planned value.
+The tile's outline follows from 68% utilization of its synthesized cells:
+about 191,000 um2 of cells need 282,000 um2 of core, which at the tile width of
+2,044.8 um (4,260 sites of 0.48 um) gives a height of 166.3 um (44 rows of
+3.78 um). The channels between tiles are 19.68 um, the widest multiple of the
+0.48 um site grid within 20 um.
+
+The die height is the sum of the SRAM row (118.8 um), the feeder band, the tile
+row (166.3 um) and the margins, 446.04 um in all. The die is 8,299.68 x 446.04
+um, 3.70 mm2, well inside the 7 mm2 limit. It is lower than the plan's 650 um
+because the tiles came out at 14,000 cells, not 22,000 (see Sizes).
 
 Pins: the stream input on the west edge, the stream output on the east edge,
 the operation port, ring, scan, clocks and resets at the south centre. Each
@@ -358,21 +365,66 @@ directions, with 0 ns as the minimum delay.
      - south centre
      - 16 ns
 
+The tile's own port budgets split the flat paths that cross its edge, each
+within the 6.31 ns that a register-to-register path has at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the tile
+     - inside the tile
+     - tile SDC
+   * - switch link, tile to tile
+     - sending register to pin 1.10, channel 0.05, skew between tiles 0.15
+     - pin through the receive mux and adder to the accumulator 5.01
+     - input 1.30, output 5.21
+   * - feeds, issue, configuration, reset, scan in
+     - top register to pin 2.85, skew 0.15
+     - pin to register 3.31
+     - input 3.00
+   * - results, scan out
+     - skew 0.15, top wiring and collection 4.16
+     - register to pin 2.00
+     - output 4.31
+
+An output budget in the tile's SDC is the part of the period that lies
+outside the tile, so the switch output's 5.21 ns leaves the sending tile 1.10
+ns from its clock to the pin, and the receiving tile's 1.30 ns input delay is
+that 1.10 ns plus the channel and the skew.
+
 Sizes
 -----
+
+The plan estimated 22,000 cells a tile and 27,000 in the top. The first
+synthesis of the full-size RTL gave these counts of logic cells, without
+buffers and ties:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells planned
-     - area
+     - planned
+     - first synthesis
+     - flops
    * - ``pea_tile``
-     - 22,000 each
-     - about 0.61 mm2 at 68%
+     - 22,000
+     - 13,811
+     - 1,568
    * - ``pea_top``
      - 27,000
-     - feeder band about 1.2 mm2, SRAMs 0.94 mm2
+     - 15,067
+     - 8,077
+
+``PES_PER_TILE`` stays at 2, the top of its range, which comes nearest the
+estimate; at 1 a tile would hold about half as many cells. The design is still
+below the estimates, so the planned sizes are corrected to 14,000 cells a tile
+and 15,000 in the top. The plan's figure is 11,000 cells a PE;
+synthesis gives about 6,900, of which 784 are flops, and the top's large
+register groups (windows, output FIFO, result train) are plain flops with
+small muxes. Nothing was
+added to reach a size and no function was cut. Scan, the clock tree and timing
+repair add about 20% to the area after synthesis.
 
 Verification
 ------------
