@@ -1,0 +1,5 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth-1,4b8112e,pea_tile,synthesis,,,,,,191997,first synthesis: 13811 logic cells
+synth-1,4b8112e,pea_top,synthesis,,,,,,,first synthesis: 15067 logic cells (tiles as boxes)
+place-1,23e592d,pea_tile,global placement,-0.026,-0.026,,,,340078,die 2044.8 x 166.3 um; setup repair at placement
+place-1,23e592d,pea_top,global placement,0.080,0.000,,,,3701932,die 8299.68 x 446.04 um; against the placed tile's views
