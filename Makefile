@@ -18,4 +18,37 @@ help:
 	@echo "make early          sign-off's early checks on each placed level"
 	@echo "make ci             what CI runs"
 
+# CI: function checks of both levels, the flow at full size as far as it
+# goes, the early sign-off on each placed level, the floorplan checker and
+# the equivalence of the flow's last netlists. Every step runs; the last line
+# counts them.
+CI_STEPS := \
+  ci-function-tile ci-function-top \
+  synth place \
+  check-floorplan \
+  ci-early-tile ci-early-top \
+  tile-equiv top-equiv
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-%:
+	signoff run signoff/pea_$*.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_$*_function
+
+ci-early-tile: tile-place
+	signoff run signoff/pea_tile.toml --early $(BUILD)/tile/placed.def --out $(BUILD)/signoff/ci_tile_early
+
+ci-early-top: top-place
+	signoff run signoff/pea_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/ci_top_early
+
 include $(sort $(wildcard tools/*.mk))

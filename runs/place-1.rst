@@ -9,7 +9,7 @@ Without a repair step at placement the tile missed on two paths:
 
 - The configuration input to the switch output register, -0.67 ns.
   ``cfg_source`` arrived at 3.0 ns and went through the receive mux and the
-  40-bit add. The receive selects are now registered where they enter the
+  40-bit add. In the committed RTL the receive selects are registered where they enter the
   tile, which takes the decode off the switch path.
 - The 16 x 16 multiply into the product register, -0.24 ns, about 6.1 ns for
   the stage against the plan's 4.4 ns.
