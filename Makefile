@@ -29,7 +29,7 @@ CI_STEPS := \
   ci-early-tile ci-early-top \
   tile-equiv top-equiv
 
-.PHONY: ci $(filter ci-%,$(CI_STEPS))
+.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -42,8 +42,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function-%:
-	signoff run signoff/pea_$*.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_$*_function
+ci-function-tile:
+	signoff run signoff/pea_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_tile_function
+
+ci-function-top:
+	signoff run signoff/pea_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
 ci-early-tile: tile-place
 	signoff run signoff/pea_tile.toml --early $(BUILD)/tile/placed.def --out $(BUILD)/signoff/ci_tile_early
