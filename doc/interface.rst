@@ -368,7 +368,8 @@ to entry j in every window, entry T of window p to entry 0 of window p+1, and
 the most recently read sample into entry 0 of window 0. The sample that a shift
 takes is the one read by an earlier operation: when one operation has both
 ``read`` and ``shift``, the shift uses the previous read. The ``step`` operand
-is read after the operation's own shift. Windows are not cleared by reset.
+is read after the operation's own shift. Windows are not cleared by reset. After ``taps`` grows, the entries beyond
+the old T hold unknown values until enough shifts have filled them.
 
 For a T-tap-per-PE FIR over 8T taps, each period of T operations is::
 
@@ -443,8 +444,10 @@ Flow control
 ------------
 
 ``op_ready`` is a register. It is 0 in reset and for two to eight cycles after
-``rst_n`` rises, and so is ``s_axis_tready``. Otherwise it is 1 unless one of these holds for the word
-that would be accepted next:
+``rst_n`` rises, and so is ``s_axis_tready``. Otherwise it is 1 while the
+array could accept any word, counting the word accepted on the same edge. It
+falls, one word later at most, when one of the resources below is missing for
+some word:
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +467,12 @@ that would be accepted next:
      - the output FIFO has no entry left for it after every emitting operation
        already accepted
 
-While the array cannot accept any word, ``op_ready`` falls. While ``op_valid``
-is 1 and ``op_ready`` is 0, the array decodes the presented word, and raises
-``op_ready`` within two cycles once that word's own resources are there. So an
-operation that reads no bank is never held up by an empty bank, and an
-operation that emits nothing is never held by a full FIFO.
+While ``op_valid`` is 1 and ``op_ready`` is 0, the array decodes the presented
+word, and raises ``op_ready`` within two cycles once that word's own resources
+are there. So an operation that reads no bank is never held up by an empty
+bank, and an operation that emits nothing is never held by a full FIFO. While a
+resource stays missing, such words are accepted at one every two cycles, since
+``op_ready`` falls again after each of them.
 
 Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
 comes first: a block that completes before its ``CSTREAM`` is accepted still

@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pea_model import (  # noqa: E402
     CHAIN, PES, RX_BROADCAST, RX_EAST, RX_NORTH, RX_SOUTH, RX_WEST, SEND_SAMPLE, SEND_SUM,
     SOURCE_ACC, SOURCE_BROADCAST, SOURCE_SWITCH, SOURCE_ZERO, Config, PeaModel,
-    cload_word, cstream_word, join_complex, mac_word, nop_word, round_saturate, split_complex)
+    cload_word, cstream_word, join_complex, mac_word, neighbour, nop_word, round_saturate,
+    split_complex)
 
 # record kinds, shared with tb/pea_tb.sv
 END = 0x00
@@ -247,11 +248,12 @@ class Scenario:
         for data, last, _ in old + new:
             expect.append(record(EXP_BEAT, int(last), data))
 
-    def update_in_traffic(self, config, words, lead=8):
+    def update_in_traffic(self, config, words, lead=8, after=()):
         """A ring update taken while the operation port keeps accepting the words.
 
         The bench notes how many operations were accepted when op_ready fell, and the
         outputs must match the model with the new word taking effect right there.
+        The words in after follow under the new word in every outcome.
         """
         new = config.encode()
         base = self.ops
@@ -274,13 +276,15 @@ class Scenario:
                     model.set_config(new)
                 beats.extend(model.operation(word))
             model.set_config(new)
+            for word in after:
+                beats.extend(model.operation(word))
             if model.pending is not None:
                 raise ValueError("the outcomes must end on a whole beat")
             outcomes.append((beats, model))
         if any(model.state() != outcomes[0][1].state() for _, model in outcomes):
             raise ValueError("the outcomes leave different array state")
         self.model = outcomes[0][1]
-        for word in words:
+        for word in list(words) + list(after):
             self.add("ops", OP, 0, word)
             self.ops += 1
         expect = self.scripts["expect"]
@@ -610,7 +614,111 @@ def simd():
                              emit=emit, last=emit and index % 32 == 31, read=True,
                              release=index == 255))
     scenario.op(mac_word(entry=3, source=SOURCE_ZERO, emit=True, last=True, read=True))
+
+    rounding_band(scenario)
+    switch_bits(scenario)
     return scenario
+
+
+# accumulator values where each component starts its walk, and its step
+BAND = 1 << 39
+HALF = 1 << 14
+FULL_SCALE = 1 << 15
+WALKS = [
+    ((BAND - HALF - 2, 1), (BAND - 2, 1)),
+    ((-BAND + 2, -1), (32767 * FULL_SCALE - HALF - 2, 1)),
+    ((32767 * FULL_SCALE + HALF - 2, 1), (-32767 * FULL_SCALE - HALF + 2, -1)),
+    ((-HALF - 2, 1), (HALF - 2, 1)),
+    ((-32768 * FULL_SCALE - HALF + 2, -1), (-BAND + HALF + 1, -1)),
+    ((BAND - 3 * HALF + 7, HALF), (-BAND + 3 * HALF - 7, -HALF)),
+    ((BAND // 2 + 12345, 32767), (-BAND // 2 - 54321, -32768)),
+    ((-5 * FULL_SCALE + 3, -HALF), (BAND - 2 * FULL_SCALE - 9, FULL_SCALE - 1)),
+]
+BAND_OPS = 512
+WALK_OPS = 5
+
+
+def band_operands(start):
+    """Splits a start value into 512 large products, one medium and one small."""
+    large = max(-32768, min(32767, round(-start / (BAND_OPS * FULL_SCALE))))
+    rest = start + BAND_OPS * FULL_SCALE * large
+    small = (rest + HALF) % FULL_SCALE - HALF
+    medium = -(rest - small) // FULL_SCALE
+    if not -32768 <= medium <= 32767:
+        raise ValueError("start value out of reach")
+    return large, medium, small
+
+
+def rounding_band(scenario):
+    """Accumulates into the top rounding band, past the 40-bit wrap and to both limits.
+
+    Every PE multiplies by -1.0 (entry 0) or by the least coefficient (entry 1),
+    so that each component lands on its start value and then walks by its step.
+    """
+    model = scenario.model
+    load_files(scenario, {pe: [join_complex(-32768, 0), join_complex(1, 0)] for pe in range(PES)})
+    operands = [[], [], [], []]
+    for walks in WALKS:
+        parts = [band_operands(start) for start, _ in walks]
+        for index in range(3):
+            operands[index].append(join_complex(parts[0][index], parts[1][index]))
+        operands[3].append(join_complex(walks[0][1], walks[1][1]))
+    beats = []
+    for words in operands:
+        for column in range(4):
+            beats.append(words[column] | (words[column + 4] << 32))
+    scenario.sample_block(beats)
+    scenario.op(nop_word(release=True))
+
+    # large products, emitting on the way
+    for index in range(BAND_OPS):
+        emit = index in (0, 255, 510, 511)
+        scenario.op(mac_word(entry=0, source=SOURCE_ACC if index else SOURCE_ZERO,
+                             emit=emit, read=index == 0))
+    scenario.op(mac_word(entry=0, source=SOURCE_ACC, read=True))
+    scenario.op(mac_word(entry=1, source=SOURCE_ACC, emit=True, read=True))
+    for pe, walks in enumerate(WALKS):
+        if model.acc[pe] != tuple(start for start, _ in walks):
+            raise ValueError("PE %d missed its start value" % pe)
+
+    # the walk
+    for index in range(WALK_OPS):
+        scenario.op(mac_word(entry=1, source=SOURCE_ACC, emit=True, last=index == WALK_OPS - 1,
+                             read=index == 0, release=index == 0))
+
+
+def switch_bits(scenario):
+    """Sends sums whose low 14 bits are all ones, then all zeros, over every switch link.
+
+    The receiver adds an amount that puts its sum exactly on the rounding threshold or
+    one below it, so that a single wrong bit under 2^15 moves the result by one. The
+    sums reach 2^29, and their sign bits show as saturation. Entries 0 and 1 still hold
+    -1.0 and the least coefficient from rounding_band.
+    """
+    rng = scenario.rng
+    base = dict(mode=0, distribution=1, taps=1, enable=0xFF, emit=0xFF)
+    for row0, row1 in ((RX_SOUTH, RX_NORTH), (RX_EAST, RX_WEST), (RX_WEST, RX_EAST)):
+        config = Config(sources=rows_sources(row0, row1), **base)
+        scenario.ring_update(config)
+        for low in (HALF - 1, 0):
+            high = [[rng.randint(-16000, 16000) for _ in range(2)] for _ in range(PES)]
+            sums = [[-FULL_SCALE * value + low for value in pair] for pair in high]
+            added = []
+            for pe in range(PES):
+                other = neighbour(pe, config.sources[pe])
+                received = [0, 0] if other is None else sums[other]
+                target = HALF if low else HALF - 1
+                added.append([(target - value) % FULL_SCALE - FULL_SCALE * rng.randrange(2)
+                              for value in received])
+            beats = []
+            for values in (high, [[low, low]] * PES, added):
+                words = [join_complex(*pair) for pair in values]
+                beats.extend(words[column] | (words[column + 4] << 32) for column in range(4))
+            scenario.sample_block(beats)
+            scenario.op(mac_word(entry=0, source=SOURCE_ZERO, read=True))
+            scenario.op(mac_word(entry=1, source=SOURCE_ACC, send=SEND_SUM, read=True))
+            scenario.op(mac_word(entry=1, source=SOURCE_SWITCH, emit=True, last=True, read=True,
+                                 release=True))
 
 
 def ring():
@@ -632,6 +740,14 @@ def ring():
     words.append(mac_word(entry=0, source=SOURCE_ACC, emit=True, last=True))
     words.append(mac_word(entry=1, source=SOURCE_ZERO, send=SEND_SUM))
     scenario.update_in_traffic(Config(emit=0xFF, sources=[RX_EAST] * 8, **base), words)
+
+    # emit and enable masks changed in traffic, two results an operation so that the
+    # FIFO never holds op_ready low; PE 7 joins and every PE then restarts its sum
+    scenario.ring_update(Config(emit=0x81, sources=[RX_EAST] * 8, **dict(base, enable=0x7F)))
+    words = [mac_word(entry=index % 5, source=SOURCE_ZERO, emit=index >= 12, last=True)
+             for index in range(40)]
+    scenario.update_in_traffic(Config(emit=0x18, sources=[RX_EAST] * 8, **base), words,
+                               after=[mac_word(entry=0, source=SOURCE_ZERO, send=SEND_SUM)])
 
     # mode change to the systolic ring through PE(1,0) -> PE(0,0)
     scenario.ring_update(fir_config(5, 0xFF, 0x11, 0, ring=True))
@@ -668,6 +784,19 @@ def ring():
         scenario.op(mac_word(entry=0, source=SOURCE_SWITCH, send=SEND_SUM, emit=True,
                              last=period % 4 == 3, read=read, release=read and period == 18,
                              shift=True, step=0))
+
+    # SIMD to systolic in traffic: the sample operand moves from the read word to the
+    # windows, whose entries 0 and 1 the last filter left known. The shift in SIMD mode
+    # must leave them alone, and both banks are full while the port drains.
+    scenario.ring_update(Config(mode=0, distribution=0, taps=5, enable=0xFF, emit=0x81,
+                                sources=[RX_EAST] * 8))
+    scenario.sample_block(random_beats(rng, 4))
+    scenario.sample_block(random_beats(rng, 4))
+    scenario.op(nop_word(read=True, shift=True))
+    words = [mac_word(entry=index % 5, source=SOURCE_ZERO, emit=index >= 12, last=True,
+                      step=index % 2) for index in range(40)]
+    scenario.update_in_traffic(fir_config(5, 0xFF, 0x81, 0), words,
+                               after=[mac_word(entry=0, source=SOURCE_ZERO, send=SEND_SUM)])
     return scenario
 
 
@@ -687,6 +816,25 @@ def backpressure():
         scenario.op(mac_word(entry=index % 3, source=index % 4, send=1 + index % 2,
                              emit=index % 3 != 1, last=index % 5 == 4 or index == 39,
                              read=True, release=index == 39))
+
+    # Coefficient blocks offered at every point of a burst of loads, with gaps on both
+    # ports. The loads in the burst read the upper half, which the blocks leave alone,
+    # and the load after each CSTREAM waits for its block.
+    scenario.cstream(random_beats(rng, 128))
+    for round_index in range(6):
+        first = scenario.ops
+        for index in range(6):
+            scenario.op(cload_word(128 + rng.randrange(128), rng.randrange(8), 1 + index % 3))
+        beats = random_beats(rng, 4 + 4 * round_index)
+        scenario.add("stream", WAIT_OPS, 0, first + round_index)
+        scenario.beat_records(beats, 1, True, True, True, 0, None)
+        scenario.model.coef_block(beats)
+        scenario.op(cstream_word())
+        scenario.op(cload_word(rng.randrange(2 * len(beats)), round_index, 3))
+    scenario.sample_block(random_beats(rng, 8), noisy_user=True)
+    for index in range(8):
+        scenario.op(mac_word(entry=index, source=SOURCE_ZERO if index % 2 else SOURCE_ACC,
+                             emit=True, last=index % 2 == 1, read=True, release=index == 7))
     return scenario
 
 
@@ -758,6 +906,91 @@ def coef():
                              send=SEND_SAMPLE, emit=True, read=True, release=release))
     for index in range(5):
         scenario.op(mac_word(entry=index + 2, source=SOURCE_ACC, emit=True, last=index == 4))
+
+    # A coefficient block offered while loads are in flight. The first four loads were
+    # accepted before the block was offered and read words that it overwrites, so they
+    # must see the old words. The later ones and the block's CSTREAM race with the
+    # block, and those loads read other words.
+    first = scenario.ops
+    for entry in range(4):
+        scenario.op(cload_word(3 * entry + 2, entry, 3))
+    beats = random_beats(rng, 8)
+    scenario.add("stream", WAIT_OPS, 0, first + 4)
+    scenario.add("stream", WAIT_MARK, RING, scenario.ring_marks)
+    scenario.beat_records(beats, 1, True, True, False, 0, None)
+    scenario.model.coef_block(beats)
+    for index in range(12):
+        scenario.op(cload_word(40 + 7 * index, 4 + index % 4, 3))
+        if index == 1:
+            scenario.op(cstream_word())
+    scenario.sample_block(random_beats(rng, 4))
+    for index in range(2):
+        scenario.op(mac_word(entry=index, source=SOURCE_ZERO, emit=True, read=True))
+        scenario.op(mac_word(entry=index + 2, source=SOURCE_ACC, emit=True))
+        scenario.op(mac_word(entry=index + 4, source=SOURCE_ACC, emit=True))
+        scenario.op(mac_word(entry=index + 6, source=SOURCE_ACC, emit=True, last=True))
+
+    # loads from the new block wait for it
+    for entry in range(4):
+        scenario.op(cload_word(15 - 2 * entry, entry, 3))
+    for index in range(4):
+        scenario.op(mac_word(entry=index, source=SOURCE_ZERO, emit=True, last=index == 3,
+                             read=index == 0, release=index == 3))
+
+    # a coefficient block that arrives while a transfer of the same word drains the port
+    scenario.ring_shift(scenario.model.config.encode())
+    scenario.add("ring", WAIT_OPS, 0, scenario.ops + 8)
+    scenario.add("ring", UPDATE)
+    scenario.add("ring", MARK)
+    scenario.ring_marks += 1
+    scenario.add("ring", SETTLE, 1, SETTLE_RING_CYCLES)
+    beats = random_beats(rng, 6)
+    scenario.add("stream", WAIT_MARK, RING, scenario.ring_marks)
+    scenario.beat_records(beats, 1, True, True, False, 0, None)
+    scenario.model.coef_block(beats)
+    for index in range(60):
+        scenario.op(mac_word(entry=index % 8, source=SOURCE_ACC, send=SEND_SUM))
+    scenario.op(cstream_word())
+    scenario.op(cload_word(7, 2, 3))
+    scenario.sample_block(random_beats(rng, 2))
+    scenario.op(mac_word(entry=2, source=SOURCE_ACC, emit=True, last=True, read=True,
+                         release=True))
+
+    # CSTREAM and its block at every offset from each other, each followed by a load
+    # from the block
+    for offset in range(-12, 13):
+        beats = random_beats(rng, 1 + offset % 3)
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        scenario.stream_delay(max(0, offset))
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        for _ in range(-offset):
+            scenario.op(nop_word())
+        if offset < 0:
+            scenario.model.coef_block(beats)
+        scenario.op(cstream_word())
+        if offset >= 0:
+            scenario.model.coef_block(beats)
+        scenario.op(cload_word(offset % 2, (offset + 12) % 8, 3))
+    scenario.sample_block(random_beats(rng, 1))
+    for entry in range(8):
+        scenario.op(mac_word(entry=entry, source=SOURCE_ACC, emit=True, last=entry == 7,
+                             read=entry == 0, release=entry == 7))
+
+    # loads pass over disabled PEs, whose entries hold
+    config = scenario.model.config.copy()
+    for address, enable in ((200, 0x96), (210, 0x69)):
+        config.enable = enable
+        scenario.ring_update(config)
+        scenario.op(cload_word(address, 0, 3))
+        scenario.op(cload_word(address + 1, 1, 1))
+        scenario.op(cload_word(address + 2, 2, 2))
+        scenario.op(cload_word(address + 3, 3, 0))
+    config.enable = 0xFF
+    scenario.ring_update(config)
+    scenario.sample_block(random_beats(rng, 1))
+    for entry in range(4):
+        scenario.op(mac_word(entry=entry, source=SOURCE_ZERO, emit=True, last=entry == 3,
+                             read=entry == 0, release=entry == 3))
     return scenario
 
 
@@ -820,6 +1053,24 @@ def reset_core():
     samples = [random_word(rng) for _ in range(64)]
     scenario.sample_block(beats_of(samples))
     fir_periods(scenario, taps, 64, 0, 8, release_at=62, reads=63)
+
+    # a reset while every operation reads, then a word that needs nothing in the first
+    # cycle after it, and reads that must start again at word 0 of bank 0
+    scenario.ring_update(Config(mode=0, distribution=0, taps=taps, enable=0xFF, emit=0xFF,
+                                sources=[RX_WEST] * 8))
+    scenario.sample_block(random_beats(rng, 256))
+    start = scenario.ops
+    for index in range(200):
+        scenario.op(mac_word(entry=index % 5, source=SOURCE_ACC if index % 4 else SOURCE_ZERO,
+                             emit=index % 8 == 7, last=index % 16 == 15, read=True,
+                             release=index == 199))
+    scenario.core_reset(start + 100, scenario.beats, 2)
+    scenario.op(mac_word(entry=0, source=SOURCE_ZERO))
+    scenario.ring_apply()
+    scenario.sample_block(random_beats(rng, 8))
+    for index in range(8):
+        scenario.op(mac_word(entry=index % 5, source=SOURCE_ZERO if index % 2 else SOURCE_ACC,
+                             emit=True, last=index == 7, read=True, release=index == 7))
     return scenario
 
 

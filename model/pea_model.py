@@ -299,6 +299,8 @@ class PeaModel:
             carry = self.read_sample if position == 0 else self.windows[position - 1][taps]
             window[1:taps + 1] = window[0:taps]
             window[0] = carry
+            # entries past T are not part of the window, so a later, longer T finds them open
+            window[taps + 1:] = [None] * (ENTRIES - taps)
 
     def sample_operand(self, pe, step):
         if self.config.mode == 1:

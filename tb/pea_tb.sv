@@ -49,6 +49,7 @@ module pea_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int READY_LOW_MIN = 2;
   localparam int READY_LOW_MAX = 8;
+  localparam int READY_DECODE_CYCLES = 2;
 
   typedef logic [79:0] record_t;
 
@@ -134,6 +135,8 @@ module pea_tb;
   bit ready_low_seen = 1'b0;
   bit boundary_watch = 1'b0;
   int boundary = -1;
+  int boundary_low = 0;
+  int boundary_candidate = 0;
   bit ready_upper_bound = 1'b1;
 
   int op_index = 1;
@@ -633,9 +636,19 @@ module pea_tb;
         end
       end
       reset_before = !rst_n;
-      if (boundary_watch && op_ready !== 1'b1) begin
-        boundary = ops_accepted;
-        boundary_watch = 1'b0;
+      // The transfer holds op_ready low through the drain. A low of one or two cycles
+      // is the port decoding the presented word, so it does not mark the boundary.
+      if (boundary_watch && op_ready === 1'b1) begin
+        boundary_low = 0;
+      end else if (boundary_watch) begin
+        if (boundary_low == 0) begin
+          boundary_candidate = ops_accepted;
+        end
+        boundary_low++;
+        if (boundary_low > READY_DECODE_CYCLES) begin
+          boundary = boundary_candidate;
+          boundary_watch = 1'b0;
+        end
       end
       if (transfer_watch && op_ready !== 1'b1) begin
         ready_low_seen = 1'b1;
@@ -774,6 +787,7 @@ module pea_tb;
           // aux 2 notes the operation count at which op_ready falls for this transfer
           if (aux_of(value) == 8'd2) begin
             boundary = -1;
+            boundary_low = 0;
             boundary_watch = 1'b1;
           end
           // aux 1 resets the ring 1 ns after the edge that takes the update
