@@ -440,3 +440,60 @@ scan shift through every chain, a four-state simulation in which no control
 output is unknown after reset, flat timing across the hierarchy, clock
 insertion and skew over all flops and SRAM clock pins, tile utilization and
 channel width, and the three power ratios.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - 40-tap systolic FIR, T = 5, over three 512-sample blocks, bit-exact,
+       ``cycles_per_output`` exactly 5, exact count and order of outputs
+   * - ``half``
+     - the same load with four PEs disabled (power activity)
+   * - ``idle``
+     - configured array, clock running, no traffic (power activity)
+   * - ``simd``
+     - SIMD exchange across every link and tile edge, send sample, broadcast,
+       a butterfly stage, all eight PEs emitting back to back under output
+       stalls, the rounding band and both saturation limits
+   * - ``ring``
+     - the serpentine chain with the ring's return, bit-exact; configuration
+       and mode changes between and under operations
+   * - ``backpressure``
+     - random stalls on all three interfaces (two seeds)
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic and during a transfer, then an access on
+       each port in the first cycle after it
+   * - ``reset_ring``
+     - ``rst_ring_n`` alone in mid-traffic and during transfers; old or whole
+       new configuration, then an access in the first cycle after it
+   * - ``coef``
+     - a coefficient block and a distribution change armed in mid-block,
+       ``CLOAD`` waiting for its block, blocks against loads in flight, a
+       ``CSTREAM`` after reset with both banks empty, the drain of a burst
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are listed so that nobody takes them as covered.
+
+- Six mutants of the default draw survive at both levels together and change
+  nothing at the ports: the coefficient wrapper's read enable during a write
+  (no write falls between a ``CLOAD``'s read and its execution), the missing
+  reset of ``decoded_read`` in the port, the two-cycle settle after a
+  configuration takes effect (the interface gives no time for ``op_ready``'s
+  rise), and the missing resets of the tile's pipeline valid bits (every
+  reset lasts at least two clock edges inside the tile with the PE clocks
+  running, so the bits reload from cleared stages).
+- With ``--seed 2`` a control mutant in ``op_ready``'s "both banks full during
+  a transfer" term survives without a test.
+- One branch of the port (``if (!coef_request)``, its else arm) is not
+  reached.
+- Whether a ring reset cancels a transfer or lets it complete depends on the
+  RTL's timing; the cancel path was reached, but no run forces it.
+- The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
+  simulation covers the chains.
