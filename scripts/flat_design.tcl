@@ -1,0 +1,79 @@
+# pea_top linked flat with its four tiles, at one corner and in one mode
+
+foreach name {PEA_ROOT PEA_LIBS PEA_MODE PEA_TOP_NETLIST PEA_TILE_NETLIST} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 2
+    }
+}
+foreach path [concat $::env(PEA_LIBS) $::env(PEA_TOP_NETLIST) $::env(PEA_TILE_NETLIST)] {
+    if {![file readable $path]} {
+        puts "FAIL  missing $path"
+        exit 2
+    }
+}
+
+foreach lib $::env(PEA_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(PEA_TILE_NETLIST)
+read_verilog $::env(PEA_TOP_NETLIST)
+link_design pea_top
+
+set tiles {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "pea_tile"} {
+        lappend tiles [get_full_name $cell]
+    }
+}
+if {[llength $tiles] != 4} {
+    puts "FAIL  the top holds [llength $tiles] tiles, not 4"
+    exit 2
+}
+
+# parasitics, one file a level
+set parasitics 0
+if {[info exists ::env(PEA_TOP_SPEF)] && $::env(PEA_TOP_SPEF) ne ""} {
+    read_spef $::env(PEA_TOP_SPEF)
+    foreach tile $tiles {
+        read_spef -path $tile $::env(PEA_TILE_SPEF)
+    }
+    set parasitics 1
+
+    # The levels' networks must join at the tile pins, or nets that cross an
+    # edge would be timed on half their wire.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        puts "FAIL  unreadable parasitics report: $annotation"
+        exit 2
+    }
+    if {$partial > 0 || $unannotated > 10} {
+        puts "FAIL  parasitics: $unannotated drivers without and $partial with part of their network"
+        puts $annotation
+        exit 2
+    }
+    puts "note  parasitics: $unannotated drivers without a network"
+}
+
+# The constraints measure port budgets from the tree's mean arrival once a
+# tree is built, so they are read after the clocks are propagated.
+set clock_tree [expr {[info exists ::env(PEA_CLOCK_TREE)] && $::env(PEA_CLOCK_TREE)}]
+if {$clock_tree} {
+    set ::clock_tree_built 1
+}
+source $::env(PEA_ROOT)/flow/pea_top.sdc
+if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+}
+
+set corner_name [expr {[info exists ::env(PEA_CORNER)] ? $::env(PEA_CORNER) : ""}]
+set design_note [format "%s, %s corner, %s, %s" $::env(PEA_MODE) $corner_name \
+    [expr {$parasitics ? "extracted parasitics" : "no parasitics"}] \
+    [expr {$clock_tree ? "propagated clocks" : "ideal clocks"}]]
+
+# A fault, for the test that the check catches one
+if {[info exists ::env(PEA_FAULT)] && $::env(PEA_FAULT) ne ""} {
+    puts "note  fault applied: $::env(PEA_FAULT)"
+    source $::env(PEA_FAULT)
+}

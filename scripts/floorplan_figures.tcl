@@ -1,0 +1,89 @@
+# Tile utilization, or the channels between the tiles of the top, from a DEF
+
+foreach name {PEA_DEF PEA_LEFS PEA_ROLE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 2
+    }
+}
+foreach path [concat $::env(PEA_LEFS) $::env(PEA_DEF)] {
+    if {![file readable $path]} {
+        puts "FAIL  missing $path"
+        exit 2
+    }
+}
+foreach lef $::env(PEA_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PEA_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set role $::env(PEA_ROLE)
+set source [file tail $::env(PEA_DEF)]
+
+if {[info exists ::env(PEA_FAULT)] && $::env(PEA_FAULT) ne ""} {
+    puts "note  fault applied: $::env(PEA_FAULT)"
+    source $::env(PEA_FAULT)
+}
+
+if {$role eq "top"} {
+    set limit $::env(PEA_CHANNEL_LIMIT)
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "pea_tile"} {
+            set box [$inst getBBox]
+            lappend tiles [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}] \
+                [expr {[$box yMin] / $dbu}] [$inst getName]]
+        }
+    }
+    if {[llength $tiles] != 4} {
+        puts "FAIL  channels: $source holds [llength $tiles] tiles, not 4"
+        exit 1
+    }
+    set tiles [lsort -real -index 0 $tiles]
+    set failures 0
+    foreach west [lrange $tiles 0 end-1] east [lrange $tiles 1 end] {
+        set width [expr {[lindex $east 0] - [lindex $west 1]}]
+        set good [expr {$width > 0 && $width <= $limit && [lindex $east 2] == [lindex $west 2]}]
+        incr failures [expr {!$good}]
+        puts [format "%s  channel %s to %s: %.2f um (at most %.0f um)%s" [expr {$good ? "pass" : "FAIL"}] \
+            [lindex $west 3] [lindex $east 3] $width $limit \
+            [expr {[lindex $east 2] == [lindex $west 2] ? "" : ", tiles not in one row"}]]
+    }
+    puts "[expr {$failures ? "FAIL" : "PASS"}]  channels between tiles ($source)"
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# Standard cells over the core, without fill, decap and tap cells
+set area 0.0
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNATIE}
+        || [regexp {_(fill|decap)_} [$master getName]]} {
+        continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    incr count
+}
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+set utilization [expr {$area / ($core_width * $core_height)}]
+set rows [llength [$block getRows]]
+set row_height [expr {$core_height / max(1, $rows)}]
+set summary [format "%d cells, %.0f um2 in a core of %.2f x %.2f um (%d rows): %.1f%%" \
+    $count $area $core_width $core_height $rows [expr {100 * $utilization}]]
+
+if {$role eq "floorplan"} {
+    # The outline is the fewest whole rows that hold the cells at the target,
+    # so the utilization lies within one row's share below it.
+    set target $::env(PEA_UTILIZATION)
+    set one_row_fewer [expr {$area / ($core_width * ($core_height - $row_height))}]
+    set good [expr {$utilization <= $target + 1e-6 && $one_row_fewer > $target}]
+    puts [format "%s  tile utilization at floorplan (%s): %s, target %.0f%% (one row fewer: %.1f%%)" \
+        [expr {$good ? "PASS" : "FAIL"}] $source $summary [expr {100 * $target}] [expr {100 * $one_row_fewer}]]
+    exit [expr {$good ? 0 : 1}]
+}
+puts "INFO  tile utilization ($source): $summary"

@@ -1,0 +1,38 @@
+# Power of pea_top, flat with its tiles, from the activity of one bench run
+
+source [file dirname [info script]]/flat_design.tcl
+
+set run $::env(PEA_RUN)
+if {![file readable $::env(PEA_ACTIVITY)]} {
+    puts "FAIL  missing activity $::env(PEA_ACTIVITY)"
+    exit 2
+}
+read_saif -scope $::env(PEA_ACTIVITY_SCOPE) $::env(PEA_ACTIVITY)
+
+# Every pin must take its activity from the run, clock pins included, or
+# stopped clocks would count as running.
+with_output_to_variable annotation { report_activity_annotation }
+if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+    puts "FAIL  unreadable annotation report: $annotation"
+    exit 2
+}
+set share [expr {100.0 * $annotated / max(1, $annotated + $missing)}]
+if {$share < 95.0} {
+    puts [format "FAIL  %s: only %.1f%% of pins have activity from the run" $run $share]
+    exit 2
+}
+
+report_power -digits 4
+
+# total, sequential, combinational, clock, macro, pad: internal, switching,
+# leakage and total of each
+set figures [sta::design_power [sta::cmd_scene]]
+if {[llength $figures] != 24} {
+    puts "FAIL  unexpected power figures: $figures"
+    exit 2
+}
+set milliwatts [lmap index {3 7 11 15 19 23} { expr {1000.0 * [lindex $figures $index]} }]
+lassign $milliwatts total sequential combinational clock macro pad
+set cells [expr {$total - $macro - $pad}]
+puts [format "POWER %s cells %.4f sequential %.4f combinational %.4f clock %.4f macros %.4f annotated %.1f" \
+    $run $cells $sequential $combinational $clock $macro $share]
