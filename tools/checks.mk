@@ -1,0 +1,317 @@
+# The project's own checks, of what sign-off does not measure
+
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS := $(CHECK_ROOT)/build/checks
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= python3
+
+CHECK_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+CHECK_SRAM_DIR := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+CHECK_STA = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_ODB = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_POPPY = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECKS)/poppy
+
+# Liberty by corner: cells, then the memories
+check_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(sram)_$(2).lib)
+CHECK_LIBS_slow := $(call check_libs,slow_1p08V_125C,slow_1p08V_125C)
+CHECK_LIBS_fast := $(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+CHECK_LIBS_typ := $(call check_libs,typ_1p20V_25C,typ_1p20V_25C)
+
+CHECK_TILE_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_TOP_LEFS := $(CHECK_TILE_LEFS) $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef) \
+	$(CHECK_ROOT)/build/tile/views/pea_tile.lef
+
+CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/verilog/$(sram).v) \
+	$(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Layout of each level: routed once the flow has written its final DEF,
+# else placed. The flat checks and parasitics need both levels routed.
+# CHECK_TILE_STAGE=placed and the like on the command line force a stage.
+CHECK_TILE_RESULTS := $(CHECK_ROOT)/build/tile/orfs/results/ihp-sg13g2/pea_tile/base
+CHECK_TOP_RESULTS := $(CHECK_ROOT)/build/top/orfs/results/ihp-sg13g2/pea_top/base
+CHECK_TILE_STAGE ?= $(if $(wildcard $(CHECK_TILE_RESULTS)/6_final.def),routed,placed)
+CHECK_TOP_STAGE ?= $(if $(wildcard $(CHECK_TOP_RESULTS)/6_final.def),routed,placed)
+CHECK_STAGE := $(if $(filter routed-routed,$(CHECK_TILE_STAGE)-$(CHECK_TOP_STAGE)),routed,placed)
+CHECK_LAYOUT := tile_$(CHECK_TILE_STAGE)_top_$(CHECK_TOP_STAGE)
+
+ifeq ($(CHECK_TILE_STAGE),routed)
+CHECK_TILE_DEF := $(CHECK_TILE_RESULTS)/6_final.def
+else
+CHECK_TILE_DEF := $(CHECK_ROOT)/build/tile/placed.def
+endif
+ifeq ($(CHECK_TOP_STAGE),routed)
+CHECK_TOP_DEF := $(CHECK_TOP_RESULTS)/6_final.def
+else
+CHECK_TOP_DEF := $(CHECK_ROOT)/build/top/placed.def
+endif
+CHECK_TILE_NETLIST := $(CHECKS)/netlists/pea_tile_$(CHECK_TILE_STAGE).v
+CHECK_TOP_NETLIST := $(CHECKS)/netlists/pea_top_$(CHECK_TOP_STAGE).v
+CHECK_NETLISTS := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+
+ifeq ($(CHECK_STAGE),routed)
+CHECK_CLOCK_TREE := 1
+check_spef = $(CHECKS)/parasitics/pea_$(1)_$(2).spef
+else
+CHECK_CLOCK_TREE := 0
+check_spef =
+endif
+
+# Files that the checks derive from the layout are made by a make that reads
+# this file alone, so that a check never starts a stage of the flow: a
+# missing layout file fails the check instead.
+CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(CHECK_ROOT)/tools/checks.mk \
+	CHECK_TILE_STAGE=$(CHECK_TILE_STAGE) CHECK_TOP_STAGE=$(CHECK_TOP_STAGE)
+
+# a fault for the checks to catch, from tests/cases/checks, and the folder
+# of the results (build/checks/own, or build/checks/bad for faults)
+CHECK_FAULT ?=
+CHECK_FAULT_PATH = $(if $(CHECK_FAULT),$(CHECK_ROOT)/$(CHECK_FAULT))
+CHECK_RUN ?= own
+CHECK_OUT := $(CHECKS)/$(CHECK_RUN)
+
+.PHONY: own-checks own-checks-bad check-flat-timing check-clock-tree check-utilization check-power \
+	check-x check-scan
+
+# Netlists are written from each level's DEF, since the flow's own final
+# netlist leaves out the antenna diodes that its parasitics name.
+$(CHECKS)/netlists/pea_tile_$(CHECK_TILE_STAGE).v: $(CHECK_TILE_DEF)
+	@mkdir -p $(@D)
+	PEA_LEFS="$(CHECK_TILE_LEFS)" PEA_DEF=$< PEA_NETLIST=$@ $(CHECK_ODB) $(CHECK_ROOT)/scripts/write_netlist.tcl \
+		> $@.log 2>&1 || (tail -20 $@.log; false)
+
+$(CHECKS)/netlists/pea_top_$(CHECK_TOP_STAGE).v: $(CHECK_TOP_DEF)
+	@mkdir -p $(@D)
+	PEA_LEFS="$(CHECK_TOP_LEFS)" PEA_DEF=$< PEA_NETLIST=$@ $(CHECK_ODB) $(CHECK_ROOT)/scripts/write_netlist.tcl \
+		> $@.log 2>&1 || (tail -20 $@.log; false)
+
+# The kit has one set of extraction rules. The slow and fast corners take
+# its capacitance 11% up and down, as the sign-off timing does with them.
+CHECK_RC_slow := 1.11
+CHECK_RC_fast := 0.89
+CHECK_RC_typ := 1.0
+
+$(CHECKS)/parasitics/pea_tile_%.spef: $(CHECK_TILE_RESULTS)/6_final.spef
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_$*) $< $@
+
+$(CHECKS)/parasitics/pea_top_%.spef: $(CHECK_TOP_RESULTS)/6_final.spef
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_$*) $< $@
+
+# $(call check_env,MODE,CORNER): the flat design's settings for a session
+check_env = PEA_ROOT=$(CHECK_ROOT) PEA_MODE=$(1) PEA_CORNER=$(2) PEA_LIBS="$(CHECK_LIBS_$(2))" \
+	PEA_TOP_NETLIST=$(CHECK_TOP_NETLIST) PEA_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	PEA_TOP_SPEF=$(call check_spef,top,$(2)) PEA_TILE_SPEF=$(call check_spef,tile,$(2)) \
+	PEA_CLOCK_TREE=$(CHECK_CLOCK_TREE) PEA_FAULT=$(CHECK_FAULT_PATH)
+
+# $(call check_verdict,LOG): the log's verdict lines, or a failure if it has none
+check_verdict = grep -E '^(PASS|FAIL|INFO|pass|info|note) ' $(1) || { echo "FAIL  no verdict in $(1)"; false; }
+
+# The layout must be routed for a check that is judged on parasitics and the
+# clock tree; on the placed one it shows its figures and fails.
+check_routed = { test $(CHECK_TILE_DEF) -nt $(CHECK_TOP_DEF) && echo "note  the tile was laid out after the top" || true; }; \
+	test "$(CHECK_STAGE)" = routed || { echo "FAIL  $(1) needs both levels routed (tile $(CHECK_TILE_STAGE), top $(CHECK_TOP_STAGE))"; false; }
+
+# flat timing, both modes at both corners
+CHECK_TIMING_INPUTS = $(CHECK_NETLISTS) $(foreach corner,slow fast,$(call check_spef,tile,$(corner)) $(call check_spef,top,$(corner)))
+
+check-flat-timing:
+	@$(CHECK_MAKE) $(CHECK_TIMING_INPUTS)
+	@mkdir -p $(CHECK_OUT)/flat_timing
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+		$(call check_env,$(mode),$(corner)) $(CHECK_STA) $(CHECK_ROOT)/scripts/flat_timing.tcl \
+			> $(CHECK_OUT)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
+		$(call check_verdict,$(CHECK_OUT)/flat_timing/$(mode)_$(corner).log) || failed=1;)) \
+	$(call check_routed,flat timing) || failed=1; \
+	test $$failed -eq 0 && echo "PASS  flat timing" || { echo "FAIL  flat timing (logs in $(CHECK_OUT)/flat_timing)"; false; }
+
+# clock insertion and skew, judged at the slow corner and shown at the fast one
+CHECK_INSERTION_NS := 5.1
+CHECK_SKEW_NS := 0.7
+
+check-clock-tree:
+	@$(CHECK_MAKE) $(CHECK_TIMING_INPUTS)
+	@mkdir -p $(CHECK_OUT)/clock_tree
+	@failed=0; \
+	$(foreach corner,slow fast, \
+		PEA_JUDGED=$(if $(filter slow,$(corner)),1,0) PEA_INSERTION_LIMIT=$(CHECK_INSERTION_NS) \
+		PEA_SKEW_LIMIT=$(CHECK_SKEW_NS) $(call check_env,func,$(corner)) $(CHECK_STA) \
+			$(CHECK_ROOT)/scripts/clock_tree.tcl > $(CHECK_OUT)/clock_tree/$(corner).log 2>&1 || failed=1; \
+		$(call check_verdict,$(CHECK_OUT)/clock_tree/$(corner).log) || failed=1;) \
+	$(call check_routed,the clock tree check) || failed=1; \
+	test $$failed -eq 0 && echo "PASS  clock tree" || { echo "FAIL  clock tree (logs in $(CHECK_OUT)/clock_tree)"; false; }
+
+# tile utilization at floorplan and now, channels between the tiles
+CHECK_UTILIZATION := 0.68
+CHECK_CHANNEL_UM := 20
+CHECK_TILE_FLOORPLAN_DEF := $(CHECK_ROOT)/build/tile/def/2_floorplan.def
+
+check-utilization:
+	@$(CHECK_MAKE) $(CHECK_TILE_FLOORPLAN_DEF) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECK_OUT)/utilization
+	@failed=0; \
+	PEA_ROLE=floorplan PEA_DEF=$(CHECK_TILE_FLOORPLAN_DEF) PEA_LEFS="$(CHECK_TILE_LEFS)" \
+		PEA_UTILIZATION=$(CHECK_UTILIZATION) $(CHECK_ODB) $(CHECK_ROOT)/scripts/floorplan_figures.tcl \
+		> $(CHECK_OUT)/utilization/tile_floorplan.log 2>&1 || failed=1; \
+	$(call check_verdict,$(CHECK_OUT)/utilization/tile_floorplan.log) || failed=1; \
+	PEA_ROLE=final PEA_DEF=$(CHECK_TILE_DEF) PEA_LEFS="$(CHECK_TILE_LEFS)" \
+		$(CHECK_ODB) $(CHECK_ROOT)/scripts/floorplan_figures.tcl > $(CHECK_OUT)/utilization/tile.log 2>&1 || failed=1; \
+	$(call check_verdict,$(CHECK_OUT)/utilization/tile.log) || failed=1; \
+	PEA_ROLE=top PEA_DEF=$(CHECK_TOP_DEF) PEA_LEFS="$(CHECK_TOP_LEFS)" PEA_CHANNEL_LIMIT=$(CHECK_CHANNEL_UM) \
+		PEA_FAULT=$(CHECK_FAULT_PATH) $(CHECK_ODB) $(CHECK_ROOT)/scripts/floorplan_figures.tcl \
+		> $(CHECK_OUT)/utilization/top.log 2>&1 || failed=1; \
+	$(call check_verdict,$(CHECK_OUT)/utilization/top.log) || failed=1; \
+	test $$failed -eq 0 && echo "PASS  utilization and channels" \
+		|| { echo "FAIL  utilization and channels (logs in $(CHECK_OUT)/utilization)"; false; }
+
+# zero-delay models of the cells the netlists use, for every gate-level run
+CHECK_CELL_LIBERTY := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_ALL_LIBERTY := $(CHECK_LIBS_typ)
+
+$(CHECKS)/$(CHECK_LAYOUT)/cells.v: $(CHECK_NETLISTS) $(CHECK_ROOT)/scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/cell_models.py --liberty $(CHECK_CELL_LIBERTY) \
+		$(foreach sram,$(CHECK_SRAMS),--skip $(sram)) --output $@ $(CHECK_NETLISTS)
+
+# netlists for the simulators, with their names made unique
+CHECK_TILE_SIM := $(CHECKS)/$(CHECK_LAYOUT)/pea_tile_sim.v
+CHECK_TOP_SIM := $(CHECKS)/$(CHECK_LAYOUT)/pea_top_sim.v
+
+$(CHECK_TILE_SIM): $(CHECK_TILE_NETLIST) $(CHECK_ROOT)/scripts/sim_netlist.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/sim_netlist.py $< $@
+
+$(CHECK_TOP_SIM): $(CHECK_TOP_NETLIST) $(CHECK_ROOT)/scripts/sim_netlist.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/sim_netlist.py $< $@
+
+CHECK_GATE_SOURCES = $(CHECKS)/$(CHECK_LAYOUT)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_TILE_SIM) $(CHECK_TOP_SIM)
+
+# power at idle, half and full load, and the gated share of each level's flops
+CHECK_POWER_RUNS ?= idle=test=idle half=test=half full=test=workload
+CHECK_BENCH_PERIOD_NS := 6.51
+CHECK_IDLE_PCT := 15
+CHECK_HALF_PCT := 70
+CHECK_GATED_PCT := 90
+CHECK_GATING_FAULT ?=
+CHECK_GATING_EDIT = $(if $(CHECK_GATING_FAULT),sed -f $(CHECK_ROOT)/$(CHECK_GATING_FAULT),cat)
+CHECK_POWER_SIM := $(CHECKS)/$(CHECK_LAYOUT)/power_sim/pea_power_dump
+
+$(CHECK_POWER_SIM): $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROOT)/scripts/power_dump.sv
+	@mkdir -p $(@D)
+	@echo "building the bench on the netlists ($(CHECK_LAYOUT)) with activity dumps (several minutes)"
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+		+define+FUNCTIONAL --top-module pea_power_dump -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+		-Mdir $(@D) -o $(@F) $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROOT)/scripts/power_dump.sv \
+		> $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+check-power:
+	@$(CHECK_MAKE) $(CHECK_NETLISTS) $(call check_spef,tile,typ) $(call check_spef,top,typ) $(CHECK_POWER_SIM)
+	@mkdir -p $(CHECK_OUT)/power
+	@failed=0; \
+	cd $(CHECK_ROOT) && $(call check_env,func,typ) $(CHECK_PYTHON) scripts/power_check.py \
+		--simulation $(CHECK_POWER_SIM) --sta "$(CHECK_STA) $(CHECK_ROOT)/scripts/power.tcl" \
+		--scope pea_power_dump/bench/dut --period-ns $(CHECK_BENCH_PERIOD_NS) --folder $(CHECK_OUT)/power \
+		$(foreach run,$(CHECK_POWER_RUNS),--run $(run)) --idle-limit $(CHECK_IDLE_PCT) \
+		--half-limit $(CHECK_HALF_PCT) || failed=1; \
+	$(CHECK_GATING_EDIT) $(CHECK_TILE_NETLIST) > $(CHECK_OUT)/power/pea_tile_gating.v; \
+	$(CHECK_GATING_EDIT) $(CHECK_TOP_NETLIST) > $(CHECK_OUT)/power/pea_top_gating.v; \
+	$(CHECK_PYTHON) scripts/clock_gating.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
+		--level pea_tile --level pea_top --minimum $(CHECK_GATED_PCT) \
+		$(CHECK_OUT)/power/pea_tile_gating.v $(CHECK_OUT)/power/pea_top_gating.v || failed=1; \
+	echo "note  netlists: $(CHECK_LAYOUT)$(if $(call check_spef,top,typ),, without parasitics)"; \
+	test $$failed -eq 0 && echo "PASS  power" || { echo "FAIL  power (logs in $(CHECK_OUT)/power)"; false; }
+
+# four-state reset run, on the RTL and on the netlists
+CHECK_RTL := $(CHECK_ROOT)/rtl/pea_pkg.sv $(filter-out %/pea_pkg.sv,$(sort $(wildcard $(CHECK_ROOT)/rtl/*.sv)))
+
+# $(call check_poppy,NAME,SOURCES,TOP,OPTIONS,FAULT): a four-state run and its verdict
+check_poppy = printf '%s\n' +define+FUNCTIONAL $(2) $(5) > $(CHECK_OUT)/$(1).f; \
+	$(CHECK_POPPY) -f $(CHECK_OUT)/$(1).f $(4) --top $(3) $(if $(5),--top pea_check_fault) --seed 1 \
+		> $(CHECK_OUT)/$(1).log 2>&1 || failed=1; \
+	grep -E '^(pass|FAIL|X |SCAN |ERROR)' $(CHECK_OUT)/$(1).log | sed 's/^/  /' || true; \
+	grep -qE '^(X|SCAN) PASS' $(CHECK_OUT)/$(1).log || failed=1;
+
+check-x:
+	@$(CHECK_MAKE) $(CHECK_GATE_SOURCES)
+	@mkdir -p $(CHECK_OUT)/x
+	@failed=0; \
+	echo "RTL"; \
+	$(call check_poppy,x/rtl,$(CHECK_RTL) $(CHECK_SRAM_MODELS) $(CHECK_ROOT)/tb/cells/sg13g2_slgcp_1.sv \
+		$(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
+	echo "netlists ($(CHECK_LAYOUT))"; \
+	$(call check_poppy,x/netlist,$(CHECK_GATE_SOURCES) $(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
+	test $$failed -eq 0 && echo "PASS  four-state reset" || { echo "FAIL  four-state reset (logs in $(CHECK_OUT)/x)"; false; }
+
+# scan shift through every chain of the tile and of the top; a fault
+# applies to the top's run, which holds the tiles
+check-scan:
+	@$(CHECK_MAKE) $(CHECK_GATE_SOURCES)
+	@mkdir -p $(CHECK_OUT)/scan
+	@failed=0; \
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/scan_chains.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
+		--top pea_tile --plusargs $(CHECK_OUT)/scan/tile_chains.f $(CHECK_TILE_NETLIST) || failed=1; \
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/scan_chains.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
+		--top pea_top --plusargs $(CHECK_OUT)/scan/top_chains.f $(CHECK_NETLISTS) || failed=1; \
+	echo "tile ($(CHECK_TILE_STAGE))"; \
+	$(call check_poppy,scan/tile,$(CHECKS)/$(CHECK_LAYOUT)/cells.v $(CHECK_TILE_SIM) \
+		$(CHECK_ROOT)/scripts/scan_shift.sv $(CHECK_ROOT)/scripts/scan_tile_tb.sv,pea_scan_tile_tb,-f $(CHECK_OUT)/scan/tile_chains.f) \
+	echo "top ($(CHECK_LAYOUT))"; \
+	$(call check_poppy,scan/top,$(CHECK_GATE_SOURCES) \
+		$(CHECK_ROOT)/scripts/scan_shift.sv $(CHECK_ROOT)/scripts/scan_top_tb.sv,pea_scan_top_tb,-f $(CHECK_OUT)/scan/top_chains.f,$(CHECK_FAULT_PATH)) \
+	test $$failed -eq 0 && echo "PASS  scan shift" || { echo "FAIL  scan shift (logs in $(CHECK_OUT)/scan)"; false; }
+
+OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-power check-x check-scan
+
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed checks:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every check must fail on its bad input from tests/cases/checks, and for
+# the reason that the input was made for.
+ifdef CHECK_POWER_RUNS_FILE
+CHECK_POWER_RUNS := $(shell cat $(CHECK_ROOT)/$(CHECK_POWER_RUNS_FILE))
+endif
+
+# $(call check_bad,NAME,TARGET,SETTING,EXPECTED LINE)
+check_bad = echo "=== $(2) with $(3)"; \
+	if $(MAKE) --no-print-directory $(2) $(3) CHECK_RUN=bad > $(CHECKS)/bad/$(1).log 2>&1; then \
+		echo "MISSED  $(2) passed"; missed="$$missed $(1)"; \
+	elif grep -E '$(strip $(4))' $(CHECKS)/bad/$(1).log; then \
+		echo "caught  $(2) failed as expected"; caught=$$((caught + 1)); \
+	else \
+		grep -E '^ *FAIL' $(CHECKS)/bad/$(1).log | head -5; \
+		echo "MISSED  $(2) failed for another reason"; missed="$$missed $(1)"; \
+	fi;
+
+own-checks-bad:
+	@mkdir -p $(CHECKS)/bad
+	@caught=0; missed=""; \
+	$(call check_bad,flat_timing,check-flat-timing,CHECK_FAULT=tests/cases/checks/late_tile_clock.tcl,\
+		^FAIL +flat timing \(func. slow corner. extracted parasitics. propagated clocks\): setup -) \
+	$(call check_bad,clock_tree,check-clock-tree,CHECK_FAULT=tests/cases/checks/late_tile_clock.tcl,\
+		^FAIL +clk: .* skew) \
+	$(call check_bad,utilization,check-utilization,CHECK_FAULT=tests/cases/checks/wide_channel.tcl,\
+		^FAIL +channel u_tile2 to u_tile3) \
+	$(call check_bad,gating,check-power,CHECK_GATING_FAULT=tests/cases/checks/gating_bypassed.sed,\
+		^FAIL +pea_tile: 0 of) \
+	$(call check_bad,power,check-power,CHECK_POWER_RUNS_FILE=tests/cases/checks/power_busy_idle.txt,\
+		^FAIL +idle over full load) \
+	$(call check_bad,x,check-x,CHECK_FAULT=tests/cases/checks/x_ring_reset_lost.sv,\
+		^ +FAIL +ring_out unknown) \
+	$(call check_bad,scan,check-scan,CHECK_FAULT=tests/cases/checks/scan_tile_input_stuck.sv,\
+		^ +FAIL +chain 5:) \
+	test -z "$$missed" || echo "faults not caught:$$missed"; \
+	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
+	test -z "$$missed"
