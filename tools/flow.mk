@@ -23,15 +23,30 @@ TILE_BUILD := $(PEA_ROOT)/build/tile
 TOP_BUILD := $(PEA_ROOT)/build/top
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/ihp-sg13g2/pea_tile/base
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/pea_top/base
+TILE_LOGS := $(TILE_BUILD)/orfs/logs/ihp-sg13g2/pea_tile/base
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/ihp-sg13g2/pea_top/base
 TILE_VIEWS := $(TILE_BUILD)/views
 
 ORFS = $(MAKE) --no-print-directory -C $(PEA_ROOT) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS)
-TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_BUILD)/orfs
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_BUILD)/orfs \
+	PEA_CTS_OPTIONS="$(TILE_CTS_OPTIONS)" PEA_ROUTER_SETTINGS_TCL=$(PEA_ROOT)/tools/tile_settings.tcl
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
-	PEA_TILE_VIEWS=$(TILE_VIEWS)
+	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+	PEA_TRUNK_LAYER_TCL=$(PEA_ROOT)/tools/trunk_layer.tcl \
+	PEA_ROUTER_SETTINGS_TCL=$(PEA_ROOT)/tools/top_settings.tcl \
+	PEA_ECO_TREE_TCL=$(PEA_ROOT)/tools/eco_clock_tree.tcl PEA_ECO_MAX_SKEW=0.20 \
+	PEA_TILE_LATENCY=$(TILE_VIEWS)/pea_tile_latency_slow.txt
 
-.PHONY: FORCE synth place tile-synth tile-floorplan tile-place tile-cts tile-views tile-timing \
+# The tree builder's own limits, beside the flow's CTS variables. Without a
+# skew bound it spends skew on the data paths.
+TILE_CTS_OPTIONS := -max_skew 0.10
+TOP_CTS_OPTIONS := -max_skew 0.20
+
+
+.PHONY: FORCE synth place route tile-synth tile-grt tile-route tile-gds top-grt top-route top-gds \
+	check-route check-route-tile check-route-top check-route-bad check-route-bad-run \
+	tile-route-equiv top-route-equiv route-equiv flat-timing tile-synth tile-floorplan tile-place tile-cts tile-views tile-timing \
 	top-synth top-floorplan top-place top-cts top-timing flow-place tile-equiv top-equiv \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
 
@@ -98,11 +113,53 @@ $$($(1)_BUILD)/stamp/$(2): $$($(1)_BUILD)/key/$(2)
 	@touch $$@
 endef
 
+# Routing and the stages after it, for LEVEL: global route, detailed route,
+# fill cells, the ECO stage, the final database, DEF, netlist and
+# parasitics, and the GDS. $(call route_stages,LEVEL)
+define route_stages
+$$(eval $$(call layout_stage,$(1),grt,cts,do-5_1_grt,5_1_grt,\
+	$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $$($(1)_ROUTE_HOOKS)))
+$$(eval $$(call layout_stage,$(1),route,grt,do-5_2_route,5_2_route,\
+	$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG)))
+$$(eval $$(call layout_stage,$(1),fill,route,do-5_3_fillcell,5_3_fillcell,\
+	$$($(1)_RESULTS)/5_2_route.odb $$($(1)_CONFIG)))
+
+# The ECO stage runs flow/eco.tcl on the filled database where the level's
+# settings ask for it (PEA_ECO = 1), and else passes the database on.
+$$($(1)_BUILD)/key/eco: $$($(1)_BUILD)/stamp/fill FORCE
+	$$(call update_key,$$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_CONFIG) $$($(1)_ECO_HOOKS))
+
+$$($(1)_BUILD)/stamp/eco: $$($(1)_BUILD)/key/eco
+	if grep -qE '^export PEA_ECO *= *1' $$(firstword $$($(1)_CONFIG)); then \
+		$$($(1)_ORFS) run RUN_SCRIPT=$(PEA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		|| { tail -30 $$($(1)_LOGS)/5_4_eco.log; exit 1; }; \
+	else \
+		$$($(1)_ORFS) do-5_route do-5_route.sdc; \
+	fi
+	$$(call save_def,$$($(1)_BUILD),$$($(1)_RESULTS),5_route)
+	@touch $$@
+
+$$(eval $$(call layout_stage,$(1),final,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,\
+	$$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc $$($(1)_CONFIG) $(PEA_ROOT)/flow/via_resistance.tcl))
+
+$$($(1)_BUILD)/key/gds: $$($(1)_BUILD)/stamp/final FORCE
+	$$(call update_key,$$($(1)_RESULTS)/6_final.def $$($(1)_CONFIG))
+
+$$($(1)_BUILD)/stamp/gds: $$($(1)_BUILD)/key/gds
+	$$($(1)_ORFS) do-gds
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
+	@touch $$@
+endef
+
 TILE_CONFIG := $(PEA_ROOT)/flow/tile/config.mk $(PEA_ROOT)/flow/pea_tile.sdc
-TILE_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_outline.tcl floorplan_cells.tcl scan_swap.tcl \
-	tile_pins.tcl tracks.tcl tile_route.tcl tile_pdn.tcl)
-TILE_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_scan.tcl scan_chains.tcl place_repair.tcl)
-TILE_CTS_HOOKS := $(PEA_ROOT)/flow/post_cts.tcl
+TILE_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_outline.tcl tile_floorplan.tcl floorplan_cells.tcl \
+	scan_swap.tcl tile_pins.tcl tracks.tcl tile_route.tcl tile_pdn.tcl) $(PEA_ROOT)/tools/tile_settings.tcl
+TILE_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_scan.tcl scan_chains.tcl place_repair.tcl via_resistance.tcl)
+TILE_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_clock_tree.tcl post_cts.tcl)
+TILE_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_global_route.tcl antenna_diodes.tcl)
+TILE_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl)
 
 $(eval $(call layout_stage,TILE,odb,synth,do-1_synth,1_synth,\
 	$(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG)))
@@ -112,28 +169,39 @@ $(eval $(call layout_stage,TILE,place,floorplan,do-place,3_place,\
 	$(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) $(TILE_PLACE_HOOKS)))
 $(eval $(call layout_stage,TILE,cts,place,do-cts,4_cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_CTS_HOOKS)))
+$(eval $(call route_stages,TILE))
 
-# The top is placed against views of the placed tile, one corner a session,
-# from constraints without drivers.
-$(TILE_BUILD)/key/views: $(TILE_BUILD)/stamp/place FORCE
-	$(call update_key,$(TILE_RESULTS)/3_place.odb $(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl)
+# The top is placed and routed against views of the routed tile: LEF, GDS
+# and one Liberty file a corner, each corner in a session of its own, from
+# constraints without drivers.
+$(TILE_BUILD)/key/views: $(TILE_BUILD)/stamp/gds FORCE
+	$(call update_key,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
+		$(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl)
 
 $(TILE_BUILD)/stamp/views: $(TILE_BUILD)/key/views
 	@mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typ; do \
-		PEA_MODE=func PEA_VIEWS=1 PEA_CORNER=$$corner PEA_ODB=$(TILE_RESULTS)/3_place.odb PEA_OUT=$(TILE_VIEWS) \
-		PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc \
+		PEA_MODE=func PEA_VIEWS=1 PEA_CORNER=$$corner PEA_ODB=$(TILE_RESULTS)/6_final.odb \
+		PEA_SPEF=$(TILE_RESULTS)/6_final.spef PEA_OUT=$(TILE_VIEWS) PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc \
+		PEA_FLOW=$(PEA_ROOT)/flow \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/tile_views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
 		|| { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
 	done
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/pea_tile.gds
 	@touch $@
 
 TOP_CONFIG := $(PEA_ROOT)/flow/top/config.mk $(PEA_ROOT)/flow/pea_top.sdc
 TOP_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_VIEWS)/pea_tile_slow.lib
+TOP_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(TILE_VIEWS)/pea_tile_fast.lib
 TOP_VIEW_FILES = $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_slow.lib $(TILE_VIEWS)/pea_tile_fast.lib
-TOP_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_outline.tcl top_floorplan.tcl top_macros.tcl top_pins.tcl \
-	floorplan_cells.tcl scan_swap.tcl tracks.tcl top_route.tcl top_pdn.tcl)
-TOP_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_scan.tcl scan_chains.tcl place_repair.tcl)
+TOP_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_outline.tcl top_links.tcl top_floorplan.tcl top_macros.tcl top_pins.tcl \
+	floorplan_cells.tcl scan_swap.tcl tracks.tcl top_route.tcl top_pdn.tcl) $(PEA_ROOT)/tools/top_settings.tcl
+TOP_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_scan.tcl scan_chains.tcl place_repair.tcl via_resistance.tcl)
+TOP_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_clock_tree.tcl post_cts.tcl top_memory_clocks.tcl) \
+	$(PEA_ROOT)/tools/trunk_layer.tcl
+TOP_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_global_route.tcl antenna_diodes.tcl)
+TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl) \
+	$(PEA_ROOT)/tools/eco_clock_tree.tcl $(TILE_VIEWS)/pea_tile_latency_slow.txt
 
 $(TOP_BUILD)/stamp/tile_views: $(TILE_BUILD)/stamp/views
 	@mkdir -p $(@D)
@@ -146,7 +214,8 @@ $(eval $(call layout_stage,TOP,floorplan,odb,do-floorplan,2_floorplan,\
 $(eval $(call layout_stage,TOP,place,floorplan,do-place,3_place,\
 	$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_PLACE_HOOKS)))
 $(eval $(call layout_stage,TOP,cts,place,do-cts,4_cts,\
-	$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(PEA_ROOT)/flow/post_cts.tcl))
+	$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_CTS_HOOKS)))
+$(eval $(call route_stages,TOP))
 
 # placed databases as DEF, for sign-off's early run and the floorplan check
 $(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamp/place
@@ -159,14 +228,21 @@ tile-synth: $(TILE_BUILD)/stamp/synth
 tile-floorplan: $(TILE_BUILD)/stamp/floorplan
 tile-place: $(TILE_BUILD)/placed.def $(TILE_BUILD)/reports/place_timing.txt
 tile-cts: $(TILE_BUILD)/stamp/cts
+tile-grt: $(TILE_BUILD)/stamp/grt
+tile-route: $(TILE_BUILD)/stamp/final
+tile-gds: $(TILE_BUILD)/stamp/gds
 tile-views: $(TILE_BUILD)/stamp/views
 top-synth: $(TOP_BUILD)/stamp/synth
 top-floorplan: $(TOP_BUILD)/stamp/floorplan
 top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/place_timing.txt
 top-cts: $(TOP_BUILD)/stamp/cts
+top-grt: $(TOP_BUILD)/stamp/grt
+top-route: $(TOP_BUILD)/stamp/final
+top-gds: $(TOP_BUILD)/stamp/gds
 flow-place: tile-place top-place
 synth: tile-synth top-synth
 place: flow-place
+route: tile-gds top-gds
 
 # timing at placement: slow corner, func mode
 TIMING_REPORT = PEA_MODE=func $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/report_timing.tcl
@@ -185,6 +261,47 @@ $(TOP_BUILD)/reports/place_timing.txt: $(TOP_BUILD)/stamp/place
 
 tile-timing: $(TILE_BUILD)/reports/place_timing.txt
 top-timing: $(TOP_BUILD)/reports/place_timing.txt
+
+# CI check of each routed level: constraints, macros, supplies, wires,
+# router DRC and slack at both corners, in func mode (with the layout checks)
+# and in shift mode. Misses of slack and DRC pass only where signoff/pending
+# lists them.
+STD_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ROUTE_CHECK = $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/check_route.tcl
+
+# $(call route_check,LEVEL,BUILD,DATABASE,SPEF,SLOW LIBS,FAST LIBS,REPORT)
+define route_check
+	@mkdir -p $(2)/reports
+	@status=0; for mode in func shift; do \
+		PEA_NAME=pea_$(1) PEA_MODE=$$mode PEA_LAYOUT=$$([ $$mode = func ] && echo 1 || echo 0) \
+		PEA_ODB=$(3) PEA_SPEF=$(4) PEA_SDC=$(PEA_ROOT)/flow/pea_$(1).sdc \
+		PEA_LIBS_slow="$(5)" PEA_LIBS_fast="$(6)" PEA_DRC_REPORT=$(2)/reports/$(7)_drc.rpt \
+		PEA_PENDING=$(PEA_ROOT)/signoff/pending PEA_FLOW=$(PEA_ROOT)/flow \
+		$(ROUTE_CHECK) > $(2)/reports/$(7)_$$mode.txt 2>&1 || status=1; \
+		grep -E '^(pass|pending|FAIL)|failed,' $(2)/reports/$(7)_$$mode.txt \
+			|| { tail -20 $(2)/reports/$(7)_$$mode.txt; status=1; }; \
+	done; exit $$status
+endef
+
+check-route-tile: $(TILE_BUILD)/stamp/final
+	$(call route_check,tile,$(TILE_BUILD),$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB),$(STD_FAST_LIB),check_route)
+
+check-route-top: $(TOP_BUILD)/stamp/final
+	$(call route_check,top,$(TOP_BUILD),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB) $(TOP_SLOW_LIBS),$(STD_FAST_LIB) $(TOP_FAST_LIBS),check_route)
+
+# The check must reject the tile's global-routed database, whose nets have
+# no wires yet.
+check-route-bad: $(TILE_BUILD)/stamp/final
+	if $(MAKE) --no-print-directory check-route-bad-run; then \
+		echo "the routing check passed a database without wires"; exit 1; fi
+
+check-route-bad-run:
+	$(call route_check,tile,$(TILE_BUILD),$(TILE_RESULTS)/5_1_grt.odb,$(TILE_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB),$(STD_FAST_LIB),check_route_bad)
+
+check-route: check-route-bad check-route-tile check-route-top
 
 # Equivalence of the synthesized netlist with the RTL. The checker refuses
 # paths through links and inputs in its own folder, so it runs in the real
@@ -221,6 +338,60 @@ top-equiv: $(TOP_BUILD)/stamp/synth
 		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
 		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
 		'clk'$(comma) 'clk_ring',"control_rule: off")
+
+# Flat timing of the routed top with the routed tiles inside it, one corner
+# a session: insertion delay and skew over every register and memory clock
+# pin of both levels, and slack across the tile edges
+FLAT_TIMING = $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/flat_timing.tcl
+
+flat-timing: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/final
+	@mkdir -p $(TOP_BUILD)/reports
+	PEA_MODE=func PEA_LIBS="$(STD_SLOW_LIB) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
+		PEA_TILE_NETLIST=$(TILE_RESULTS)/6_final.v PEA_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+		PEA_TILE_SPEF=$(TILE_RESULTS)/6_final.spef PEA_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc $(FLAT_TIMING) > $(TOP_BUILD)/reports/flat_timing_slow.txt 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/reports/flat_timing_slow.txt; false)
+	PEA_MODE=func PEA_LIBS="$(STD_FAST_LIB) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+		PEA_TILE_NETLIST=$(TILE_RESULTS)/6_final.v PEA_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+		PEA_TILE_SPEF=$(TILE_RESULTS)/6_final.spef PEA_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc $(FLAT_TIMING) > $(TOP_BUILD)/reports/flat_timing_fast.txt 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/reports/flat_timing_fast.txt; false)
+	grep -hE '^clk|^worst slack|^tns' $(TOP_BUILD)/reports/flat_timing_slow.txt $(TOP_BUILD)/reports/flat_timing_fast.txt
+
+# Equivalence of each level's routed netlist with the RTL. Scan is taken
+# off both sides: scan_en is held at 0, scan_out leaves the reference and a
+# copy of the netlist, and the tiles' scan inputs in that copy are tied low
+# as in the RTL.
+# $(call route_equiv,LEVEL,BUILD,RESULTS,REFERENCE OPTIONS,LIBERTY,CLOCKS,BLOCKS,EXTRA JOB LINES)
+define route_equiv
+	rm -rf $(2)/equiv_route && mkdir -p $(2)/equiv_route/in
+	cd $(PEA_ROOT) && $(SYNTH) ref --top pea_$(1) --lib $(STD_SLOW_LIB) $(4) --remove-port scan_out \
+		-o $(2)/equiv_route/in/reference.v $(RTL_FILES) > $(2)/equiv_route/reference.log 2>&1 \
+		|| (tail -20 $(2)/equiv_route/reference.log; false)
+	python3 $(PEA_ROOT)/tools/scan_off.py $(3)/6_final.v $(2)/equiv_route/in/netlist.v pea_$(1) $(7)
+	cp -r $(2)/synth/stages $(2)/equiv_route/in/stages
+	printf '%s\n' "input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: 'pea_$(1)'" "verilog_design2_top: 'pea_$(1)'" \
+		"liberty_files: [$(5)]" "mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: [$(6)]" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 3600" \
+		"threads: $(FLOW_THREADS)" $(8) > $(2)/equiv_route/job.yaml
+	cd $$(realpath $(2)/equiv_route) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+		|| (tail -20 equiv.log; false)
+	grep Verdict $(2)/equiv_route/equiv.log
+endef
+
+tile-route-equiv: $(TILE_BUILD)/stamp/final
+	$(call route_equiv,tile,$(TILE_BUILD),$(TILE_RESULTS),,'$(STD_SLOW_LIB)','clk',,)
+
+top-route-equiv: $(TOP_BUILD)/stamp/final
+	$(call route_equiv,top,$(TOP_BUILD),$(TOP_RESULTS),--blackbox pea_tile \
+		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
+		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
+		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off")
+
+route-equiv: tile-route-equiv top-route-equiv
 
 # floorplan and scan targets on the placed DEF
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PEA_ROOT)/flow/check_floorplan.tcl
