@@ -42,6 +42,11 @@ if {![info exists ::env(PEA_VIEWS)]} {
 }
 set_load 0.010 [all_outputs]
 
+# A data edge may take at most 0.8 ns, well under the library's 2.5 ns, so
+# that long nets get their repeaters in every repair and their extracted
+# delay stays near the estimate.
+set_max_transition 0.8 [current_design]
+
 set outside [at_mean_arrival clk]
 
 # switch links, from and to the neighbour tiles
@@ -63,4 +68,9 @@ set_output_delay {*}$outside -min 0.0 $south_out
 if {[info exists ::env(PEA_SCAN_EN_FREE)] && $mode eq "func"} {
     set_input_delay {*}$outside -max 3.00 [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+    # scan_en only switches in shift mode, whose period (20 ns) spans three
+    # core cycles, so its paths get that time here and no more
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
 }

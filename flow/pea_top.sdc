@@ -60,6 +60,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports {s_axis_* m_axis_* scan_out[*]}]
 set_load 0.020 [get_ports {op_* ring_*}]
 
+# A data edge may take at most 0.8 ns, well under the library's 2.5 ns, so
+# that long nets get their repeaters in every repair and their extracted
+# delay stays near the estimate.
+set_max_transition 0.8 [current_design]
+
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival clk_ring]
 
@@ -107,4 +112,10 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 if {[info exists ::env(PEA_SCAN_EN_FREE)] && $mode eq "func"} {
     set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+
+    # scan_en only switches in shift mode, whose period (20 ns) spans three
+    # core cycles, so its paths get that time here and no more
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports scan_en] -to [get_clocks clk_ring]
 }

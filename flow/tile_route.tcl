@@ -1,3 +1,4 @@
-# Tile routing layers; one adjustment for the placer's congestion estimate
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-set_global_routing_layer_adjustment Metal2-Metal4 0.3
+# Tile routing layers; one adjustment for the placer's congestion estimate.
+# Signals may use Metal1, the tile's second horizontal layer beside Metal3.
+set_routing_layers -signal Metal1-Metal4 -clock Metal2-Metal4
+set_global_routing_layer_adjustment Metal1-Metal4 0.3

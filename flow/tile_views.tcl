@@ -1,13 +1,41 @@
-# Timing view and abstract of the placed tile for one corner (PEA_CORNER)
+# Timing view and abstract of the routed tile for one corner (PEA_CORNER).
+# Each corner runs in a session of its own, since with several corners loaded
+# every view takes the slow corner's clock to output, which hides hold misses
+# at the top. The constraints come without drivers (PEA_VIEWS), or the model
+# would count the driver into every arc.
 set corner $::env(PEA_CORNER)
 set platform $::env(PLATFORM_DIR)
 set libraries {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C typ sg13g2_stdcell_typ_1p20V_25C}
 
 read_liberty $platform/lib/[dict get $libraries $corner].lib
 read_db $::env(PEA_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(PEA_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source $::env(PEA_FLOW)/corner_parasitics.tcl
+scale_spef $::env(PEA_SPEF) $::env(PEA_OUT)/pea_tile_$corner.spef [dict get $corner_rc_scale $corner]
+read_spef $::env(PEA_OUT)/pea_tile_$corner.spef
 
+# The model keeps the tree's delay from the clock pin, so the top can clock
+# the pin early by the tile's own latency.
 write_timing_model -library_name pea_tile_$corner $::env(PEA_OUT)/pea_tile_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(PEA_OUT)/pea_tile.lef
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(PEA_OUT)/pea_tile.lef
+}
+
+# The tile's own insertion delay, the mean clock arrival at its registers
+# from its clock pin, which the top balances its tiles' clock pins with
+if {$corner eq "slow"} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        with_output_to_variable text {report_arrival -digits 4 $pin}
+        if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    set handle [open $::env(PEA_OUT)/pea_tile_latency_slow.txt w]
+    puts $handle [format %.4f [expr {$total / $count}]]
+    close $handle
+}

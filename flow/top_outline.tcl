@@ -18,3 +18,5 @@ set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 utl::info FLW 911 [format "top outline %.2f x %.2f um, tile %.2f um and memories %.2f um high" \
     $die_width $die_height $tile_height $sram_height]
+
+source $::env(PEA_FLOW)/top_links.tcl

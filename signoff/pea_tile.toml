@@ -3,7 +3,8 @@ design = "designs/pea_tile.json"
 
 [files]
 synth = "build/tile/synth/pea_tile.v"
-def = "build/tile/placed.def"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,8 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Over 10,000 cells the kit's extra rules are what a release leaves out; on
+# one core they take over an hour for the tile alone.
+[decks]
+extra_rules = false

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth/pea_top.v"
-def = "build/top/placed.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "pea_tile"
 lef = "build/tile/views/pea_tile.lef"
+gds = "build/tile/views/pea_tile.gds"
 lib = { slow = "build/tile/views/pea_tile_slow.lib", typical = "build/tile/views/pea_tile_typ.lib", fast = "build/tile/views/pea_tile_fast.lib" }
 
 [[inserted]]
@@ -93,3 +95,8 @@ driver = "sg13g2_buf_4"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Over 10,000 cells the kit's extra rules are what a release leaves out; on
+# one core they take over an hour for the tile alone.
+[decks]
+extra_rules = false

@@ -12,29 +12,57 @@ export CORNERS = slow fast
 
 # floorplan
 # The outline follows from the cell area (PRE_FLOORPLAN_TCL): the width is
-# fixed by the slice below, the height by the utilization.
+# fixed by the slice below, the height by the utilization. At the
+# specification's 68% the tile is 166 um high, and its only horizontal
+# signal layers, Metal1 and Metal3, can't carry the wiring of a 2 mm strip:
+# the four 80-bit switch words alone cross every upright cut of it twice.
+# Global routing closed at 33% with Metal1 open to long wires, which cost
+# 1.5 ns on the multiplier's paths, and at 28% with Metal1 kept to short
+# hops.
 export PEA_TILE_WIDTH = 2044.8
-export PEA_UTILIZATION = 0.68
+export PEA_UTILIZATION = 0.28
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/tile_outline.tcl
-export POST_FLOORPLAN_TCL = $(PEA_FLOW)/floorplan_cells.tcl
+export POST_FLOORPLAN_TCL = $(PEA_FLOW)/tile_floorplan.tcl
+export PEA_SWITCH_REGION = 120
 export IO_CONSTRAINTS = $(PEA_FLOW)/tile_pins.tcl
 export MAKE_TRACKS = $(PEA_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PEA_FLOW)/tile_route.tcl
 export PDN_TCL = $(PEA_FLOW)/tile_pdn.tcl
-export MIN_ROUTING_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
 
 # place
 export PLACE_DENSITY = 0.76
 export POST_GLOBAL_PLACE_TCL = $(PEA_FLOW)/tile_scan.tcl
 export POST_RESIZE_TCL = $(PEA_FLOW)/place_repair.tcl
+export PEA_MAX_WIRE_LENGTH = 300
 
 # cts
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(PEA_FLOW)/tile_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PEA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
+# Repairs aim past the period, since the routed wires come out slower than
+# their estimates.
+export SETUP_SLACK_MARGIN = 0.15
+
 # route
-export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/tile_route_layers.tcl
+# A few gcell edges stay short of tracks after global routing; the detailed
+# router takes them, and its DRC count is what the flow is held to.
+export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/tile_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+
+# The routed tile still misses setup on its extracted wires, by up to 0.7 ns
+# at the slow corner's heavier capacitance, so the ECO stage repairs it on
+# those wires (flow/eco.tcl).
+export PEA_ECO = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The final extraction takes vias at the technology LEF's resistance.
+export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
+
+# Plain fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -21,13 +21,18 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
 	$(PEA_TILE_VIEWS)/pea_tile_fast.lib
+export ADDITIONAL_GDS = $(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/gds/$(sram).gds) \
+	$(PEA_TILE_VIEWS)/pea_tile.gds
 
 # floorplan
 # Tiles in a row along the north, the memories in a row along the south and
+# the feeder band between them. The band is 250 um high: at 150 um its
+# Metal3 ran over capacity from 2.5 mm to 7 mm.
 export PEA_DIE_WIDTH = 8299.68
-export PEA_FEEDER_BAND = 150
+export PEA_FEEDER_BAND = 250
 export PEA_CHANNEL = 19.68
 export PEA_CENTRE_GAP = 120
+export PEA_CENTRE_REGION = 1000
 export PEA_MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(PEA_MACRO_HALO) $(PEA_MACRO_HALO)
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/top_outline.tcl
@@ -43,13 +48,29 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PEA_FLOW)/top_scan.tcl
 export POST_RESIZE_TCL = $(PEA_FLOW)/place_repair.tcl
+export PEA_MAX_WIRE_LENGTH = 400
 
 # cts
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(PEA_FLOW)/top_clock_tree.tcl
+export PEA_TRUNK_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PEA_FLOW)/post_cts.tcl
+export PEA_TREE_TCL = $(PEA_FLOW)/top_memory_clocks.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # route
-export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/top_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/top_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The final extraction takes vias at the technology LEF's resistance.
+export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
+
+# Plain fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# The routed tree spreads wider than its estimates and some long nets come
+# out slower, so the ECO stage evens out the tree and repairs on extracted
+# wires (flow/eco.tcl).
+export PEA_ECO = 1

@@ -1,0 +1,146 @@
+# ECO on the routed and filled database: the last setup and hold misses are
+# repaired on extracted wires, and only the nets that changed are routed again
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(PEA_FLOW)/via_resistance.tcl
+source $::env(PEA_FLOW)/corner_parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PEA_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+
+# extraction, scaled for each corner as sign-off scales it; options go to
+# the extraction
+proc extract_corners {args} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$args
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    write_spef $spef
+    read_corner_spef $spef [file rootname $spef] $::env(CORNERS)
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+# Each net's pins and where their cells stand, to find what the repair touched
+proc net_shapes {block} {
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach pin [$net getITerms] {
+            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName] [[$pin getInst] getLocation] [[$pin getInst] getOrient]"
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+remove_fillers
+extract_corners
+
+# the router's own evening of the routed clock trees, where the level asks
+# for it; it routes and extracts the clock nets that it changes
+if {[env_var_exists_and_non_empty PEA_ECO_TREE_TCL]} {
+    source $::env(PEA_ECO_TREE_TCL)
+    extract_corners
+}
+
+# the tiles' clock pins against the top's registers; the nets that this
+# changes stay open until the repair's nets are routed below
+if {[env_var_exists_and_non_empty PEA_TILE_LATENCY]} {
+    set ::tile_clock_refresh {extract_corners -allow_connection_faults}
+    source $::env(PEA_FLOW)/top_tile_clocks.tcl
+}
+
+# A buffer of its own at a port, placed at its pin; the driver side or the
+# loads move onto a new net
+proc port_buffer {bterm net loads} {
+    set block [ord::get_db_block]
+    set name port_buffer_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set inner [odb::dbNet_create $block $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach pin $loads {
+            $pin disconnect
+            $pin connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        set driver [$net getFirstOutput]
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+set before [net_shapes $block]
+global_route -start_incremental
+repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Every signal port keeps a buffer of its own, which sign-off asks for; a
+# repair that rebuilds logic can take one away. Clock ports and antenna
+# diodes are left as they are.
+set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set loads [lmap pin [$net getITerms] {
+        if {![$pin isInputSignal] || [[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        set pin
+    }]
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {![llength $loads] || ([llength $loads] == 1
+            && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [regexp {^sg13g2_(buf|tie)} [[[$driver getInst] getMaster] getName]]} continue
+    }
+    port_buffer $bterm $net $loads
+    incr restored
+}
+utl::info FLW 931 "$restored port buffers put back"
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are taken away, so that the
+# router connects those nets afresh.
+set after [net_shapes $block]
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+utl::info FLW 930 "$touched nets touched by the repair"
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+repair_antennas
+detailed_route {*}$arguments
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_corners
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

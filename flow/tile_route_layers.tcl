@@ -1,4 +1,0 @@
-# Global route: Metal2 is held back most, since crowding it slows detailed routing
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15

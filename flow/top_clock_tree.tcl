@@ -1,0 +1,136 @@
+# Top clock trees: the clk trunk, the leaf trees under its slice taps, clk_ring
+source $::env(PEA_FLOW)/via_resistance.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $dbu)}]
+set site_width [expr {round(0.48 * $dbu)}]
+
+# clk enters at the south centre and runs on a trunk in the middle of the
+# feeder band, on Metal5 with double width and spacing, to the two quarter
+# points and on to the centre of each slice.
+set band_low [$core yMin]
+set band_high [$core yMax]
+set slices {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "pea_tile"} {
+        set band_high [expr {min($band_high, [$box yMin])}]
+    } else {
+        set band_low [expr {max($band_low, [$box yMax])}]
+        if {[regexp {^u_slice(\d+)\.} [$inst getName] -> slice]} {
+            dict lappend slices $slice [$box xMin] [$box xMax]
+        }
+    }
+}
+set trunk_y [expr {([$core yMin] + (($band_low + $band_high) / 2 - [$core yMin]) / $row_height * $row_height)}]
+
+# Slice taps at the centre of each slice's memories, the quarter points
+# between the two slices of each half, and the root at the clock pin's x.
+set tap_x {}
+foreach slice [lsort -integer [dict keys $slices]] {
+    set edges [dict get $slices $slice]
+    lappend tap_x [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2}]
+}
+if {[llength $tap_x] != 4} {
+    utl::error FLW 940 "expected four slices of memories, found [llength $tap_x]"
+}
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set quarter_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] \
+    [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]]
+
+# A trunk buffer centred at x y (database units) on the net, driving a new
+# net. The hook runs inside a procedure of the flow, so state is passed in.
+proc trunk_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(PEA_TRUNK_BUFFER)]
+    set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+    set x [expr {($x - [$master getWidth] / 2) / $site * $site}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# sinks of clk before the trunk is built
+set clock_net [$clock_port getNet]
+set sinks [$clock_net getITerms]
+
+set root [trunk_buffer clk_trunk_root $root_x $trunk_y $clock_net]
+set trunk_nets [list $root]
+set leaves {}
+foreach side {0 1} {
+    set quarter [lindex $quarter_x $side]
+    set middle [trunk_buffer clk_trunk_half$side [expr {($root_x + $quarter) / 2}] $trunk_y $root]
+    set branch [trunk_buffer clk_trunk_quarter$side $quarter $trunk_y $middle]
+    lappend trunk_nets $middle $branch
+    foreach slice [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+        set leaf [trunk_buffer clk_trunk_slice$slice [lindex $tap_x $slice] $trunk_y $branch]
+        dict set leaves $slice $leaf
+        lappend trunk_nets $leaf
+    }
+}
+
+# Each sink moves to the tap of the slice nearest in x, so the centre and the
+# ends of the band join the inner and outer slices.
+set bounds [list [lindex $quarter_x 0] $root_x [lindex $quarter_x 1]]
+set counts {}
+foreach pin $sinks {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        set box [[$pin getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set slice 0
+    foreach bound $bounds {
+        if {$x > $bound} {
+            incr slice
+        }
+    }
+    # Clock gates are kept untouched and must be freed for the move.
+    set kept [[$pin getInst] isDoNotTouch]
+    if {$kept} {
+        [$pin getInst] setDoNotTouch 0
+    }
+    $pin disconnect
+    $pin connect [dict get $leaves $slice]
+    if {$kept} {
+        [$pin getInst] setDoNotTouch 1
+    }
+    dict incr counts $slice
+}
+utl::info FLW 941 "clock trunk at y [expr {$trunk_y / double($dbu)}] um to taps at\
+    [lmap x $tap_x {expr {$x / $dbu}}] um; sinks by slice: $counts"
+
+# The trunk keeps its cells, and its nets between them get the double rule.
+# The slice taps' own nets carry the leaf trees and keep the default rule.
+foreach net $trunk_nets {
+    set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [list $clock_net $root {*}[lmap net $trunk_nets {
+    if {$net in [dict values $leaves] || $net eq $root} continue
+    set net
+}]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The tree builder keeps the trunk's cells, since they are untouched, and
+# builds the leaf trees under the slice taps from there, gated subtrees
+# balanced with the rest. clk_ring gets its own tree from its pin.
+set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) $::env(PEA_CTS_OPTIONS)]
+
+# The trunk's layer is set by the router's own command, where it has one.
+if {[info exists ::env(PEA_TRUNK_LAYER_TCL)]} {
+    source $::env(PEA_TRUNK_LAYER_TCL)
+}

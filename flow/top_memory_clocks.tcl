@@ -1,0 +1,63 @@
+# After the top's tree: each memory's clock within the reserve of its readers
+
+# The read path leaves too little of the period for a late memory clock, and
+# an early one beyond 0.1 ns eats into the hold of the address and data
+# pins. A memory that is late moves one level up its tree; one that is early
+# by more than the reserve gets a buffer of its own.
+set reserve 0.1
+set corner [lindex $::env(CORNERS) 0]
+
+proc memory_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        return $late
+    }
+    error "no rising clk at [get_full_name $pin]"
+}
+
+# Mean arrival at the registers that the memory's outputs feed
+proc reader_arrival {memory corner} {
+    set times {}
+    foreach pin [$memory getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        foreach sink [[$pin getNet] getITerms] {
+            set clock_pin [[$sink getInst] findITerm CLK]
+            if {[$sink isInputSignal] && $clock_pin ne "NULL" && [[$sink getInst] findITerm Q] ne "NULL"} {
+                lappend times [memory_arrival [get_pins [[$sink getInst] getName]/CLK] $corner]
+            }
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set block [ord::get_db_block]
+set moves 0
+foreach memory [$block getInsts] {
+    set master [$memory getMaster]
+    if {![$master isBlock] || [$master getName] eq "pea_tile"} continue
+    set name [$memory getName]
+    set target [reader_arrival $memory $corner]
+    for {set round 0} {$round < 4} {incr round} {
+        set pin [get_pins $name/A_CLK]
+        set early [expr {$target - [memory_arrival $pin $corner]}]
+        if {$early >= 0 && $early <= $reserve} break
+        set clock_pin [$memory findITerm A_CLK]
+        if {$early < 0} {
+            # up one level, to the net that feeds this pin's driver
+            set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            set parent [[$driver findITerm A] getNet]
+            if {[llength [$parent getITerms]] >= 8} break
+            $clock_pin disconnect
+            $clock_pin connect $parent
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+                -buffer_name [string map {. _} $name]_clock_delay -net_name [string map {. _} $name]_clock_delay
+        }
+        incr moves
+        estimate_parasitics -placement
+    }
+    utl::info FLW 943 [format "%s: clock early by %.3f ns on its read registers" $name \
+        [expr {$target - [memory_arrival [get_pins $name/A_CLK] $corner]}]]
+}
+utl::info FLW 944 "$moves changes to the memory clocks"
