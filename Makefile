@@ -6,7 +6,7 @@ ROOT := $(abspath .)
 BUILD := build
 JOBS ?= 8
 
-.PHONY: all help ci early check-floorplan
+.PHONY: all help ci signoff
 
 all: help
 
@@ -15,19 +15,21 @@ help:
 	@echo "make bench          all testbench runs on the RTL"
 	@echo "make synth          synthesis of both levels"
 	@echo "make place          both levels through global placement"
-	@echo "make early          sign-off's early checks on each placed level"
+	@echo "make route          both levels through detailed routing and GDS"
+	@echo "make own-checks     the project's checks beside sign-off"
+	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what CI runs"
 
-# CI: function checks of both levels, the flow at full size as far as it
-# goes, the early sign-off on each placed level, the floorplan checker and
-# the equivalence of the flow's last netlists. Every step runs; the last line
-# counts them.
+# CI: function checks of both levels, the flow at full size through detailed
+# routing, the route checks, the early sign-off on each placed level, the
+# floorplan checker and the equivalence of the routed netlists with the RTL.
+# Every step runs; the last line counts them.
 CI_STEPS := \
   ci-function-tile ci-function-top \
-  synth place \
-  check-floorplan \
+  synth place route \
+  check-floorplan check-route \
   ci-early-tile ci-early-top \
-  tile-equiv top-equiv
+  route-equiv
 
 .PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top
 
@@ -47,6 +49,15 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/pea_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
+
+# make signoff: every level from this checkout to GDS, the sign-off command at
+# each level (the tile first) and the project's own checks.
+signoff: route
+	@status=0; \
+	signoff run signoff/pea_tile.toml -j 8 || status=1; \
+	signoff run signoff/pea_top.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 ci-early-tile: tile-place
 	signoff run signoff/pea_tile.toml --early $(BUILD)/tile/placed.def --out $(BUILD)/signoff/ci_tile_early
