@@ -275,7 +275,8 @@ Floorplan
 ---------
 
 The outline is a rectangle with the tiles in a row along the north, the SRAM
-row along the south and the feeder band between them.
+row along the south and the feeder band between them. The figures below are
+those of the route-1 build.
 
 The SRAM row sets the width. A slice's three SRAMs are 784.48 + 416.64 +
 784.48 = 1,985.6 um wide and 118.78 um high, in the order bank 0, coefficient
@@ -285,16 +286,26 @@ south pins give 8,062 um. The tiles are about 2,045 um wide, so four tiles and
 three 20 um channels take 8,240 um. With the core margins the die is about
 8,300 um wide.
 
-The tile's outline follows from 68% utilization of its synthesized cells:
-about 191,000 um2 of cells need 282,000 um2 of core, which at the tile width of
-2,044.8 um (4,260 sites of 0.48 um) gives a height of 166.3 um (44 rows of
-3.78 um). The channels between tiles are 19.68 um, the widest multiple of the
-0.48 um site grid within 20 um.
+The requirements fix the tile's outline from 68% utilization. For the
+synthesized tile that is 2,044.8 x 166.3 um: about 191,000 um2 of cells in
+282,000 um2 of core, 4,260 sites of 0.48 um by 44 rows of 3.78 um. That outline
+does not route on Metal1 to Metal4. The four 80-bit switch words enter and
+leave at the east and west edges, each PE's adder sits between them, so every
+upright cut through the tile carries about 320 switch wires on the horizontal
+layers (Metal1 and Metal3), and a 166 um tile has about 395 Metal3 tracks.
+Global routing failed at 68, 50, 40, 37 and 33% at the floorplan and passed at
+28%. The tile is therefore 2,044.8 x 385.56 um (102 rows), 34% utilized once
+placed and routed, and the 68% target is open (signoff/pending). The tile is
+this tall only for its switch wiring, so a denser tile needs fewer horizontal
+wires, for example a narrower switch word, or a Metal5 allowance in the tile.
 
-The die height is the sum of the SRAM row (118.8 um), the feeder band, the tile
-row (166.3 um) and the margins, 446.04 um in all. The die is 8,299.68 x 446.04
-um, 3.70 mm2, well inside the 7 mm2 limit. It is lower than the plan's 650 um
-because the tiles came out at 14,000 cells, not 22,000 (see Sizes).
+The channels between tiles are 19.68 um, the widest multiple of the 0.48 um
+site grid within 20 um.
+
+The die height is the sum of the SRAM row (118.8 um), the feeder band (about
+250 um, since its Metal3 was also over capacity at 150 um), the tile row and
+the margins. The die is 8,299.68 x 763.56 um, 6.34 mm2, inside the 7 mm2
+limit.
 
 Pins: the stream input on the west edge, the stream output on the east edge,
 the operation port, ring, scan, clocks and resets at the south centre. Each
