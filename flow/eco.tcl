@@ -62,7 +62,7 @@ proc port_buffer {bterm net loads} {
     set block [ord::get_db_block]
     set name port_buffer_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    set inner [odb::dbNet_create $block $name]
+    set inner [odb::dbNet_create $block ${name}_net]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach pin $loads {
             $pin disconnect
