@@ -45,10 +45,10 @@ ci:
 	test $$failed -eq 0
 
 ci-function-tile:
-	signoff run signoff/pea_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/pea_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_tile_function
 
 ci-function-top:
-	signoff run signoff/pea_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/pea_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
 # make signoff: every level from this checkout to GDS, the sign-off command at
 # each level (the tile first) and the project's own checks.

@@ -508,3 +508,31 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eb97563``, the last change to ``rtl/``. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, and coverage runs in CI. The outlines below are those of the route-1
+build; the tile's is set by its routability, not by the 68% utilization that
+the requirements ask for (see Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area
+     - core (um)
+     - core area
+   * - ``pea_tile``
+     - 2,044.8 x 385.56
+     - 0.788 mm2
+     - 2,035.2 x 378.0
+     - 0.769 mm2
+   * - ``pea_top``
+     - 8,299.68 x 763.56
+     - 6.337 mm2
+     - 8,290.08 x 756.0
+     - 6.267 mm2
