@@ -125,7 +125,8 @@ $$(eval $$(call layout_stage,$(1),fill,route,do-5_3_fillcell,5_3_fillcell,\
 	$$($(1)_RESULTS)/5_2_route.odb $$($(1)_CONFIG)))
 
 # The ECO stage runs flow/eco.tcl on the filled database where the level's
-# settings ask for it (PEA_ECO = 1), and else passes the database on.
+# settings ask for it (PEA_ECO = 1), and else passes the database on. A
+# level that names LEVEL_ECO_DESIGN runs that script after it.
 $$($(1)_BUILD)/key/eco: $$($(1)_BUILD)/stamp/fill FORCE
 	$$(call update_key,$$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_CONFIG) $$($(1)_ECO_HOOKS))
 
@@ -136,6 +137,8 @@ $$($(1)_BUILD)/stamp/eco: $$($(1)_BUILD)/key/eco
 	else \
 		$$($(1)_ORFS) do-5_route do-5_route.sdc; \
 	fi
+	$$(if $$($(1)_ECO_DESIGN),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_DESIGN) RUN_LOG_NAME_STEM=5_5_eco_design \
+		> /dev/null || { tail -30 $$($(1)_LOGS)/5_5_eco_design.log; exit 1; })
 	$$(call save_def,$$($(1)_BUILD),$$($(1)_RESULTS),5_route)
 	@touch $$@
 
@@ -197,10 +200,12 @@ TOP_VIEW_FILES = $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_slow.lib $(TI
 TOP_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_outline.tcl top_links.tcl top_floorplan.tcl top_macros.tcl top_pins.tcl \
 	floorplan_cells.tcl scan_swap.tcl tracks.tcl top_route.tcl top_pdn.tcl) $(PEA_ROOT)/tools/top_settings.tcl
 TOP_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_scan.tcl scan_chains.tcl place_repair.tcl via_resistance.tcl)
-TOP_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_clock_tree.tcl post_cts.tcl top_memory_clocks.tcl) \
+TOP_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_clock_tree.tcl post_cts.tcl top_memory_clocks.tcl top_port_clocks.tcl) \
 	$(PEA_ROOT)/tools/trunk_layer.tcl
 TOP_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_global_route.tcl antenna_diodes.tcl)
-TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl) \
+TOP_ECO_DESIGN := $(PEA_ROOT)/flow/top_eco_design.tcl
+TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl \
+	antenna_diodes.tcl) $(TOP_ECO_DESIGN) \
 	$(PEA_ROOT)/tools/eco_clock_tree.tcl $(TILE_VIEWS)/pea_tile_latency_slow.txt
 
 $(TOP_BUILD)/stamp/tile_views: $(TILE_BUILD)/stamp/views
