@@ -7,6 +7,12 @@
 set reserve 0.1
 set corner [lindex $::env(CORNERS) 0]
 
+# how the wires of a changed clock net are priced again; a routed database
+# sets its own
+if {![info exists ::tree_refresh]} {
+    set ::tree_refresh {estimate_parasitics -placement}
+}
+
 proc memory_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
@@ -55,9 +61,12 @@ foreach memory [$block getInsts] {
                 -buffer_name [string map {. _} $name]_clock_delay -net_name [string map {. _} $name]_clock_delay
         }
         incr moves
-        estimate_parasitics -placement
+        {*}$::tree_refresh
     }
     utl::info FLW 943 [format "%s: clock early by %.3f ns on its read registers" $name \
         [expr {$target - [memory_arrival [get_pins $name/A_CLK] $corner]}]]
 }
 utl::info FLW 944 "$moves changes to the memory clocks"
+
+# the operation port's input registers, then, against the mean arrival
+source $::env(PEA_FLOW)/top_port_clocks.tcl

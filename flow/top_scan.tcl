@@ -5,15 +5,116 @@ source $::env(PEA_FLOW)/scan_chains.tcl
 
 set block [ord::get_db_block]
 
-# A synchronizer's first stage must not end a chain, where it would drive a
-# scan output in every mode: such flops move to the chain's front.
-proc scan_clear_end {flops} {
-    set moved 0
-    while {$moved < [llength $flops] && [regexp {stage1} [[lindex $flops end] getName]]} {
-        set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
-        incr moved
+# The operation port's own port buffers join its region in the gap, so that
+# its inputs start at their pins.
+set port_group [$block findGroup operation]
+set joined 0
+foreach bterm [$block getBTerms] {
+    if {![string match op_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach pin [[$bterm getNet] getITerms] {
+        set inst [$pin getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+            $port_group addInst $inst
+            incr joined
+        }
     }
-    return $flops
+}
+utl::info FLW 921 "$joined port buffers join the operation port's region"
+
+# A chain must end on a flop that reset clears and that nothing unknown
+# reaches later, or its scan output turns unknown in the four-state run.
+# The flop's data cone, followed back over two registers, may start only at
+# ports, tie cells and flops with a live reset: a memory reads unknown words
+# until written, and a flop without reset holds one from power-up. A
+# synchronizer's first stage is ruled out too, since the crossing check
+# forbids it there.
+proc scan_reset_live {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$reset getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 0
+        }
+    }
+    expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}
+}
+
+proc scan_known {inst depth} {
+    if {![scan_reset_live $inst]} {
+        return 0
+    }
+    set name [$inst getName]
+    if {$depth == 0 || [info exists ::scan_known_memo($name)]} {
+        return [expr {$depth == 0 || $::scan_known_memo($name)}]
+    }
+    # a register loop reached again counts as known while it is judged
+    set ::scan_known_memo($name) 1
+    set data [$inst findITerm D]
+    set known [expr {$data ne "NULL"}]
+    set seen {}
+    set nets [expr {$known ? [list [$data getNet]] : {}}]
+    while {$known && [llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[dict size $seen] > 2000} {
+            set known 0
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock]} {
+            set known 0
+        } elseif {[[$cell getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            continue
+        } elseif {[$cell findITerm Q] ne "NULL"} {
+            set known [scan_known $cell [expr {$depth - 1}]]
+        } else {
+            foreach pin [$cell getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend nets [$pin getNet]
+                }
+            }
+        }
+    }
+    set ::scan_known_memo($name) $known
+    return $known
+}
+
+proc scan_can_end {inst strict} {
+    if {[regexp {stage1} [$inst getName]]} {
+        return 0
+    }
+    expr {$strict ? [scan_known $inst 2] : [scan_reset_live $inst]}
+}
+
+# The last flop that can end the chain moves to its end. Where none passes
+# the cone test, a flop with a live reset serves.
+proc scan_end_index {flops} {
+    foreach strict {1 0} {
+        for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+            if {[scan_can_end [lindex $flops $index] $strict]} {
+                if {!$strict} {
+                    utl::warn FLW 924 "chain ends on [[lindex $flops $index] getName], whose data cone may carry unknowns"
+                }
+                return $index
+            }
+        }
+    }
+    return -1
+}
+
+proc scan_clear_end {flops} {
+    set index [scan_end_index $flops]
+    if {$index < 0} {
+        utl::error FLW 922 "no flop with a reset to end a chain of [llength $flops]"
+    }
+    concat [lreplace $flops $index $index] [list [lindex $flops $index]]
 }
 
 # The clock port behind a flop: up through buffers, inverters and clock gates
@@ -89,6 +190,15 @@ foreach slice [lsort -integer [dict keys $groups]] {
                 lappend east $inst
             }
         }
+        set east [scan_serpentine $east 1]
+        if {[scan_end_index $east] < 0} {
+            # the segment after the tile borrows the west half's last reset flop
+            set west_order [scan_serpentine $west 1]
+            set index [scan_end_index $west_order]
+            lappend east [lindex $west_order $index]
+            set west [lreplace $west_order $index $index]
+        }
+
         set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
         if {$start eq "NULL"} {
             set start [odb::dbNet_create $block "scan_in_$chain"]
@@ -100,7 +210,7 @@ foreach slice [lsort -integer [dict keys $groups]] {
         if {[$tile_out getNet] eq "NULL"} {
             $tile_out connect [odb::dbNet_create $block "scan_[$tile getName]_$inner"]
         }
-        set last [scan_link $block [$tile_out getNet] [scan_clear_end [scan_serpentine $east 1]]]
+        set last [scan_link $block [$tile_out getNet] [scan_clear_end $east]]
         scan_drive $block $last [[$block findBTerm "scan_out\[$chain\]"] getNet] scan_out_driver_$chain
         utl::info FLW 916 "scan chain $chain: [llength $west] flops, [$tile getName] chain $inner, [llength $east] flops"
     }

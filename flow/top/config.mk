@@ -33,6 +33,7 @@ export PEA_FEEDER_BAND = 250
 export PEA_CHANNEL = 19.68
 export PEA_CENTRE_GAP = 120
 export PEA_CENTRE_REGION = 1000
+export PEA_PIN_STRIP = 40
 export PEA_MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(PEA_MACRO_HALO) $(PEA_MACRO_HALO)
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/top_outline.tcl
@@ -74,3 +75,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # out slower, so the ECO stage evens out the tree and repairs on extracted
 # wires (flow/eco.tcl).
 export PEA_ECO = 1
+export PEA_ECO_HOLD_MARGIN = 0.03

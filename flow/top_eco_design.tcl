@@ -1,0 +1,120 @@
+# Second ECO round on the top's routed database: clocks of the memories and
+# the operation port, then slew and load limits on extracted wires. The
+# first round's hold buffers stand where the repair found room, some hundreds
+# of microns from a memory pin, and their long wires can break the memories'
+# own 0.6 ns slew limit at the address and data pins.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PEA_FLOW)/via_resistance.tcl
+source $::env(PEA_FLOW)/corner_parasitics.tcl
+source $::env(PEA_FLOW)/antenna_diodes.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PEA_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_5_eco_design.spef
+    write_spef $spef
+    read_corner_spef $spef [file rootname $spef] $::env(CORNERS)
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+proc net_shapes {block} {
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach pin [$net getITerms] {
+            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName] [[$pin getInst] getLocation] [[$pin getInst] getOrient]"
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+remove_fillers
+extract_corners
+report_check_types -max_slew -max_capacitance -violators
+
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+}
+set before [net_shapes $block]
+global_route -start_incremental
+
+# The routed tree and the first round's repairs move the memory clocks and
+# the operation port's registers away from where the tree left them, so they
+# are set once more against their readers and the mean. Timing follows each
+# edit without new parasitics for the few nets it makes.
+set ::tree_refresh {}
+set ::port_clock_lag 0.1
+source $::env(PEA_FLOW)/top_memory_clocks.tcl
+repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
+
+# Case analysis holds scan_mode in both modes, which hides the slew of its
+# nets from the repair, while sign-off still checks them.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
+
+# A new gate on a net that a tile drives gets its own antenna diode, as
+# the gates there got before global routing.
+set diodes 0
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "pea_tile"} continue
+    foreach pin [$tile getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT"} continue
+        foreach sink [$net getITerms] {
+            set cell [$sink getInst]
+            if {![$sink isInputSignal] || [[$cell getMaster] isBlock] || [dict exists $cells [$cell getName]]} continue
+            set box [$cell getBBox]
+            antenna_diode $net [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                [diode_name "[$cell getName]/[[$sink getMTerm] getName]"]
+            incr diodes
+        }
+    }
+}
+utl::info FLW 932 "$diodes antenna diodes at new gates on tile outputs"
+detailed_placement
+check_placement -verbose
+
+set after [net_shapes $block]
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+utl::info FLW 933 "$touched nets touched by the repair"
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_design_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+repair_antennas
+detailed_route {*}$arguments
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_corners
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
