@@ -5,3 +5,4 @@ place-1,23e592d,pea_tile,global placement,-0.026,-0.026,,,,340078,die 2044.8 x 1
 place-1,23e592d,pea_top,global placement,0.080,0.000,,,,3701932,die 8299.68 x 446.04 um; against the placed tile's views
 route-1,5ece23f,pea_tile,detailed route,0.013,0.000,0.084,0,0,788377,28% at floorplan (34% final); sign-off slack +0.073 setup / +0.080 hold
 route-1,5ece23f,pea_top,detailed route,-0.248,-1.160,0.112,0.4% of die over capacity at global route,0,6337190,die 8299.68 x 763.56 um; sign-off setup -0.121 ns on 34 endpoints
+route-2,9c7562e,pea_top,detailed route + ECO,0.019,0.000,0.126,0.4% of die over capacity at global route,0,6337190,sign-off --only slack: setup +0.019 ns; DOUT loads 7 fF; flat skew 0.601 ns

@@ -30,7 +30,7 @@ gds = "build/tile/views/pea_tile.gds"
 lib = { slow = "build/tile/views/pea_tile_slow.lib", typical = "build/tile/views/pea_tile_typ.lib", fast = "build/tile/views/pea_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow"
@@ -100,3 +100,31 @@ to_ns = "power_to_ns"
 # one core they take over an hour for the tile alone.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]"]
+reason = "bits 28:16 of the operation word are ignored by every opcode (interface document, operation port)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.request"]
+reason = "the four-phase handshake of the configuration transfer, each side through pea_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted without a clock and released through pea_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "rst_ring_n is asserted without a clock and released through pea_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.config_word"]
+reason = "the shadow word holds still from the request until the acknowledge, and config_word loads it only on the synchronized request"
