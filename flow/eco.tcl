@@ -90,6 +90,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN)
 # repair that rebuilds logic can take one away. Clock ports and antenna
 # diodes are left as they are.
 set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+set port_buffer_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set restored 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -99,8 +100,17 @@ foreach bterm [$block getBTerms] {
         set pin
     }]
     if {[$bterm getIoType] eq "INPUT"} {
-        if {![llength $loads] || ([llength $loads] == 1
-            && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
+        if {![llength $loads]} continue
+        # A lone buffer counts as the port's own only near the pin: a repair
+        # buffer far inside leaves the pin driving the long wire to it.
+        if {[llength $loads] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            set cell_box [$inst getBBox]
+            set distance [expr {abs([$cell_box xMin] - [$pin_box xMin]) + abs([$cell_box yMin] - [$pin_box yMin])}]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                && $distance <= $port_buffer_reach} continue
+        }
     } else {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [regexp {^sg13g2_(buf|tie)} [[[$driver getInst] getMaster] getName]]} continue
