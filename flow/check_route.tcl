@@ -6,7 +6,8 @@ set failures 0
 set excused 0
 
 # A slack or router DRC miss passes where signoff/pending lists it, in rows
-# of NAME:CHECK[:ITEM] and a reason; every other miss fails.
+# of NAME:CHECK[:ITEM] or route_CHECK_NAME and a reason; every other miss
+# fails.
 set pending {}
 if {[file exists $::env(PEA_PENDING)]} {
     set handle [open $::env(PEA_PENDING)]
@@ -19,8 +20,13 @@ if {[file exists $::env(PEA_PENDING)]} {
     close $handle
 }
 
+# A row route_CHECK_NAME, without a colon, lists a miss that only this
+# check's own timer sees, so that sign-off doesn't take it for its own.
 proc listed {check item} {
     foreach row $::pending {
+        if {[llength $row] == 1 && [lindex $row 0] eq "route_${check}_$::name"} {
+            return 1
+        }
         set row_item [join [lrange $row 2 end] :]
         if {[string match [lindex $row 0] $::name] && [lindex $row 1] eq $check
             && ($row_item eq "" || [string match $row_item $item])} {

@@ -60,9 +60,13 @@ foreach inst [$block getInsts] {
 proc footprint {name grid} {
     expr {ceil([lindex [size_of $name] 0] / $grid) * $grid}
 }
+# Neighbouring memories keep a gap, since the kit's rules want 3.2 um of
+# p-well between the buried n-layers of two macros (NBL.c); the halos below
+# cover it.
+set memory_gap $::env(PEA_MEMORY_GAP)
 set slice_width 0.0
 foreach kind {bank0 coef bank1} {
-    set slice_width [expr {$slice_width + [footprint [dict get $slices 0 $kind] $grid_x]}]
+    set slice_width [expr {$slice_width + [footprint [dict get $slices 0 $kind] $grid_x] + $memory_gap}]
 }
 set gap $::env(PEA_CENTRE_GAP)
 set count [dict size $slices]
@@ -76,7 +80,7 @@ foreach slice [lsort -integer [dict keys $slices]] {
         set name [dict get $slices $slice $kind]
         set x [on_grid $x $grid_x]
         fix $name $x $core_bottom MX
-        set x [expr {$x + [footprint $name $grid_x]}]
+        set x [expr {$x + [footprint $name $grid_x] + $memory_gap}]
     }
 }
 

@@ -35,6 +35,7 @@ export PEA_CENTRE_GAP = 120
 export PEA_CENTRE_REGION = 1000
 export PEA_PIN_STRIP = 40
 export PEA_MACRO_HALO = 2
+export PEA_MEMORY_GAP = 3.84
 export MACRO_PLACE_HALO = $(PEA_MACRO_HALO) $(PEA_MACRO_HALO)
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(PEA_FLOW)/top_floorplan.tcl
