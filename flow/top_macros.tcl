@@ -72,7 +72,8 @@ set gap $::env(PEA_CENTRE_GAP)
 set count [dict size $slices]
 foreach slice [lsort -integer [dict keys $slices]] {
     if {$slice < $count / 2} {
-        set x [expr {$centre - $gap / 2 - ($count / 2 - $slice) * $slice_width}]
+        # the gap after the last memory of the west half is the centre gap's
+        set x [expr {$centre - $gap / 2 - ($count / 2 - $slice) * $slice_width + $memory_gap}]
     } else {
         set x [expr {$centre + $gap / 2 + ($slice - $count / 2) * $slice_width}]
     }
