@@ -6,3 +6,5 @@ place-1,23e592d,pea_top,global placement,0.080,0.000,,,,3701932,die 8299.68 x 44
 route-1,5ece23f,pea_tile,detailed route,0.013,0.000,0.084,0,0,788377,28% at floorplan (34% final); sign-off slack +0.073 setup / +0.080 hold
 route-1,5ece23f,pea_top,detailed route,-0.248,-1.160,0.112,0.4% of die over capacity at global route,0,6337190,die 8299.68 x 763.56 um; sign-off setup -0.121 ns on 34 endpoints
 route-2,9c7562e,pea_top,detailed route + ECO,0.019,0.000,0.126,0.4% of die over capacity at global route,0,6337190,sign-off --only slack: setup +0.019 ns; DOUT loads 7 fF; flat skew 0.601 ns
+route-3,e4048bf,pea_tile,detailed route + ECO,-0.008,,0.075,0,0,788393,port buffer at each pin; sign-off (signoff-tile-2) setup +0.030 hold +0.076; SIGNOFF PASS
+route-3,e4048bf,pea_top,detailed route + ECO,0.089,0.000,0.114,0,0,6337344,memories 3.84 um apart with the centre gap centred
