@@ -38,9 +38,11 @@ proc reader_arrival {memory corner} {
 
 set block [ord::get_db_block]
 set moves 0
-foreach memory [$block getInsts] {
-    set master [$memory getMaster]
-    if {![$master isBlock] || [$master getName] eq "pea_tile"} continue
+set memories [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "pea_tile"} continue
+    set inst
+}]
+foreach memory $memories {
     set name [$memory getName]
     set target [reader_arrival $memory $corner]
     for {set round 0} {$round < 4} {incr round} {
@@ -54,8 +56,14 @@ foreach memory [$block getInsts] {
             if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
             set parent [[$driver findITerm A] getNet]
             if {[llength [$parent getITerms]] >= 8} break
+            set old_net [$clock_pin getNet]
             $clock_pin disconnect
             $clock_pin connect $parent
+            # a buffer left driving nothing goes, with its net
+            if {[llength [$old_net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old_net
+            }
         } else {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
                 -buffer_name [string map {. _} $name]_clock_delay -net_name [string map {. _} $name]_clock_delay
