@@ -16,4 +16,4 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 2.0 {*}$options $::env(OUT)
+save_image -resolution 5.0 {*}$options $::env(OUT)
