@@ -8,3 +8,5 @@ route-1,5ece23f,pea_top,detailed route,-0.248,-1.160,0.112,0.4% of die over capa
 route-2,9c7562e,pea_top,detailed route + ECO,0.019,0.000,0.126,0.4% of die over capacity at global route,0,6337190,sign-off --only slack: setup +0.019 ns; DOUT loads 7 fF; flat skew 0.601 ns
 route-3,e4048bf,pea_tile,detailed route + ECO,-0.008,,0.075,0,0,788393,port buffer at each pin; sign-off (signoff-tile-2) setup +0.030 hold +0.076; SIGNOFF PASS
 route-3,e4048bf,pea_top,detailed route + ECO,0.089,0.000,0.114,0,0,6337344,memories 3.84 um apart with the centre gap centred
+route-4,983ea89,pea_tile,detailed route + ECO,-0.008,,0.075,0,0,788393,rebuilt from an empty build; sign-off (signoff-tile-3) setup +0.030 hold +0.076; SIGNOFF PASS
+route-4,983ea89,pea_top,detailed route + ECO,0.033,0.000,0.076,0,0,6337344,no load-less memory clock buffer; sign-off (signoff-top-4) setup +0.038 hold +0.108; SIGNOFF PASS

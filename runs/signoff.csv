@@ -14,3 +14,19 @@ pea_tile,setup_slack_ns,0.04694
 pea_tile,synth_cells,13598
 pea_tile,timed_endpoints,7637
 pea_tile,wire_length_um,1.66624e+06
+pea_top,bench_cycles_per_output,5
+pea_top,bench_power_from_ns,10370
+pea_top,bench_power_to_ns,57308
+pea_top,cell_area_um2,811697
+pea_top,core_area_um2,6.2673e+06
+pea_top,die_area_um2,6.3373e+06
+pea_top,excepted_endpoints,204
+pea_top,exceptions,10
+pea_top,hold_slack_ns,0.108389
+pea_top,max_delays_ns,26.51
+pea_top,period_ns,6.51
+pea_top,power_mw,160.72
+pea_top,setup_slack_ns,0.038114
+pea_top,synth_cells,16369
+pea_top,timed_endpoints,38044
+pea_top,wire_length_um,4.51128e+06
