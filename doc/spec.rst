@@ -297,7 +297,9 @@ Global routing failed at 68, 50, 40, 37 and 33% at the floorplan and passed at
 28%. The tile is therefore 2,044.8 x 385.56 um (102 rows), 34% utilized once
 placed and routed, and the 68% target is open (signoff/pending). The tile is
 this tall only for its switch wiring, so a denser tile needs fewer horizontal
-wires, for example a narrower switch word, or a Metal5 allowance in the tile.
+wires (a narrower switch word) or another horizontal layer. The sign-off limits
+set Metal4 as the tile's top routing layer, which leaves Metal5 to the supply
+pins, so the 68% target can't be met without a change to one or the other.
 
 The channels between tiles are 19.68 um, the widest multiple of the 0.48 um
 site grid within 20 um.

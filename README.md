@@ -48,8 +48,9 @@ open in `signoff/pending`:
 
 - The tile's 68% utilization target is missed. The tile routes only at 29%
   at the floorplan (36.2% final), because its four 80-bit switch words need
-  about 320 horizontal tracks at every cut (route-1). The outline was derived
-  from routability instead.
+  about 320 horizontal tracks at every cut (route-1), and the sign-off limits
+  stop the tile's routing at Metal4, which leaves Metal3 and Metal1 as its only
+  horizontal signal layers. The outline was derived from routability instead.
 - The flow's own route check reads the tile at -0.008 ns, where sign-off reads
   +0.030 ns, since it scales one extraction per corner.
 
