@@ -517,7 +517,7 @@ RTL freeze
 The RTL is frozen at commit ``eb97563``, the last change to ``rtl/``. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs in CI. The outlines below are those of the route-1
-build; the tile's is set by its routability, not by the 68% utilization that
+build and are unchanged through route-4; the tile's is set by its routability, not by the 68% utilization that
 the requirements ask for (see Floorplan).
 
 .. list-table::
