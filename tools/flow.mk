@@ -423,3 +423,39 @@ check-floorplan-bad:
 		echo "the floorplan check passed a bad tile"; exit 1; fi
 
 check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
+
+# Hand-off views for chip integration under build/handoff: both levels' GDS,
+# netlists and abstracts, Liberty and parasitics of each level for each
+# corner, each corner in a session of its own, and the top's constraints for
+# each mode.
+HANDOFF := $(PEA_ROOT)/build/handoff
+HANDOFF_ENV = PEA_VIEWS=1 PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(TOP_RESULTS)/6_final.spef \
+	PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_OUT=$(HANDOFF) PEA_FLOW=$(PEA_ROOT)/flow \
+	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/stamp/handoff
+
+$(TOP_BUILD)/key/handoff: $(TOP_BUILD)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
+	$(call update_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds \
+		$(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/pea_tile_slow.lib $(TILE_VIEWS)/pea_tile_typ.lib \
+		$(TILE_VIEWS)/pea_tile_fast.lib $(PEA_ROOT)/flow/pea_top.sdc $(PEA_ROOT)/flow/handoff_views.tcl \
+		$(PEA_ROOT)/flow/handoff_sdc.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl)
+
+$(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	for corner in slow typ fast; do \
+		$(HANDOFF_ENV) PEA_MODE=func PEA_CORNER=$$corner \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_views.tcl > $(HANDOFF)/logs/$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		$(HANDOFF_ENV) PEA_MODE=$$mode \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pea_top.v
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/pea_tile.v
+	cp $(TILE_VIEWS)/pea_tile.gds $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_*.lib $(TILE_VIEWS)/pea_tile_*.spef $(HANDOFF)/
+	@touch $@
