@@ -17,6 +17,7 @@ help:
 	@echo "make place          both levels through global placement"
 	@echo "make route          both levels through detailed routing and GDS"
 	@echo "make own-checks     the project's checks beside sign-off"
+	@echo "make handoff        views for chip integration in build/handoff"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what CI runs"
 

@@ -56,7 +56,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers are left out of the hand-off timing views (PEA_VIEWS), because the
+# model would otherwise count the driver into every arc.
+if {![info exists ::env(PEA_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports {s_axis_* m_axis_* scan_out[*]}]
 set_load 0.020 [get_ports {op_* ring_*}]
 

@@ -43,7 +43,7 @@ the route-4 build (commit `983ea89`).
 
 At commit `983ea89` both levels give SIGNOFF PASS: `pea_tile` in run
 signoff-tile-3 and `pea_top` in run signoff-top-4, recorded in
-`runs/signoff.csv`. The design is still not handed off, because two items stay
+`runs/signoff.csv`. The design is still not handed off, because three items stay
 open in `signoff/pending`:
 
 - The tile's 68% utilization target is missed. The tile routes only at 29%
@@ -53,9 +53,11 @@ open in `signoff/pending`:
   horizontal signal layers. The outline was derived from routability instead.
 - The flow's own route check reads the tile at -0.008 ns, where sign-off reads
   +0.030 ns, since it scales one extraction per corner.
+- The GDS has no metal or Activ fill, so the kit's density rules, which
+  sign-off leaves out, fail (run density-tile). Fill is left to chip assembly.
 
-Sign-off ran DRC without the kit's extra rules, so density is unchecked, and
-its `rtl` check rests on random cycles for the multipliers' compare points
+Sign-off ran DRC without the kit's extra rules, and its
+`rtl` check rests on random cycles for the multipliers' compare points
 (`runs/signoff-top-4.rst`).
 
 The RTL is frozen at `eb97563`; from there an RTL change needs a reason from a
@@ -86,7 +88,10 @@ where it is missing and stops on any other missing tool.
 Other targets: `make cases` (regenerate the vectors), `make bench` (all
 testbench runs), `make synth`, `make place`, `make route`, `make own-checks`,
 `make signoff` (both levels from this checkout to GDS, the sign-off command
-at each level, the tile first, then the project's own checks) and `make help`.
+at each level, the tile first, then the project's own checks), `make handoff`
+(the views for chip integration under `build/handoff/`: GDS, LEF, netlists,
+Liberty and parasitics for each corner, and the constraints of each mode) and
+`make help`.
 
 Tools it needs:
 
@@ -109,6 +114,8 @@ Tools it needs:
   registers, the operation word, the ring map and the flow control.
 - [doc/design_review.rst](doc/design_review.rst): the review's failing cases
   and what covers them.
+- [doc/integration.rst](doc/integration.rst): the hand-off views, the physical
+  boundary, clocks and budgets, test access and what the chip must add.
 - [runs/](runs/): the run table and the records of runs that decided
   something.
 - [signoff/](signoff/): the sign-off configurations, the locked limits and the
