@@ -504,6 +504,12 @@ These are listed so that nobody takes them as covered.
   running, so the bits reload from cleared stages).
 - With ``--seed 2`` a control mutant in ``op_ready``'s "both banks full during
   a transfer" term survives without a test.
+- With ``--seed 2`` a tile mutant that drops the PE enable from the
+  coefficient write (``cload_now``) survives. The PE's own clock gate, enabled
+  by the same term, still stops the write, and it could pass only while the
+  PE is busy, which a configuration change never meets because it waits for
+  the pipeline to drain. The ``coef`` run's loads over disabled PEs show the
+  entries hold.
 - One branch of the port (``if (!coef_request)``, its else arm) is not
   reached.
 - Whether a ring reset cancels a transfer or lets it complete depends on the
