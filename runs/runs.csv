@@ -11,3 +11,4 @@ route-3,e4048bf,pea_top,detailed route + ECO,0.089,0.000,0.114,0,0,6337344,memor
 route-4,983ea89,pea_tile,detailed route + ECO,-0.008,,0.075,0,0,788393,rebuilt from an empty build; sign-off (signoff-tile-3) setup +0.030 hold +0.076; SIGNOFF PASS
 route-4,983ea89,pea_top,detailed route + ECO,0.033,0.000,0.076,0,0,6337344,no load-less memory clock buffer; sign-off (signoff-top-4) setup +0.038 hold +0.108; SIGNOFF PASS
 density-tile,983ea89,pea_tile,sign-off drc with density rules,,,,,8 rules,788393,no metal or Activ fill in the GDS; every global density rule fails
+signoff-top-5,bb1d8be,pea_top,whole sign-off,0.038,0.000,0.108,0,0,6337344,same layout rebuilt from the constraints with the hand-off guard; SIGNOFF PASS

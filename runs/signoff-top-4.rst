@@ -65,3 +65,11 @@ Notes that the report gives and that stay open, though they fail nothing:
 - The flow's route check warns of metal inside the clock trunk's double
   spacing at five places (first on ``clk_trunk_quarter0_clk``). The LEF's
   spacing holds there, and sign-off checks only that.
+
+signoff-top-5 repeated the whole run at commit ``bb1d8be``, after the top's
+constraints had learnt to leave out the input drivers for the hand-off views.
+The flow rebuilt the top from those constraints into the same layout (the
+final DEF holds the same statements), and the run gave the same verdict and
+figures::
+
+    SIGNOFF PASS pea_top: 30 passed; not applicable: frozen, rebuilt, faults, record

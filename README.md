@@ -41,9 +41,9 @@ the route-4 build (commit `983ea89`).
 
 ## Status
 
-At commit `983ea89` both levels give SIGNOFF PASS: `pea_tile` in run
-signoff-tile-3 and `pea_top` in run signoff-top-4, recorded in
-`runs/signoff.csv`. The design is still not handed off, because three items stay
+At commit `bb1d8be` both levels give SIGNOFF PASS: `pea_tile` in run
+signoff-tile-3 (on the same tile since `983ea89`) and `pea_top` in run
+signoff-top-5, recorded in `runs/signoff.csv`. The design is still not handed off, because three items stay
 open in `signoff/pending`:
 
 - The tile's 68% utilization target is missed. The tile routes only at 29%
