@@ -43,8 +43,8 @@ the route-4 build (commit `983ea89`).
 
 At commit `bb1d8be` both levels give SIGNOFF PASS: `pea_tile` in run
 signoff-tile-3 (on the same tile since `983ea89`) and `pea_top` in run
-signoff-top-5, recorded in `runs/signoff.csv`. The design is still not handed off, because three items stay
-open in `signoff/pending`:
+signoff-top-5, recorded in `runs/signoff.csv`. The design is still not
+handed off, because three items stay open in `signoff/pending`:
 
 - The tile's 68% utilization target is missed. The tile routes only at 29%
   at the floorplan (36.2% final), because its four 80-bit switch words need
