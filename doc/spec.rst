@@ -334,6 +334,13 @@ clock pin, with the tile's internal latency taken from its timing view, and a
 skew under 0.3 ns (limit 0.7 ns). ``clk_ring`` has its own small tree at the
 centre.
 
+The route-4 tree meets the limits but not the 0.3 ns aim. The project's flat
+check reads an insertion delay of 2.79 to 3.27 ns and a skew of 0.478 ns over
+14,362 flops and 12 SRAM clock pins at the slow corner. The SRAM clock pins
+arrive at 2.82 to 3.11 ns and the tiles' flops at 2.92 to 3.24 ns, so the
+spread comes mostly from the top's own leaf trees, whose earliest and latest
+flops both sit in the slices.
+
 Timing budgets
 --------------
 
