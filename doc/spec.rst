@@ -510,7 +510,11 @@ These are listed so that nobody takes them as covered.
   reset lasts at least two clock edges inside the tile with the PE clocks
   running, so the bits reload from cleared stages).
 - With ``--seed 2`` a control mutant in ``op_ready``'s "both banks full during
-  a transfer" term survives without a test.
+  a transfer" term survives without a test. It lets one more word in when a
+  releasing word is taken on the edge at which the transfer request arrives.
+  That word runs under the old configuration, which at the ports looks the
+  same as a request that crossed one ``clk`` cycle later, so no run can tell
+  the two apart.
 - With ``--seed 2`` a tile mutant that drops the PE enable from the
   coefficient write (``cload_now``) survives. The PE's own clock gate, enabled
   by the same term, still stops the write, and it could pass only while the
