@@ -1,5 +1,5 @@
-# The top's constraints for one mode (PEA_MODE) as plain SDC, with the
-# project's helpers and mode switches resolved, for chip integration
+# The top's constraints for one mode (PEA_MODE) as plain SDC, with the mode
+# switches and port-budget procedures resolved, for chip integration
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $::env(PEA_SRAMS) {
     read_liberty $::env(PEA_SRAM_DIR)/lib/${memory}_slow_1p08V_125C.lib
