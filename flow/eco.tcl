@@ -14,17 +14,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 
-# Extraction as sign-off extracts, scaled for each corner as it scales. A
-# call with options, made while some nets are still open, takes the router's
-# own extraction with them.
-proc extract_corners {args} {
+# Extraction as sign-off extracts, scaled for each corner as it scales
+proc extract_corners {} {
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    if {[llength $args]} {
-        extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$args
-        write_spef $spef
-    } else {
-        signoff_extraction $spef
-    }
+    signoff_extraction $spef
     read_corner_spef $spef [file rootname $spef] $::env(CORNERS)
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
@@ -57,7 +50,6 @@ if {[env_var_exists_and_non_empty PEA_ECO_TREE_TCL]} {
 # the tiles' clock pins against the top's registers; the nets that this
 # changes stay open until the repair's nets are routed below
 if {[env_var_exists_and_non_empty PEA_TILE_LATENCY]} {
-    set ::tile_clock_refresh {extract_corners -allow_connection_faults}
     source $::env(PEA_FLOW)/top_tile_clocks.tcl
 }
 

@@ -29,6 +29,10 @@ set target [expr {$total / $count - $internal}]
 
 # The tiles share one spine, so a buffer at a time goes before the spine's
 # driver, while that brings the tiles' mean clock arrival nearer its target.
+# Timing is updated from the pins alone after each buffer: an extraction
+# with the new nets still open drops the buffer's delay (one sg13g2_buf_2
+# read 0.10 ns after insertion and 0.009 ns after such an extraction). The
+# wires that routing adds to each stage are counted as PEA_SPINE_WIRE_NS.
 set tiles [lmap tile [$block getInsts] {
     if {[[$tile getMaster] getName] ne "pea_tile"} continue
     $tile getName
@@ -52,12 +56,11 @@ set input_kept [$spine_input isDoNotTouch]
 unset_dont_touch [get_cells clk_trunk_tiles]
 $spine_input setDoNotTouch 0
 for {set added 0} {$added < 8} {incr added} {
-    set late [expr {$target - [tiles_mean_arrival $tiles $corner]}]
+    set late [expr {$target - [tiles_mean_arrival $tiles $corner] - $added * $::env(PEA_SPINE_WIRE_NS)}]
     if {$late < 0.06} break
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clk_trunk_tiles/A] \
         -location [list [expr {[$location xMin] / 1000.0}] [expr {[$location yMin] / 1000.0 - 4.0}]] \
         -buffer_name tile_spine_delay -net_name tile_spine_delay
-    {*}$::tile_clock_refresh
 }
 set_dont_touch [get_cells clk_trunk_tiles]
 $spine_input setDoNotTouch $input_kept

@@ -86,3 +86,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PEA_ECO = 1
 export PEA_PORT_BUFFER_REACH = 40
 export PEA_ECO_HOLD_MARGIN = 0.03
+# Each delay buffer on the tiles' clock spine counts 0.05 ns more than it
+# times at insertion, the share of its wires that are routed later (route-6:
+# 0.05 ns a stage unrouted, 0.10 ns routed).
+export PEA_SPINE_WIRE_NS = 0.05
