@@ -33,3 +33,4 @@ route-5,cf92cd1,pea_top,detailed route + ECO,0.444,0.000,0.082,27 tracks over re
 signoff-top-8,cf92cd1,pea_top,whole sign-off,0.444,0.000,0.082,0,0,4586673,SIGNOFF PASS with --record; IR 0.175%; 131.76 mW
 release-check-1,cf92cd1,pea_tile,whole sign-off --release,0.120,0.000,0.046,0,0,377132,SIGNOFF PASS with nothing open (29 passed); working-copy build
 release-check-1,cf92cd1,pea_top,whole sign-off --release,0.444,0.000,0.082,0,0,4586673,SIGNOFF PASS with nothing open (31 passed); working-copy build
+route-7,64a399c,pea_top,detailed route + ECO,0.476,0.000,0.205,,0,4586673,spine ECO counts routed wire: 6 buffers; flat skew 0.466 ns; route check figures (working copy)
