@@ -1,7 +1,8 @@
-# Hand-off views of the routed top for one corner (PEA_CORNER): Liberty and
-# scaled parasitics, and at the slow corner the abstract. Each corner runs in
-# a session of its own, since with several corners loaded every view takes
-# the slow corner's clock to output.
+# Hand-off views of the routed top for one corner (PEA_CORNER): Liberty, the
+# parasitics of both levels scaled to the corner, and at the slow corner the
+# abstract. Each corner runs in a session of its own, since with several
+# corners loaded every view takes the slow corner's clock to output. The
+# parasitics (PEA_SPEF, PEA_TILE_SPEF) come from flow/handoff_extraction.tcl.
 set corner $::env(PEA_CORNER)
 set out $::env(PEA_OUT)
 set cell_libraries {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C typ sg13g2_stdcell_typ_1p20V_25C}
@@ -22,6 +23,7 @@ set_propagated_clock [all_clocks]
 # parasitics, scaled as sign-off scales them
 source $::env(PEA_FLOW)/corner_parasitics.tcl
 scale_spef $::env(PEA_SPEF) $out/pea_top_$corner.spef [dict get $corner_rc_scale $corner]
+scale_spef $::env(PEA_TILE_SPEF) $out/pea_tile_$corner.spef [dict get $corner_rc_scale $corner]
 read_spef $out/pea_top_$corner.spef
 
 write_timing_model -library_name pea_top_$corner $out/pea_top_$corner.lib
