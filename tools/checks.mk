@@ -88,9 +88,9 @@ $(CHECKS)/netlists/pea_top_$(CHECK_TOP_STAGE).v: $(CHECK_TOP_DEF)
 		> $@.log 2>&1 || (tail -20 $@.log; false)
 
 # The kit has one set of extraction rules. The slow and fast corners take
-# its capacitance 11% up and down, as the sign-off timing does with them.
-CHECK_RC_slow := 1.11
-CHECK_RC_fast := 0.89
+# its capacitance 12% up and down, as sign-off's parasitics files do.
+CHECK_RC_slow := 1.12
+CHECK_RC_fast := 0.88
 CHECK_RC_typ := 1.0
 
 $(CHECKS)/parasitics/pea_tile_%.spef: $(CHECK_TILE_RESULTS)/6_final.spef
@@ -265,6 +265,159 @@ check-scan:
 	$(call check_poppy,scan/top,$(CHECK_GATE_SOURCES) \
 		$(CHECK_ROOT)/scripts/scan_shift.sv $(CHECK_ROOT)/scripts/scan_top_tb.sv,pea_scan_top_tb,-f $(CHECK_OUT)/scan/top_chains.f,$(CHECK_FAULT_PATH)) \
 	test $$failed -eq 0 && echo "PASS  scan shift" || { echo "FAIL  scan shift (logs in $(CHECK_OUT)/scan)"; false; }
+
+# The hand-off views (make handoff), each against its source:
+# - the top's LEF against its GDS (outline, labelled pin shapes, all metal
+#   under the obstructions);
+# - each netlist against the routed netlist that the equivalence check
+#   proved (the same instances and nets, antenna diodes more);
+# - each SPEF against sign-off's own extraction at that corner, net by net
+#   (the sign-off runs of both levels must have been made from this layout);
+# - each Liberty file against the flat timing of the hand-off netlists and
+#   parasitics at its corner, port by port, with the budgets counted from
+#   the clock port;
+# - each SDC against the project's constraints, port by port, on the flat
+#   layout at the slow corner.
+CHECK_HANDOFF := $(CHECK_ROOT)/build/handoff
+CHECK_HANDOFF_WORK := $(CHECK_ROOT)/build/top/handoff_work
+CHECK_HANDOFF_TABLES := $(CHECKS)/handoff_tables
+CHECK_SIGNOFF_OUT ?= $(CHECK_ROOT)/build/signoff
+CHECK_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
+CHECK_SIGNOFF_SPEF_typ := typ_1p20V_25C.spef
+CHECK_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
+CHECK_LAYER_MAP := $(CHECK_PLATFORM)/sg13g2.map
+# a Python that has the klayout module
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The slack of a port from a view may differ from the layout's by 25 ps, a
+# quarter of the smallest hold margin that the flow keeps; the SDC written
+# for a mode must give the same slack as the project's constraints to half
+# a picosecond (the tables' resolution); a net's capacitance may differ from
+# sign-off's extraction by rounding only.
+CHECK_LIBERTY_NS := 0.025
+# The resets' delay is bounded from the port without the clock's latency,
+# which a view's setup arc (counted from its clock pin) cannot express.
+CHECK_HANDOFF_UNMODELLED := rst_n rst_ring_n
+CHECK_HANDOFF_UNMODELLED_REASON := its bound ignores clock latency, which the view cannot hold
+CHECK_SDC_NS := 0.0005
+CHECK_SPEF_FF := 0.01
+CHECK_SPEF_PCT := 0.1
+# bad inputs: a sed script for a view, or another corner's Liberty for one
+CHECK_HANDOFF_LEF_EDIT ?=
+CHECK_HANDOFF_NETLIST_EDIT ?=
+CHECK_HANDOFF_SPEF_EDIT ?=
+CHECK_HANDOFF_SDC_EDIT ?=
+CHECK_HANDOFF_VIEW_slow ?= slow
+CHECK_HANDOFF_VIEW_typ ?= typ
+CHECK_HANDOFF_VIEW_fast ?= fast
+
+# $(call handoff_file,FILE,EDIT): the file, or an edited copy of it in the
+# check's folder
+handoff_file = $(if $(2),$(CHECK_OUT)/handoff/edited_$(notdir $(1)),$(1))
+handoff_edit = $(if $(2),sed -f $(CHECK_ROOT)/$(2) $(1) > $(CHECK_OUT)/handoff/edited_$(notdir $(1)) || failed=1;)
+
+# The SDC for each mode names a register of the top as its budgets'
+# reference, found with the tiles as Liberty views, as sign-off times the
+# top, so the SDC check times the top that way.
+CHECK_TILE_VIEW_slow := $(CHECK_ROOT)/build/tile/views/pea_tile_slow.lib
+
+# $(call handoff_env,CORNER): the layout side of a port timing session
+handoff_env = PEA_ROOT=$(CHECK_ROOT) PEA_LEVEL=top PEA_CORNER=$(1) PEA_LIBS="$(CHECK_LIBS_$(1))" \
+	PEA_TOP_NETLIST=$(CHECK_HANDOFF)/pea_top.v PEA_TILE_NETLIST=$(CHECK_HANDOFF)/pea_tile.v \
+	PEA_TOP_SPEF=$(CHECK_HANDOFF)/pea_top_$(1).spef PEA_TILE_SPEF=$(CHECK_HANDOFF)/pea_tile_$(1).spef
+
+$(CHECK_HANDOFF_TABLES)/layout_views_%.txt: $(CHECK_HANDOFF)/pea_top.v $(CHECK_HANDOFF_WORK)/pea_top_func.sdc $(CHECK_ROOT)/scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	$(call handoff_env,$*) PEA_SIDE=layout PEA_MODE=func PEA_SDC_FILE=$(CHECK_HANDOFF_WORK)/pea_top_func.sdc \
+		PEA_SDC_PORTS=1 PEA_TABLE=$@.new $(CHECK_STA) $(CHECK_ROOT)/scripts/port_timing.tcl > $@.log 2>&1 \
+		|| { tail -5 $@.log; false; }
+	mv $@.new $@
+
+$(CHECK_HANDOFF_TABLES)/layout_flow_%.txt: $(CHECK_HANDOFF)/pea_top.v $(CHECK_ROOT)/scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	$(call handoff_env,slow) PEA_TILE_LIB=$(CHECK_TILE_VIEW_slow) PEA_SIDE=layout PEA_MODE=$* PEA_TABLE=$@.new \
+		$(CHECK_STA) $(CHECK_ROOT)/scripts/port_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; false; }
+	mv $@.new $@
+
+CHECK_HANDOFF_LAYOUT_TABLES := $(foreach corner,slow typ fast,$(CHECK_HANDOFF_TABLES)/layout_views_$(corner).txt) \
+	$(foreach mode,func shift,$(CHECK_HANDOFF_TABLES)/layout_flow_$(mode).txt)
+
+.PHONY: check-handoff check-handoff-files check-handoff-timing check-handoff-bad
+
+check-handoff-files:
+	@mkdir -p $(CHECK_OUT)/handoff
+	@failed=0; \
+	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top.lef,$(CHECK_HANDOFF_LEF_EDIT)) \
+	$(CHECK_KLAYOUT_PYTHON) $(CHECK_ROOT)/scripts/lef_gds.py $(call handoff_file,$(CHECK_HANDOFF)/pea_top.lef,$(CHECK_HANDOFF_LEF_EDIT)) \
+		$(CHECK_HANDOFF)/pea_top.gds $(CHECK_LAYER_MAP) pea_top || failed=1; \
+	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top.v,$(CHECK_HANDOFF_NETLIST_EDIT)) \
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/netlist_match.py \
+		$(call handoff_file,$(CHECK_HANDOFF)/pea_top.v,$(CHECK_HANDOFF_NETLIST_EDIT)) \
+		$(CHECK_TOP_RESULTS)/6_final.v pea_top || failed=1; \
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/netlist_match.py $(CHECK_HANDOFF)/pea_tile.v \
+		$(CHECK_TILE_RESULTS)/6_final.v pea_tile || failed=1; \
+	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)) \
+	$(foreach level,top tile,$(foreach corner,slow typ fast, \
+		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_match.py \
+			$(if $(filter top-slow,$(level)-$(corner)),$(call handoff_file,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)),$(CHECK_HANDOFF)/pea_$(level)_$(corner).spef) \
+			$(CHECK_SIGNOFF_OUT)/pea_$(level)/parasitics/$(CHECK_SIGNOFF_SPEF_$(corner)) \
+			$(CHECK_SPEF_FF) $(CHECK_SPEF_PCT) "parasitics pea_$(level) $(corner)" || failed=1;)) \
+	cmp -s $(CHECK_HANDOFF)/pea_top.gds $(CHECK_ROOT)/build/top/final.gds \
+		&& echo "PASS  GDS: the file that sign-off read (build/top/final.gds)" \
+		|| { echo "FAIL  GDS: not the file that sign-off read (build/top/final.gds)"; failed=1; }; \
+	test $$failed -eq 0 && echo "PASS  hand-off files" || { echo "FAIL  hand-off files"; false; }
+
+check-handoff-timing:
+	@$(CHECK_MAKE) -j 4 $(CHECK_HANDOFF_LAYOUT_TABLES)
+	@mkdir -p $(CHECK_OUT)/handoff
+	@failed=0; \
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/model_wrapper.py $(CHECK_HANDOFF)/pea_top.v pea_top \
+		$(CHECK_OUT)/handoff/pea_top_model.v || failed=1; \
+	$(foreach corner,slow typ fast, \
+		PEA_ROOT=$(CHECK_ROOT) PEA_LEVEL=top PEA_SIDE=model PEA_MODE=func PEA_CORNER=$(corner) \
+			PEA_MODEL_LIB=$(CHECK_HANDOFF)/pea_top_$(CHECK_HANDOFF_VIEW_$(corner)).lib \
+			PEA_MODEL_WRAPPER=$(CHECK_OUT)/handoff/pea_top_model.v PEA_SDC_FILE=$(CHECK_HANDOFF_WORK)/pea_top_func.sdc \
+			PEA_SDC_PORTS=1 PEA_TABLE=$(CHECK_OUT)/handoff/model_$(corner).txt \
+			$(CHECK_STA) $(CHECK_ROOT)/scripts/port_timing.tcl > $(CHECK_OUT)/handoff/model_$(corner).log 2>&1 || failed=1; \
+		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/compare_ports.py $(CHECK_HANDOFF_TABLES)/layout_views_$(corner).txt \
+			$(CHECK_OUT)/handoff/model_$(corner).txt $(CHECK_LIBERTY_NS) \
+			"Liberty pea_top_$(corner).lib against flat timing at the $(corner) corner" \
+			$(CHECK_HANDOFF_UNMODELLED) "$(CHECK_HANDOFF_UNMODELLED_REASON)" || failed=1;) \
+	$(foreach mode,func shift, \
+		$(call handoff_edit,$(CHECK_HANDOFF)/pea_top_$(mode).sdc,$(CHECK_HANDOFF_SDC_EDIT)) \
+		$(call handoff_env,slow) PEA_TILE_LIB=$(CHECK_TILE_VIEW_slow) PEA_SIDE=layout PEA_MODE=$(mode) \
+			PEA_SDC_FILE=$(call handoff_file,$(CHECK_HANDOFF)/pea_top_$(mode).sdc,$(CHECK_HANDOFF_SDC_EDIT)) \
+			PEA_TABLE=$(CHECK_OUT)/handoff/sdc_$(mode).txt $(CHECK_STA) $(CHECK_ROOT)/scripts/port_timing.tcl \
+			> $(CHECK_OUT)/handoff/sdc_$(mode).log 2>&1 || failed=1; \
+		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/compare_ports.py $(CHECK_HANDOFF_TABLES)/layout_flow_$(mode).txt \
+			$(CHECK_OUT)/handoff/sdc_$(mode).txt $(CHECK_SDC_NS) \
+			"SDC pea_top_$(mode).sdc against the project's constraints" || failed=1;) \
+	test $$failed -eq 0 && echo "PASS  hand-off timing views" || { echo "FAIL  hand-off timing views (logs in $(CHECK_OUT)/handoff)"; false; }
+
+check-handoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-handoff-files || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-timing || failed=1; \
+	test $$failed -eq 0
+
+# each part of the hand-off check on its bad input
+check-handoff-bad:
+	@mkdir -p $(CHECKS)/bad
+	@caught=0; missed=""; \
+	$(call check_bad,handoff_lef,check-handoff-files,CHECK_HANDOFF_LEF_EDIT=tests/cases/checks/lef_pin_moved.sed,\
+		^FAIL +pins: [0-9]+ LEF pin shapes not in the GDS ..clk) \
+	$(call check_bad,handoff_obstructions,check-handoff-files,CHECK_HANDOFF_LEF_EDIT=tests/cases/checks/lef_obstructions_removed.sed,\
+		^FAIL +obstructions: metal outside) \
+	$(call check_bad,handoff_netlist,check-handoff-files,CHECK_HANDOFF_NETLIST_EDIT=tests/cases/checks/netlist_cell_swapped.sed,\
+		^FAIL +netlist pea_top: 1 differences) \
+	$(call check_bad,handoff_spef,check-handoff-files,CHECK_HANDOFF_SPEF_EDIT=tests/cases/checks/spef_unscaled.sed,\
+		^FAIL +parasitics pea_top slow:) \
+	$(call check_bad,handoff_liberty,check-handoff-timing,CHECK_HANDOFF_VIEW_fast=slow,\
+		^FAIL +Liberty pea_top_fast.lib) \
+	$(call check_bad,handoff_sdc,check-handoff-timing,CHECK_HANDOFF_SDC_EDIT=tests/cases/checks/sdc_budget_changed.sed,\
+		^FAIL +SDC pea_top_func.sdc) \
+	test -z "$$missed" || echo "faults not caught:$$missed"; \
+	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
+	test -z "$$missed"
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-power check-x check-scan
 

@@ -451,38 +451,56 @@ check-floorplan-bad:
 
 check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
 
-# Hand-off views for chip integration under build/handoff: both levels' GDS,
-# netlists and abstracts, Liberty and parasitics of each level for each
-# corner, each corner in a session of its own, and the top's constraints for
-# each mode.
+# Hand-off views for chip integration under build/handoff: the top's merged
+# GDS and abstract, the netlists of both levels written from their routed
+# layouts, the parasitics of both levels extracted as sign-off extracts them
+# and scaled to each corner, the top's Liberty for each corner (each corner
+# in a session of its own, from constraints without drivers) and its
+# constraints for each mode. Files that only the checks read go to
+# build/top/handoff_work.
 HANDOFF := $(PEA_ROOT)/build/handoff
-HANDOFF_ENV = PEA_VIEWS=1 PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(TOP_RESULTS)/6_final.spef \
-	PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_OUT=$(HANDOFF) PEA_FLOW=$(PEA_ROOT)/flow \
+HANDOFF_WORK := $(TOP_BUILD)/handoff_work
+HANDOFF_ENV = PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \
+	PEA_TILE_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_FLOW=$(PEA_ROOT)/flow \
 	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
 
 .PHONY: handoff
 handoff: $(TOP_BUILD)/stamp/handoff
 
-$(TOP_BUILD)/key/handoff: $(TOP_BUILD)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
-	$(call update_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds \
-		$(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/pea_tile_slow.lib $(TILE_VIEWS)/pea_tile_typ.lib \
-		$(TILE_VIEWS)/pea_tile_fast.lib $(PEA_ROOT)/flow/pea_top.sdc $(PEA_ROOT)/flow/handoff_views.tcl \
-		$(PEA_ROOT)/flow/handoff_sdc.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl)
+$(TOP_BUILD)/key/handoff: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/views FORCE
+	$(call update_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds \
+		$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/pea_tile_slow.lib \
+		$(TILE_VIEWS)/pea_tile_typ.lib $(TILE_VIEWS)/pea_tile_fast.lib $(TILE_VIEWS)/pea_tile.lef \
+		$(PEA_ROOT)/flow/pea_top.sdc $(PEA_ROOT)/flow/handoff_views.tcl $(PEA_ROOT)/flow/handoff_sdc.tcl \
+		$(PEA_ROOT)/flow/handoff_extraction.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl \
+		$(PEA_ROOT)/flow/via_resistance.tcl $(PEA_ROOT)/scripts/write_netlist.tcl)
 
 $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
+	PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef PEA_FLOW=$(PEA_ROOT)/flow \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
+		> $(HANDOFF)/logs/extraction_top.log 2>&1 || { tail -20 $(HANDOFF)/logs/extraction_top.log; exit 1; }
+	PEA_ODB=$(TILE_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_FLOW=$(PEA_ROOT)/flow \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
+		> $(HANDOFF)/logs/extraction_tile.log 2>&1 || { tail -20 $(HANDOFF)/logs/extraction_tile.log; exit 1; }
 	for corner in slow typ fast; do \
-		$(HANDOFF_ENV) PEA_MODE=func PEA_CORNER=$$corner \
+		$(HANDOFF_ENV) PEA_VIEWS=1 PEA_MODE=func PEA_CORNER=$$corner PEA_OUT=$(HANDOFF) \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_views.tcl > $(HANDOFF)/logs/$$corner.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-		$(HANDOFF_ENV) PEA_MODE=$$mode \
+		$(HANDOFF_ENV) PEA_MODE=$$mode PEA_OUT=$(HANDOFF) PEA_SPEF_SLOW=$(HANDOFF)/pea_top_slow.spef \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/sdc_$$mode.log; exit 1; }; \
 	done
+	$(HANDOFF_ENV) PEA_VIEWS=1 PEA_MODE=func PEA_OUT=$(HANDOFF_WORK) PEA_SPEF_SLOW=$(HANDOFF)/pea_top_slow.spef \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_views.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/sdc_views.log; exit 1; }
+	PEA_LEFS="$(TILE_LEFS)" PEA_DEF=$(TILE_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_tile.v \
+		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_tile.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/netlist_tile.log; exit 1; }
+	PEA_LEFS="$(TOP_LEFS)" PEA_DEF=$(TOP_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_top.v \
+		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_top.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/netlist_top.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pea_top.v
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/pea_tile.v
-	cp $(TILE_VIEWS)/pea_tile.gds $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_*.lib $(TILE_VIEWS)/pea_tile_*.spef $(HANDOFF)/
 	@touch $@
