@@ -1,5 +1,4 @@
-# Gooding-PEA build. Tool commands live in tools/*.mk; this file ties the
-# stages together. Every result lands under build/.
+# Gooding-PEA build, with tool commands in tools/*.mk
 
 SHELL := /bin/bash
 ROOT := $(abspath .)
@@ -21,10 +20,8 @@ help:
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what CI runs"
 
-# CI: function checks of both levels, the flow at full size through detailed
-# routing, the route checks, the early sign-off on each placed level, the
-# floorplan checker and the equivalence of the routed netlists with the RTL.
-# Every step runs; the last line counts them.
+# CI steps
+# Every step runs, and the last line counts them.
 CI_STEPS := \
   ci-function-tile ci-function-top \
   synth place route \
@@ -51,12 +48,14 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/pea_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
-# make signoff: every level from this checkout to GDS, the sign-off command at
-# each level (the tile first) and the project's own checks.
+# full rebuild, then sign-off at each level, tile first
+# SIGNOFF_FLAGS="--release --record" for a release
+SIGNOFF_FLAGS ?=
+
 signoff: route
 	@status=0; \
-	signoff run signoff/pea_tile.toml -j 8 || status=1; \
-	signoff run signoff/pea_top.toml -j 8 || status=1; \
+	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pea_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

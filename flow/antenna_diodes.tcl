@@ -1,7 +1,6 @@
-# Antenna diodes on nets that cross into a hardened block, whose abstract
-# carries no antenna values, so that the router's own check can't see them
+# Antenna diodes where a net enters a hardened block
 
-# A diode on the net, placed at x y (microns) for the legalizer to settle
+# diode at x y, in microns
 proc antenna_diode {net x y name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -16,15 +15,15 @@ proc antenna_diode {net x y name} {
     return $inst
 }
 
-# Centre of a port's first pin, in microns
+# port pin centre, in microns
 proc pin_centre {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Name for a diode from a pin or port name, in plain characters, so that
-# parasitics files keep it as written
+# Diode names keep to plain characters so that parasitics files keep them as
+# written.
 proc diode_name {text} {
     return "antenna_[regsub -all {[^A-Za-z0-9_]+} $text _]"
 }

@@ -1,4 +1,4 @@
-# Placed layout held to the floorplan and scan targets; exits 1 on a miss
+# Floorplan and scan targets on the placed layout
 
 set failures 0
 
@@ -11,7 +11,7 @@ proc check {passed text} {
     }
 }
 
-# settings as written in the level's config.mk
+# level settings from config.mk
 set settings {}
 set handle [open $::env(PEA_CONFIG)]
 foreach line [split [read $handle] "\n"] {
@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 check [expr {![llength $unplaced]}] "every instance is placed [lrange $unplaced 0 4]"
 
-# The side of the die that a port's pin touches, and its layer and height
+# die side, layer and height of a port pin
 proc pin_place {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
@@ -87,9 +87,9 @@ proc signal_ports {} {
     }
 }
 
-# Follows a scan chain from a net: through buffers and inverter pairs to the
-# next SCD pin and, at the top, through a tile from its scan_in to its
-# scan_out pin. Returns the flops and tiles passed and the port at the end.
+# scan chain walk
+# Buffers and inverter pairs are followed to the next SCD pin, and at the
+# top a tile is crossed from its scan_in to its scan_out pin.
 proc chain_next {net} {
     set front [list [list $net 0]]
     set found {}
@@ -189,7 +189,7 @@ set gates [llength [lmap inst $cells {
 }]]
 check [expr {$gates > 0}] "clock gates sg13g2_slgcp_1 are in place ($gates)"
 
-# Supply wires stay on the grid's layers
+# supply wire layers
 proc check_supply_layers {allowed} {
     set used {}
     foreach net [$::block getNets] {
@@ -314,9 +314,7 @@ if {$::env(PEA_LEVEL) eq "tile"} {
     check [expr {[llength $channels] && [tcl::mathfunc::max {*}$channels] <= 20.0
         && [tcl::mathfunc::min {*}$channels] > 0}] "channels between tiles at most 20 um ($channels)"
 
-    # A column a slice: bank 0 turned R90 at its west side, bank 1 turned
-    # MXR90 at its east side, both pins inwards, the coefficient bank MX on
-    # the core's south edge between and below them.
+    # memory columns, one a slice
     check [expr {[llength $memories] == 12}] "twelve memories ([llength $memories])"
     set columns {}
     foreach memory $memories {
@@ -350,7 +348,7 @@ if {$::env(PEA_LEVEL) eq "tile"} {
     check [expr {[tcl::mathfunc::max {*}[lmap memory $memories {lindex $memory 3}]] < [lindex $tiles 0 1]}] \
         "feeder band between the memories and the tiles"
 
-    # keep-outs: no cell in a macro's halo or in a channel
+    # keep-outs in halos and channels
     set halo [setting PEA_MACRO_HALO]
     set zones [lmap entry [concat $tiles $memories] {
         lassign $entry x0 y0 x1 y1
@@ -397,7 +395,7 @@ if {$::env(PEA_LEVEL) eq "tile"} {
     }
     check [expr {![llength $wrong]}] "stream in west, stream out east, other pins south centre, on Metal3 and Metal2 [lrange $wrong 0 4]"
 
-    # scan: chains 0 to 7 each pass one tile chain, chain 8 none
+    # scan chains 0 to 7 through one tile each
     set passed [check_chains 9]
     set expected {}
     for {set chain 0} {$chain < 9} {incr chain} {

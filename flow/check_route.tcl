@@ -1,13 +1,11 @@
-# Routed layout held to what CI asks of every level; exits 1 on a failure
+# CI checks of a routed level
 
 set name $::env(PEA_NAME)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set failures 0
 set excused 0
 
-# A slack or router DRC miss passes where signoff/pending lists it, in rows
-# of NAME:CHECK[:ITEM] or route_CHECK_NAME and a reason; every other miss
-# fails.
+# A slack or router DRC miss passes only where signoff/pending lists it.
 set pending {}
 if {[file exists $::env(PEA_PENDING)]} {
     set handle [open $::env(PEA_PENDING)]
@@ -20,8 +18,8 @@ if {[file exists $::env(PEA_PENDING)]} {
     close $handle
 }
 
-# A row route_CHECK_NAME, without a colon, lists a miss that only this
-# check's own timer sees, so that sign-off doesn't take it for its own.
+# A route_CHECK_NAME row has no colon, so sign-off doesn't read it as a miss
+# of its own.
 proc listed {check item} {
     foreach row $::pending {
         if {[llength $row] == 1 && [lindex $row 0] eq "route_${check}_$::name"} {
@@ -36,7 +34,7 @@ proc listed {check item} {
     return 0
 }
 
-# A check that may be excused by the pending list, and one that may not
+# excusable and hard checks
 proc judge {passed check item text {excusable 0}} {
     if {$passed} {
         puts "pass     $check $item: $text"
@@ -57,7 +55,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(PEA_ODB)
 
-# a deliberate fault, for the check's own test
+# fault for the self-test
 if {[info exists ::env(PEA_FAULT)] && $::env(PEA_FAULT) ne ""} {
     puts "note     fault applied: $::env(PEA_FAULT)"
     source $::env(PEA_FAULT)
@@ -66,7 +64,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 if {$::env(PEA_LAYOUT)} {
-    # macros: placed and fixed, inside the core, on the grid, apart
+    # macro placement
     set macros [lmap inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set inst
@@ -97,7 +95,7 @@ if {$::env(PEA_LAYOUT)} {
     judge [expr {![llength $illegal]}] macros legal "[llength $macros] macros [lrange $illegal 0 4]"
     judge [expr {![catch {check_placement} message]}] placement legal $message
 
-    # supplies: every supply pin on a supply net, and each net one grid
+    # supply connections
     set loose {}
     foreach inst [$block getInsts] {
         foreach pin [$inst getITerms] {
@@ -113,7 +111,7 @@ if {$::env(PEA_LAYOUT)} {
         judge [expr {![catch {check_power_grid -net $supply} message]}] grid $supply $message
     }
 
-    # routing: every signal net with two or more pins has wires
+    # unrouted nets
     set unrouted {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -154,9 +152,7 @@ if {$::env(PEA_LAYOUT)} {
     }
 }
 
-# Constraints of the mode: every pattern of the SDC matches, no endpoint is
-# left unconstrained, and slack is not negative at either corner. The
-# pattern commands are wrapped while the SDC is read.
+# constraints, endpoints and slack of the mode
 set empty {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename $command ::original_$command
@@ -173,8 +169,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
                 lappend patterns {*}$word
             }
         }
-        # Lookups with -quiet expect to find nothing at times; the timer's own
-        # commands make such lookups, as on [current_design].
+        # Lookups with -quiet may find nothing, and the timer makes such
+        # lookups itself.
         if {"-of_objects" ni $options && "-quiet" ni $options} {
             foreach pattern $patterns {
                 if {![llength [::original_COMMAND -quiet {*}$options $pattern]]} {
@@ -192,8 +188,8 @@ set stem [file rootname $::env(PEA_DRC_REPORT)]
 signoff_extraction $stem.signoff.spef
 read_corner_spef $stem.signoff.spef $stem {slow fast}
 
-# A net whose extracted wires don't join all of its pins is open, though it
-# has wires. The extraction leaves such a driver partly annotated.
+# A net whose extracted wires miss some of its pins is open although it has
+# wires, and its driver is left partly annotated.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     puts "FAIL     $name:routing:partial: the timer's annotation report has no count of partly annotated drivers"
@@ -213,8 +209,8 @@ read_sdc $::env(PEA_SDC)
 set_propagated_clock [all_clocks]
 judge [expr {![llength $empty]}] sdc $mode "[llength $empty] patterns match nothing [lrange $empty 0 4]"
 
-# Inputs that the logic ignores (unused bits of the operation word) drive
-# nothing, and the timer lists them too; they are no endpoints.
+# Unused inputs (spare bits of the operation word) drive nothing, so they
+# are not endpoints.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set endpoints {}
 foreach line [split $text "\n"] {

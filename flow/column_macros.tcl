@@ -1,10 +1,8 @@
-# Memories of one slice in a column: the two sample banks turned at its
-# sides with their pins facing each other, the coefficient bank upright at
-# its foot with its pins facing north
+# Memory column of one slice
 
-# The kit's rules want 3.2 um of p-well between the buried n-layers of two
-# macros (NBL.c), so neighbouring memories keep at least that gap, rounded up
-# to the site grid across the column and to the Metal3 track grid up it.
+# Neighbouring memories keep 3.2 um apart for the p-well between their
+# buried n-layers (NBL.c), rounded up to the site grid across the column and
+# the Metal3 tracks up it.
 set ::column_site 0.48
 set ::column_track 0.42
 set ::column_nbl_gap 3.2
@@ -24,8 +22,7 @@ proc column_fix {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# Width of a column, in microns, from the masters of its banks and
-# coefficient bank
+# column width in microns
 proc column_width {bank_master coef_master} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set db [ord::get_db]
@@ -35,12 +32,10 @@ proc column_width {bank_master coef_master} {
     expr {2 * [column_up $bank $::column_site] + [column_up $coef $::column_site] + 2 * $gap}
 }
 
-# Bank 0 stands at the west side in R90, which turns its pin edge east.
-# Bank 1 stands at the east side in MXR90, the mirror of R90, which turns
-# its pin edge west with bit 0 at the foot as in bank 0. The coefficient
-# bank lies in MX between them, below both. The banks start a foot band
-# above it (at least the gap), so that every bank pin faces the open middle
-# of the column and the side wires can enter under the banks.
+# Bank 0 stands west in R90 and bank 1 east in MXR90, so both pin edges face
+# the middle with bit 0 at the foot.
+# The banks start a foot band above the coefficient bank, so the side wires
+# can pass under them.
 proc place_memory_column {bank0 coef bank1 left bottom {band 0}} {
     set block [ord::get_db_block]
     set names [list $bank0 $coef $bank1]

@@ -1,10 +1,7 @@
-# Parasitics for each corner from one extraction. Sign-off reads IHP's wire
-# capacitance 12% heavier at the slow corner and 12% lighter at the fast one
-# (max and min RC), so the flow scales the extracted file the same way
-# before it times the corners, and its slack agrees with sign-off's.
+# Corner parasitics from one extraction
 set corner_rc_scale {slow 1.12 fast 0.88 typ 1.0}
 
-# A copy of a SPEF file with its capacitance unit scaled
+# scaled SPEF copy
 proc scale_spef {source target scale} {
     set handle [open $source]
     set text [read $handle]
@@ -17,8 +14,8 @@ proc scale_spef {source target scale} {
     close $handle
 }
 
-# Reads the file into each corner of the session at that corner's scale,
-# through copies named STEM.CORNER.spef
+# Sign-off takes wire capacitance 12% up at the slow corner and 12% down at
+# the fast one, so we scale each corner's copy the same way.
 proc read_corner_spef {spef stem corners} {
     foreach corner $corners {
         set scale [dict get $::corner_rc_scale [string range $corner 0 3]]
@@ -27,13 +24,12 @@ proc read_corner_spef {spef stem corners} {
     }
 }
 
-# Extraction as sign-off runs it, by OpenRCX in OpenROAD on a DEF and LEF
-# of the loaded layout. With the same rules the router's own extraction
-# reads most nets 0.15 to 0.5 fF heavier (14% on nets under 2 fF), and the
-# tile's worst path at the slow corner came out 31 ps slower.
+# We extract as sign-off does, with OpenRCX on a DEF and LEF of the layout.
+# The router's own extraction read most nets 0.15 to 0.5 fF heavier and the
+# tile's worst slow path 31 ps slower.
 proc signoff_extraction {spef} {
-    # The LEF and DEF go to a folder of their own, since the GDS merge reads
-    # every LEF beside the flow's results.
+    # The LEF and DEF get their own folder because the GDS merge reads every
+    # LEF beside the results.
     set folder [file rootname $spef]_extraction
     file delete -force $folder
     file mkdir $folder
@@ -46,7 +42,7 @@ proc signoff_extraction {spef} {
         set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
     }
     set handle [open $stem.tcl w]
-    # The technology comes first, then a file for each further library.
+    # technology LEF first
     foreach lef [concat $stem.lef [lsort -dictionary [glob -nocomplain ${stem}_*.lef]]] {
         puts $handle [list read_lef $lef]
     }

@@ -1,5 +1,4 @@
-# ECO on the routed and filled database: the last setup and hold misses are
-# repaired on extracted wires, and only the nets that changed are routed again
+# ECO on the routed and filled database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(PEA_FLOW)/via_resistance.tcl
@@ -14,7 +13,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 
-# Extraction as sign-off extracts, scaled for each corner as it scales
+# extraction and corner scaling
 proc extract_corners {} {
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
     signoff_extraction $spef
@@ -23,7 +22,7 @@ proc extract_corners {} {
     report_worst_slack -min -digits 3
 }
 
-# Each net's pins and where their cells stand, to find what the repair touched
+# pin positions by net
 proc net_shapes {block} {
     set shapes {}
     foreach net [$block getNets] {
@@ -40,21 +39,19 @@ proc net_shapes {block} {
 remove_fillers
 extract_corners
 
-# the router's own evening of the routed clock trees, where the level asks
-# for it; it routes and extracts the clock nets that it changes
+# clock tree evening, where the level asks
 if {[env_var_exists_and_non_empty PEA_ECO_TREE_TCL]} {
     source $::env(PEA_ECO_TREE_TCL)
     extract_corners
 }
 
-# the tiles' clock pins against the top's registers; the nets that this
-# changes stay open until the repair's nets are routed below
+# tile clock pins
+# The nets changed here stay open until the repair's nets are routed below.
 if {[env_var_exists_and_non_empty PEA_TILE_LATENCY]} {
     source $::env(PEA_FLOW)/top_tile_clocks.tcl
 }
 
-# A buffer of its own at a port, placed at its pin; the driver side or the
-# loads move onto a new net
+# own buffer at a port pin
 proc port_buffer {bterm net loads} {
     set block [ord::get_db_block]
     set name port_buffer_[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
@@ -83,9 +80,8 @@ set before [net_shapes $block]
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Every signal port keeps a buffer of its own, which sign-off asks for; a
-# repair that rebuilds logic can take one away. Clock ports and antenna
-# diodes are left as they are.
+# Sign-off wants a buffer at every signal port, and a repair that rebuilds
+# logic can take one away, so we put them back.
 set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
 set port_buffer_reach [expr {$::env(PEA_PORT_BUFFER_REACH) * [$block getDbUnitsPerMicron]}]
 set restored 0
@@ -98,9 +94,9 @@ foreach bterm [$block getBTerms] {
     }]
     if {[$bterm getIoType] eq "INPUT"} {
         if {![llength $loads]} continue
-        # A lone buffer counts as the port's own only near the pin: a repair
-        # buffer far inside leaves the pin driving the long wire to it. The
-        # reach is the level's own (PEA_PORT_BUFFER_REACH).
+        # A lone buffer counts only within PEA_PORT_BUFFER_REACH of the pin,
+        # because a repair buffer far inside leaves the pin driving the long
+        # wire.
         if {[llength $loads] == 1} {
             set inst [[lindex $loads 0] getInst]
             set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -120,8 +116,7 @@ utl::info FLW 931 "$restored port buffers put back"
 detailed_placement
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved are taken away, so that the
-# router connects those nets afresh.
+# unroute changed nets
 set after [net_shapes $block]
 set touched 0
 dict for {name pins} $after {

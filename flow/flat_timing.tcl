@@ -28,7 +28,7 @@ proc summary {label values} {
         [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-# insertion delay to every register clock pin and memory clock pin
+# insertion delay to every clock pin
 set groups {}
 foreach pin [all_registers -clock_pins] {
     set found [clock_arrival $pin]

@@ -1,4 +1,4 @@
-# After the floorplan: clock gates kept, flops swapped to scan flops
+# Clock gates and scan swap after the floorplan
 
 # The clock gates are instantiated in the RTL and must keep their cell
 set gates {}

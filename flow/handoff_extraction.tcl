@@ -1,6 +1,4 @@
-# Parasitics of a routed level for the hand-off, extracted as sign-off
-# extracts them (OpenRCX on a DEF of the layout), at nominal capacitance.
-# The views scale the file for each corner.
+# Hand-off parasitics at nominal capacitance, extracted as for sign-off
 read_db $::env(PEA_ODB)
 source $::env(PEA_FLOW)/corner_parasitics.tcl
 signoff_extraction $::env(PEA_SPEF)

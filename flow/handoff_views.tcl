@@ -1,8 +1,6 @@
-# Hand-off views of the routed top for one corner (PEA_CORNER): Liberty, the
-# parasitics of both levels scaled to the corner, and at the slow corner the
-# abstract. Each corner runs in a session of its own, since with several
-# corners loaded every view takes the slow corner's clock to output. The
-# parasitics (PEA_SPEF, PEA_TILE_SPEF) come from flow/handoff_extraction.tcl.
+# Hand-off views of the routed top for one corner
+# Run one corner a session, because with several corners loaded every view
+# takes the slow clock to output.
 set corner $::env(PEA_CORNER)
 set out $::env(PEA_OUT)
 set cell_libraries {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C typ sg13g2_stdcell_typ_1p20V_25C}

@@ -1,8 +1,6 @@
-# Memory grids: Metal5 on the memories' Metal4 supply pins, joined to the
-# TopMetal1 straps of the core grid
+# Memory power grids
 
-# Upright memories: Metal5 straps across their upright Metal4 pins. Call
-# before pdngen.
+# upright memories, before pdngen
 proc upright_memory_grid {instances} {
     if {![llength $instances]} return
     # The grid takes patterns, and tie cells are named after the macro they
@@ -14,10 +12,9 @@ proc upright_memory_grid {instances} {
     add_pdn_connect -grid upright_memories -layers {Metal5 TopMetal1}
 }
 
-# A via array from one of the kit's generate rules, rows by columns of cuts,
-# shared by every use of that shape. Enclosures follow the layers' own rules
-# (0.05 um of Metal4 and Metal5 round a Via4 cut, 0.1 um of Metal5 and
-# 0.61 um of TopMetal1 round a TopVia1 cut).
+# via array from a generate rule
+# Enclosures are 0.05 um round a Via4 cut, and 0.1 um of Metal5 and 0.61 um
+# of TopMetal1 round a TopVia1 cut.
 proc memory_grid_via {rule rows columns} {
     set block [ord::get_db_block]
     set name "memory_${rule}_${rows}x${columns}"
@@ -50,10 +47,7 @@ proc memory_grid_via {rule rows columns} {
     return $via
 }
 
-# Turned memories: their Metal4 supply pins are horizontal bars, which
-# Metal5 straps cover exactly, with Via4 arrays along each bar and TopVia1
-# arrays where a TopMetal1 strap of the same net crosses. Call after pdngen,
-# since the TopMetal1 straps must exist.
+# turned memories, after pdngen
 proc turned_memory_straps {instances} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -88,14 +82,14 @@ proc turned_memory_straps {instances} {
         }
     }
 
-    # Metal5 straps, one a bar, and Via4 arrays about every 10 um along it
+    # Metal5 strap and Via4 arrays per bar
     set via_rows 6
     set via_columns 10
     set via4 [memory_grid_via via4Array $via_rows $via_columns]
     set via4_length [expr {round(($via_columns * 0.48 - 0.29 + 0.1) * $dbu)}]
     set step [expr {10 * $dbu}]
-    # Via origins go on the manufacturing grid, since the bars' centres lie
-    # between its points and would put every cut edge off it.
+    # Via origins are snapped to the manufacturing grid, because the bar
+    # centres fall between its points.
     set grid [$tech getManufacturingGrid]
     set straps 0
     set arrays 0
@@ -117,8 +111,8 @@ proc turned_memory_straps {instances} {
         }
     }
 
-    # TopVia1 arrays where the core grid's TopMetal1 straps cross the Metal5
-    # straps. One column of three cuts fits a 2.2 um strap over a 2.81 um bar.
+    # TopVia1 arrays at strap crossings
+    # One column of three cuts fits a 2.2 um strap over a 2.81 um bar.
     set top_via [memory_grid_via viagen56 3 1]
     set crossings 0
     dict for {net_name boxes} $bars {

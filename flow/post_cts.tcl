@@ -1,6 +1,7 @@
-# After the tree: port budgets move to the registers' mean clock arrival, so
-# the constraints are read again before timing repair
+# Timing repair after the tree
 source $::env(PEA_FLOW)/via_resistance.tcl
+# Port budgets follow the mean clock arrival once the tree exists, so the
+# constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(PEA_SDC)
 set_propagated_clock [all_clocks]

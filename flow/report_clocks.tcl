@@ -1,4 +1,4 @@
-# Clock arrival at the registers, memories and tiles of one level, slow corner
+# Clock arrival by level at the slow corner
 set platform $::env(PLATFORM_DIR)
 foreach library [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PEA_EXTRA_LIBS)] {
     read_liberty $library
@@ -15,7 +15,7 @@ if {[info exists ::env(PEA_SPEF)]} {
     estimate_parasitics -placement
 }
 
-# Latest arrival of the rising clock at a pin, and the clock's name
+# latest rising arrival at a pin
 proc clock_arrival {pin} {
     with_output_to_variable text {report_arrival -digits 4 $pin}
     if {[regexp {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> clock early late]} {
@@ -55,8 +55,8 @@ dict for {clock values} $registers {
     summary "registers on $clock" $values
 }
 
-# Each memory against the registers that its outputs feed: the memory may
-# be early by the reserve, never late.
+# memory clocks against their readers
+# A memory may be early by the reserve, never late.
 if {[llength $memories]} {
     set offsets {}
     foreach memory $memories {

@@ -15,9 +15,9 @@ proc scan_flops {block} {
     return $flops
 }
 
-# Orders flops as a serpentine of upright strips from west to east, or east
-# to west when the chain leaves towards the west. The strip width balances
-# the runs along the strips against the jumps between them.
+# serpentine flop order
+# Strip width trades the runs along the strips against the jumps between
+# them.
 proc scan_serpentine {flops westward} {
     if {![llength $flops]} {
         return {}
@@ -47,7 +47,7 @@ proc scan_serpentine {flops westward} {
     lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}
 }
 
-# The net that a flop's Q drives, made if the output is open
+# Q net of a flop
 proc scan_output_net {block inst} {
     set pin [$inst findITerm Q]
     set net [$pin getNet]
@@ -58,7 +58,7 @@ proc scan_output_net {block inst} {
     return $net
 }
 
-# Puts a scan input on the chain's net. A tie cell that drove it alone goes.
+# scan input onto the chain
 proc scan_attach {pin net} {
     set old [$pin getNet]
     if {$old ne "NULL"} {
@@ -85,7 +85,7 @@ proc scan_drop_tie {net} {
     }
 }
 
-# Links the flops from the given net on and returns the net of the last Q
+# link flops, return last Q net
 proc scan_link {block net flops} {
     foreach inst $flops {
         scan_attach [$inst findITerm SCD] $net
@@ -94,9 +94,7 @@ proc scan_link {block net flops} {
     return $net
 }
 
-# The chain's last net drives a scan output through a buffer of its own,
-# which takes the place of the tie cell that held the output low. Buffers
-# placed on the way to the port stay, and no net carries two ports.
+# scan output buffer in place of the tie cell
 proc scan_drive {block net tied name} {
     while {1} {
         set driver [$tied getFirstOutput]

@@ -1,4 +1,4 @@
-# Scan swap: every flop becomes its mux-D scan twin, scan enable from scan_en
+# Scan swap to mux-D twins
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,8 +8,8 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
-# The twin has two more pins than the flop, so the master can't be swapped
-# in place: a twin is made under the flop's name and takes over its nets.
+# The twin has two more pins, so it can't replace the master in place. We
+# make it under the flop's name and move the nets over.
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]]} {

@@ -1,15 +1,14 @@
-# After the tile's floorplan: clock gates, scan swap and the switch regions
+# Tile setup after the floorplan
 source $::env(PEA_FLOW)/floorplan_cells.tcl
 
-# the router's own settings for the tile, where it has any
+# router settings of the tile
 if {[env_var_exists_and_non_empty PEA_ROUTER_SETTINGS_TCL]} {
     source $::env(PEA_ROUTER_SETTINGS_TCL)
 }
 
-# Each PE drives its west neighbour from one copy of its switch output
-# register and its east neighbour from the other. Each copy is held in a
-# region at its own edge, in its row's half of the tile, so that the wire to
-# the pins stays short and the output budget is not spent crossing the tile.
+# switch output regions
+# Each copy of a PE's switch output register sits at the edge it drives, so
+# the output budget is not spent crossing the tile.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

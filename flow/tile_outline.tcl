@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Flops count at the size of their scan twins, which replace them after the
-# floorplan, so that the utilization holds for the scan netlist.
+# Flops count at their scan twins' size, so the utilization holds after the
+# swap.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,5 +1,4 @@
-# Tile power grid: Metal1 followpins, Metal4 straps, Metal5 stripes as the
-# tile's supply pins, which the top joins from TopMetal1 above
+# Tile power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

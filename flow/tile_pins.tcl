@@ -1,4 +1,4 @@
-# Tile pins: switch links on the side edges, all other ports on the south edge
+# Tile pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,9 +10,9 @@ proc port_bits {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]
 }
 
-# Switch links on Metal3. A bit leaves one tile and enters its neighbour at
-# the same height, so sw_w_in and sw_e_out share a track, and so do sw_w_out
-# and sw_e_in. Row 0 sits in the north half, row 1 in the south half.
+# switch links on Metal3
+# A bit leaves one tile and enters the next at the same height, so sw_w_in
+# shares a track with sw_e_out and sw_w_out with sw_e_in.
 set track 0.42
 set bits 80
 set half_tracks [expr {int($die_height / 2 / $track)}]
@@ -31,8 +31,7 @@ foreach row {0 1} {
     }
 }
 
-# South edge on Metal2, west to east in the order below, with clk at the
-# centre. Scan chains run west to east, so scan_in and scan_out take the ends.
+# south edge on Metal2, clk at the centre
 set west {}
 foreach pattern {scan_in* feed_sample* feed_coef* issue_* cfg_* rst_n scan_en scan_mode} {
     lappend west {*}[port_bits $pattern]
@@ -59,7 +58,7 @@ foreach name $east {
     set x [expr {$x + $spacing}]
 }
 
-# every port must have been placed above
+# every port placed
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] ni {POWER GROUND}} {
         utl::error FLW 906 "port [$bterm getName] has no place"

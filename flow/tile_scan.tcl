@@ -1,4 +1,4 @@
-# Tile scan chains: chain 0 through the north half, chain 1 through the south half
+# Tile scan chains, north and south halves
 source $::env(PEA_FLOW)/scan_chains.tcl
 
 set block [ord::get_db_block]

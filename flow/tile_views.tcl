@@ -1,8 +1,6 @@
-# Timing view and abstract of the routed tile for one corner (PEA_CORNER).
-# Each corner runs in a session of its own, since with several corners loaded
-# every view takes the slow corner's clock to output, which hides hold misses
-# at the top. The constraints come without drivers (PEA_VIEWS), or the model
-# would count the driver into every arc.
+# Timing view and abstract of the routed tile
+# Each corner runs alone because with several corners loaded every view
+# takes the slow clock to output, which hides hold misses at the top.
 set corner $::env(PEA_CORNER)
 set platform $::env(PLATFORM_DIR)
 set libraries {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C typ sg13g2_stdcell_typ_1p20V_25C}
@@ -16,15 +14,14 @@ source $::env(PEA_FLOW)/corner_parasitics.tcl
 scale_spef $::env(PEA_SPEF) $::env(PEA_OUT)/pea_tile_$corner.spef [dict get $corner_rc_scale $corner]
 read_spef $::env(PEA_OUT)/pea_tile_$corner.spef
 
-# The model keeps the tree's delay from the clock pin, so the top can clock
-# the pin early by the tile's own latency.
+# The model keeps the tree delay from the clock pin, so the top can clock
+# the pin early by the tile's latency.
 write_timing_model -library_name pea_tile_$corner $::env(PEA_OUT)/pea_tile_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(PEA_OUT)/pea_tile.lef
 }
 
-# The tile's own insertion delay, the mean clock arrival at its registers
-# from its clock pin, which the top balances its tiles' clock pins with
+# tile insertion delay for the top's balancing
 if {$corner eq "slow"} {
     set total 0.0
     set count 0

@@ -1,4 +1,4 @@
-# Top clock trees: the clk trunk, the leaf trees under its slice taps, clk_ring
+# Top clock trees
 source $::env(PEA_FLOW)/via_resistance.tcl
 
 set block [ord::get_db_block]
@@ -8,9 +8,7 @@ set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 
-# clk enters at the south centre and runs on a trunk in the middle of the
-# feeder band, on Metal5 with double width and spacing, to the two quarter
-# points and on to the centre of each slice.
+# clk trunk from the south centre
 set band_low [$core yMin]
 set band_high [$core yMax]
 set slices {}
@@ -28,8 +26,7 @@ foreach inst [$block getInsts] {
 }
 set trunk_y [expr {([$core yMin] + (($band_low + $band_high) / 2 - [$core yMin]) / $row_height * $row_height)}]
 
-# Slice taps at the centre of each slice's memories, the quarter points
-# between the two slices of each half, and the root at the clock pin's x.
+# slice taps, quarter points and root
 set tap_x {}
 foreach slice [lsort -integer [dict keys $slices]] {
     set edges [dict get $slices $slice]
@@ -44,8 +41,8 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set quarter_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] \
     [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]]
 
-# A trunk buffer centred at x y (database units) on the net, driving a new
-# net. The hook runs inside a procedure of the flow, so state is passed in.
+# trunk buffer at x y in database units
+# The hook runs inside a flow procedure, so state is passed in.
 proc trunk_buffer {name x y input} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(PEA_TRUNK_BUFFER)]
@@ -61,13 +58,12 @@ proc trunk_buffer {name x y input} {
     return $output
 }
 
-# Clock gates whose registers spread far apart are cloned. The result train
-# and the output FIFO entries run across the whole die, up to 1.8 mm under
-# one gate, and their gated subtrees came 0.6 ns after the rest and broke
-# the 0.7 ns skew limit. Each such gate gets a copy for every stretch of
-# about PEA_GATE_SPAN um along the registers' longer spread, placed at the
-# middle of its share of the registers; every copy has the gate's own clock,
-# enable and test inputs, so each register sees the same gated clock.
+# clock gate copies
+# Gates whose registers spread far are cloned. The result train and the
+# output FIFO entries span up to 1.8 mm under one gate, and their subtrees
+# came 0.6 ns late, past the 0.7 ns skew limit.
+# Each copy serves about PEA_GATE_SPAN um of the spread from the middle of
+# its share, with the gate's own clock, enable and test inputs.
 set gate_span [expr {round($::env(PEA_GATE_SPAN) * $dbu)}]
 set clones 0
 foreach gate [$block getInsts] {
@@ -119,7 +115,7 @@ foreach gate [$block getInsts] {
         $copy setDoNotTouch 1
         incr clones
     }
-    # the gate itself moves to the middle of the share it keeps
+    # gate to the middle of its share
     set share [lrange $loads 0 [expr {$size - 1}]]
     set cx [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 0}]] / [llength $share]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 1}]] / [llength $share]}]
@@ -130,20 +126,19 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 953 "$clones copies of clock gates whose registers spread over $::env(PEA_GATE_SPAN) um"
 
-# sinks of clk before the trunk is built
+# clk sinks before the trunk
 set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]
 
 set root [trunk_buffer clk_trunk_root $root_x $trunk_y $clock_net]
 set trunk_nets [list $root]
 
-# The four tiles' clock pins hang off one spine along the tile row, driven
-# beside the root from the clock pin's net, so that neighbouring tiles share
-# all of their insertion but the spine's own wire. The switch links between
-# tiles see only that difference. The spine starts a buffer ahead of the
-# trunk because a tile adds 1.3 ns of its own tree and the 2.7 mm spine
-# itself is slow; driven from the root, the tiles' registers came 0.24 ns
-# after the top's.
+# tile clock spine
+# The four tile clock pins hang off one spine along the tile row, so
+# neighbours share all insertion but the spine's own wire.
+# The spine starts a buffer ahead of the trunk because a tile adds 1.3 ns of
+# its own tree and the 2.7 mm spine is slow. Driven from the root, the
+# tiles' registers came 0.24 ns after the top's.
 set spine [trunk_buffer clk_trunk_tiles $root_x [expr {$trunk_y + $row_height}] $clock_net]
 lappend trunk_nets $spine
 set tile_pins {}
@@ -176,10 +171,10 @@ foreach side {0 1} {
     }
 }
 
-# The operation port's registers stand in the centre gap, up to 1 mm below
-# the trunk. On a slice's leaf tree they came 0.4 ns after the mean and broke
-# the 0.7 ns skew limit, so they get a tap of their own, two trunk buffers
-# down the gap from the root.
+# operation port tap
+# The port registers sit in the centre gap up to 1 mm below the trunk. On a
+# slice's leaf tree they came 0.4 ns after the mean, past the skew limit, so
+# they get their own tap two trunk buffers down the gap.
 set gap_low [tcl::mathfunc::max {*}[dict get $slices 1]]
 set gap_high [tcl::mathfunc::min {*}[dict get $slices 2]]
 proc sink_location {pin} {
@@ -227,8 +222,7 @@ if {[llength $port_sinks]} {
 }
 utl::info FLW 951 "[llength $port_sinks] sinks in the centre gap on their own tap"
 
-# Each sink moves to the tap of the slice nearest in x, so the centre and the
-# ends of the band join the inner and outer slices.
+# sinks to the nearest slice tap in x
 set bounds [list [lindex $quarter_x 0] $root_x [lindex $quarter_x 1]]
 set counts {}
 foreach pin $sinks {
@@ -258,9 +252,7 @@ foreach pin $sinks {
 utl::info FLW 941 "clock trunk at y [expr {$trunk_y / double($dbu)}] um to taps at\
     [lmap x $tap_x {expr {$x / $dbu}}] um; sinks by slice: $counts"
 
-# The trunk keeps its cells, and its nets between them get the double rule.
-# The slice taps' own nets carry the leaf trees and keep the default rule,
-# as does the port's branch, which runs upright.
+# double rule on trunk nets
 foreach net $trunk_nets {
     set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
@@ -272,21 +264,19 @@ foreach net [list $clock_net $root {*}[lmap net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The trunk's nets between its own cells, and the spine, are routed as they
-# stand. Left open, the tree builder strung six levels of buffers on the
-# root's net to reach the port's branch, which came 0.4 ns late.
+# We route the trunk nets and the spine as they stand. Left open, the tree
+# builder strung six buffer levels on the root net to reach the port branch,
+# which came 0.4 ns late.
 foreach net $trunk_nets {
     if {$net in [dict values $leaves] || ([llength $port_nets] && $net eq [lindex $port_nets end])} continue
     set_dont_touch [get_nets [$net getName]]
 }
 
-# The tree builder keeps the trunk's cells, since they are untouched, and
-# builds the leaf trees under the slice taps from there, gated subtrees
-# balanced with the rest. clk_ring gets its own tree from its pin.
+# leaf trees under the taps, then clk_ring
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) $::env(PEA_CTS_OPTIONS)]
 
-# The trunk's layer is set by the router's own command, where it has one.
+# trunk layer, where the router has a command
 if {[info exists ::env(PEA_TRUNK_LAYER_TCL)]} {
     source $::env(PEA_TRUNK_LAYER_TCL)
 }

@@ -1,8 +1,4 @@
-# Second ECO round on the top's routed database: clocks of the memories and
-# the operation port, then slew and load limits on extracted wires. The
-# first round's hold buffers stand where the repair found room, some hundreds
-# of microns from a memory pin, and their long wires can break the memories'
-# own 0.6 ns slew limit at the address and data pins.
+# Second ECO round on the routed top
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PEA_FLOW)/via_resistance.tcl
@@ -49,23 +45,25 @@ foreach inst [$block getInsts] {
 set before [net_shapes $block]
 global_route -start_incremental
 
-# The routed tree and the first round's repairs move the memory clocks and
-# the operation port's registers away from where the tree left them, so they
-# are set once more against their readers and the mean. Timing follows each
-# edit without new parasitics for the few nets it makes.
+# memory and port clocks again
+# The routed tree and the first repairs move these clocks, so they are set
+# again against readers and the mean, without new parasitics for the few new
+# nets.
 set ::tree_refresh {}
 set ::port_clock_lag 0.1
 source $::env(PEA_FLOW)/top_memory_clocks.tcl
 repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
 
-# Case analysis holds scan_mode in both modes, which hides the slew of its
-# nets from the repair, while sign-off still checks them.
+# slew and load repair
+# First-round hold buffers can stand hundreds of microns from a memory pin,
+# and their wires break the memory's 0.6 ns slew limit.
+# The case on scan_mode is lifted because it hides those nets from the
+# repair, while sign-off still checks them.
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
 
-# A new gate on a net that a tile drives gets its own antenna diode, as
-# the gates there got before global routing.
+# antenna diodes at new gates behind tiles
 set diodes 0
 foreach tile [$block getInsts] {
     if {[[$tile getMaster] getName] ne "pea_tile"} continue

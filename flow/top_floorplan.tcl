@@ -1,15 +1,13 @@
-# After the top's floorplan: macros first, since the pins follow their rows
+# Top setup after the floorplan, macros first
 source $::env(PEA_FLOW)/top_macros.tcl
 
-# Rows are cut round the macros with their halos before any cell is fixed,
-# since a row that holds a placed cell is no longer cut. No sliver of a row
-# then stays in the 3 um gaps between neighbouring memory columns, where
-# the grid can't reach its followpins.
+# Rows are cut round the halos before any cell is fixed, because a row
+# holding a placed cell is no longer cut. This leaves no sliver in the 3 um
+# gaps between columns, where the grid can't reach the followpins.
 cut_rows -halo_width_x $::env(PEA_MACRO_HALO) -halo_width_y $::env(PEA_MACRO_HALO)
 
-# The channels between tiles hold no cells, so they keep no rows either, down
-# to a row below the tiles: a row there has followpins that no strap of one
-# of the nets reaches.
+# Tile channels hold no cells and keep no rows, down to the row below the
+# tiles, whose followpins no strap of one of the nets would reach.
 set tile_boxes [lsort -integer -index 0 [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "pea_tile"} continue
     set box [$inst getBBox]
@@ -30,15 +28,15 @@ foreach row [[ord::get_db_block] getRows] {
 }
 utl::info FLW 952 "$channel_rows row pieces in the channels between tiles removed"
 
-# the router's own settings for the top, where it has any
+# router settings of the top
 if {[env_var_exists_and_non_empty PEA_ROUTER_SETTINGS_TCL]} {
     source $::env(PEA_ROUTER_SETTINGS_TCL)
 }
 source $::env(PEA_FLOW)/floorplan_cells.tcl
 
-# The operation port and the ring sit at the centre, beside their pins. Left
-# free, the placer draws the ring's shift register towards the slices and
-# tiles that its configuration reaches, millimetres from ring_in.
+# operation port and ring regions
+# Left free, the placer drew the ring's shift register towards the slices
+# and tiles it configures, millimetres from ring_in.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -55,17 +53,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The legalizer keeps every other cell out of a region. The ring's region
-# therefore starts above the strip along the memory pins, which their read
-# registers, drivers and clock buffers need.
+# The legalizer keeps every other cell out of a region, so the ring's region
+# starts above the strip that the memory read registers, drivers and clock
+# buffers need.
 set region [odb::dbRegion_create $block centre]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$centre - $half_width}] \
     [expr {$memory_top + round($::env(PEA_PIN_STRIP) * $dbu)}] [expr {$centre + $half_width}] $high
 set group [odb::dbGroup_create $region centre]
 
-# The operation port's input paths get the period less a 3.3 ns budget, so
-# its cells stay in the gap between the memories, beside their pins.
+# The operation port inputs get the period less a 3.3 ns budget, so its
+# cells stay in the gap beside their pins.
 set halo [expr {round($::env(PEA_MACRO_HALO) * $dbu)}]
 set gap_half [expr {round($::env(PEA_CENTRE_GAP) / 2.0 * $dbu)}]
 set port_region [odb::dbRegion_create $block operation]
@@ -86,13 +84,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 919 "$members ring cells held at the centre, $port_members operation port cells in the gap"
 
-# Read registers at the memory pins
-# Each A_DOUT pin feeds one read register. Left to the placer, the registers
-# gather near the memory's middle, up to 480 um from their pins, and the
-# memory then drives 100 fF of wire at its slowest output. They are fixed
-# just outside the memory's pin edge: in three rows above an upright
-# memory's pins, and beside a turned bank's pins in the row that each pin
-# faces, stepping outwards where a neighbour already stands.
+# read registers at the memory pins
+# Left to the placer they gathered up to 480 um from their pins, and the
+# memory drove 100 fF at its slowest output. They are fixed just outside the
+# pin edge, in three rows above an upright memory and in the facing row
+# beside a turned bank.
 set rows {}
 foreach row [$block getRows] {
     dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
@@ -129,9 +125,7 @@ foreach memory [$block getInsts] {
     }
 }
 
-# Neighbouring pins of an upright memory take turns over the three rows,
-# across memory edges too; beside a turned bank each register takes the
-# nearest free place in its own row.
+# register places by pin
 set fixed 0
 set taken {}
 set upright 0

@@ -1,11 +1,10 @@
-# Before the top's global route: antenna diodes at the tiles, layer budgets
+# Top setup before global route
 source $::env(PEA_FLOW)/antenna_diodes.tcl
 source $::env(PEA_FLOW)/via_resistance.tcl
 
-# The tiles' abstracts carry no antenna values. Each tile input on the south
-# edge gets a diode just below its pin, and each top gate that a tile output
-# drives gets one beside it. The switch links between tiles are protected
-# inside the tiles, at their input pins.
+# antenna diodes at the tiles
+# The tile abstracts carry no antenna values. Switch links are covered
+# inside the tiles at their input pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {$::env(PEA_MACRO_HALO) + 3.78}]
@@ -43,7 +42,8 @@ global_connect
 detailed_placement
 check_placement
 
-# Metal2 is held back most, since crowding it slows detailed routing
+# layer budgets
+# Metal2 is held back most because crowding it slows detailed routing.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -1,7 +1,4 @@
-# The switch links between neighbouring tiles run straight across the
-# channel, which holds no cells. Repairs leave them alone from the first
-# one on: a buffer would stand in the feeder band and pull each link down
-# over the tiles and back.
+# Switch links between tiles kept from repairs
 set links 0
 foreach net [[ord::get_db_block] getNets] {
     set pins [$net getITerms]
@@ -9,6 +6,8 @@ foreach net [[ord::get_db_block] getNets] {
     lassign $pins first second
     if {[[[$first getInst] getMaster] getName] eq "pea_tile" && [[[$second getInst] getMaster] getName] eq "pea_tile"
         && [$first getInst] ne [$second getInst]} {
+        # A repair buffer would stand in the feeder band and pull the link
+        # down over the tiles and back.
         $net setDoNotTouch 1
         incr links
     }

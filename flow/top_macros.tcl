@@ -1,4 +1,4 @@
-# Macro placement: tiles along the north, a memory column under each tile
+# Macro placement
 
 source $::env(PEA_FLOW)/column_macros.tcl
 
@@ -11,8 +11,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set centre [expr {$die_width / 2}]
 
-# Tiles: R0, so that the switch pins of neighbours face each other across a
-# channel, with their tops on the core's top edge.
+# tiles along the north, in R0
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pea_tile"} continue
     $inst getName
@@ -29,7 +28,7 @@ foreach name $tiles {
     set x [expr {$x + $tile_width + $channel}]
 }
 
-# Memory columns: slices 0 and 1 west of the centre gap, 2 and 3 east of it
+# memory columns either side of the centre gap
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {u_slice(\d+)\.u_(bank0|coef|bank1)\.} [$inst getName] -> slice kind]} {
@@ -52,8 +51,7 @@ foreach slice [lsort -integer [dict keys $slices]] {
         [dict get $slices $slice bank1] $left $core_bottom $::env(PEA_FOOT_BAND)
 }
 
-# Keep-outs: a halo round every macro, and the channels between tiles, which
-# carry only the switch wires.
+# keep-outs, halos and tile channels
 set halo $::env(PEA_MACRO_HALO)
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -1,14 +1,12 @@
-# After the top's tree: each memory's clock within the reserve of its readers
+# Memory clocks against their readers
 
-# The read path leaves too little of the period for a late memory clock, and
-# an early one beyond 0.1 ns eats into the hold of the address and data
-# pins. A memory that is late moves one level up its tree; one that is early
-# by more than the reserve gets a buffer of its own.
+# A late memory clock leaves the read path too little of the period, and one
+# over 0.1 ns early eats into the address and data hold. A late memory moves
+# one level up its tree, and an early one gets a buffer of its own.
 set reserve 0.1
 set corner [lindex $::env(CORNERS) 0]
 
-# how the wires of a changed clock net are priced again; a routed database
-# sets its own
+# parasitics of changed clock nets, unless the caller set them
 if {![info exists ::tree_refresh]} {
     set ::tree_refresh {estimate_parasitics -placement}
 }
@@ -21,7 +19,7 @@ proc memory_arrival {pin corner} {
     error "no rising clk at [get_full_name $pin]"
 }
 
-# Mean arrival at the registers that the memory's outputs feed
+# mean arrival at the readers
 proc reader_arrival {memory corner} {
     set times {}
     foreach pin [$memory getITerms] {
@@ -51,7 +49,7 @@ foreach memory $memories {
         if {$early >= 0 && $early <= $reserve} break
         set clock_pin [$memory findITerm A_CLK]
         if {$early < 0} {
-            # up one level, to the net that feeds this pin's driver
+            # one level up the tree
             set driver [[[$clock_pin getNet] getFirstOutput] getInst]
             if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
             set parent [[$driver findITerm A] getNet]
@@ -59,7 +57,7 @@ foreach memory $memories {
             set old_net [$clock_pin getNet]
             $clock_pin disconnect
             $clock_pin connect $parent
-            # a buffer left driving nothing goes, with its net
+            # drop an idle buffer and its net
             if {[llength [$old_net getITerms]] == 1} {
                 odb::dbInst_destroy $driver
                 odb::dbNet_destroy $old_net
@@ -76,5 +74,5 @@ foreach memory $memories {
 }
 utl::info FLW 944 "$moves changes to the memory clocks"
 
-# the operation port's input registers, then, against the mean arrival
+# operation port registers
 source $::env(PEA_FLOW)/top_port_clocks.tcl

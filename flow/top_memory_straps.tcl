@@ -1,4 +1,4 @@
-# After the top's grid: Metal5 straps on the turned banks' supply bars
+# Metal5 straps on the turned banks, after the grid
 source $::env(PEA_FLOW)/memory_grid.tcl
 
 set turned {}

@@ -1,5 +1,4 @@
-# Top outline: a column of memories under each tile, the tile row along the
-# north and the feeder band between them
+# Top outline
 source $::env(PEA_FLOW)/column_macros.tcl
 
 set db [ord::get_db]
@@ -16,15 +15,13 @@ set row_height 3.78
 set margin_x [expr {10 * $::column_site}]
 set margin_y $row_height
 
-# Width: the wider of the tile row and the four columns, which keep the
-# centre gap for the south pins between slices 1 and 2
+# width with the centre gap for the south pins
 set column [column_width $bank $coef]
 set columns [expr {4 * $column + 2 * $::env(PEA_MEMORY_GAP) + $::env(PEA_CENTRE_GAP)}]
 set tile_row [expr {4 * $tile_width + 3 * $::env(PEA_CHANNEL)}]
 set die_width [column_up [expr {max($columns, $tile_row) + 2 * $margin_x}] $::column_site]
 
-# Height: coefficient banks, the foot band, the turned banks, the feeder
-# band and the tiles, in whole rows
+# height in whole rows
 set stack [expr {$coef_height + $::env(PEA_FOOT_BAND) + $bank_length + $::env(PEA_FEEDER_BAND) + $tile_height}]
 set rows [expr {int(ceil($stack / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]

@@ -1,7 +1,4 @@
-# Top power grid: Metal1 followpins, TopMetal1 straps over everything and
-# TopMetal2 straps as the top's supply pins. Metal5 straps cover or cross
-# the memories' Metal4 supply pins, and the tiles' Metal5 stripes are joined
-# from TopMetal1.
+# Top power grid
 source $::env(PEA_FLOW)/memory_grid.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -20,8 +17,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 2.20 -pitch 37.80 -offset 9.45
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# The coefficient banks stand upright; the turned banks get their straps
-# after the grid is built (top_memory_straps.tcl).
+# upright memories, turned banks after the grid
 set upright {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "pea_tile"

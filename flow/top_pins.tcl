@@ -1,5 +1,4 @@
-# Top pins: stream in on the west edge, stream out on the east edge, all
-# other ports in the gap at the centre of the south edge
+# Top pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,9 +10,7 @@ proc port_bits {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]
 }
 
-# Side pins on Metal3, two tracks apart, centred on the foot band between
-# the coefficient banks and the turned banks, where the sample bus and the
-# result train run from slice to slice.
+# side pins on Metal3 at the foot band
 set band_low 0
 set band_high $die_height
 foreach inst [$block getInsts] {
@@ -38,7 +35,7 @@ foreach {side x patterns} [list west 0 {s_axis_*} east $die_width {m_axis_*}] {
     }
 }
 
-# South pins on Metal2 in the centre gap, clk in the middle
+# south pins on Metal2, clk in the middle
 set west {}
 foreach pattern {op_data* op_valid op_ready rst_n} {
     lappend west {*}[port_bits $pattern]
@@ -64,7 +61,7 @@ foreach name $east {
     set x [expr {$x + $spacing}]
 }
 
-# every port must have been placed above
+# every port placed
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] ni {POWER GROUND}} {
         utl::error FLW 913 "port [$bterm getName] has no place"

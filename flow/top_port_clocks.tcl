@@ -1,12 +1,11 @@
-# After the top's tree: the operation port's input registers at the mean
-# clock arrival
+# Operation port registers at the mean clock arrival
 
-# The port budgets count from the registers' mean clock arrival, and the
-# operation port's inputs leave little of the period. A register there that
-# the tree clocks before the target gets a delay buffer on its clock pin, one
-# leaf net at a time. The routed database asks for a lag behind the mean
-# (::port_clock_lag), because setup takes the capture clock's early arrival,
-# 5% sooner than the late one that the budgets count from.
+# Port budgets count from the mean clock arrival and the operation port
+# inputs leave little of the period, so an early register gets a delay
+# buffer on its clock pin, one leaf net at a time.
+# The routed database asks for a lag behind the mean (::port_clock_lag)
+# because setup takes the capture clock's early arrival, 5% before the late
+# one the budgets use.
 set corner [lindex $::env(CORNERS) 0]
 set lag [expr {[info exists ::port_clock_lag] ? $::port_clock_lag : -0.08}]
 set mean [mean_clock_arrival clk $corner]
@@ -44,9 +43,9 @@ dict for {net pins} $leaves {
 utl::info FLW 946 [format "%d delay buffers on the operation port's clock leaves (mean %.3f ns)" $added $mean]
 
 # Every path into op_ready shares the last gate of its decode, and hold
-# padding there (0.3 ns at the slow corner) goes onto the longest path too.
-# The nets around that gate are kept from the repairs, so that hold buffers
-# go onto the short branches alone.
+# padding there (0.3 ns at the slow corner) lands on the longest path too.
+# We keep the nets round that gate from the repairs, so hold buffers go on
+# the short branches.
 set kept 0
 dict for {net pins} $leaves {
     foreach pin $pins {

@@ -1,12 +1,10 @@
-# Top scan chains. Chain 2s+i runs from the centre pins through the west half
-# of slice s's flops, through chain i of tile s, and back through the east
-# half. Chain 8 holds the clk_ring flops.
+# Top scan chains
 source $::env(PEA_FLOW)/scan_chains.tcl
 
 set block [ord::get_db_block]
 
-# The operation port's own port buffers join its region in the gap, so that
-# its inputs start at their pins.
+# The operation port buffers join its region in the gap, so its inputs start
+# at their pins.
 set port_group [$block findGroup operation]
 set joined 0
 foreach bterm [$block getBTerms] {
@@ -21,13 +19,12 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 921 "$joined port buffers join the operation port's region"
 
-# A chain must end on a flop that reset clears and that nothing unknown
-# reaches later, or its scan output turns unknown in the four-state run.
-# The flop's data cone, followed back over two registers, may start only at
-# ports, tie cells and flops with a live reset: a memory reads unknown words
-# until written, and a flop without reset holds one from power-up. A
-# synchronizer's first stage is ruled out too, since the crossing check
-# forbids it there.
+# A chain must end on a flop that reset clears and nothing unknown reaches
+# later, or its scan output turns unknown in the four-state run.
+# Its data cone over two registers may start only at ports, tie cells and
+# flops with a live reset, because memories read unknown until written and
+# flops without reset power up unknown. A synchronizer's first stage is
+# ruled out because the crossing check forbids it.
 proc scan_reset_live {inst} {
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
@@ -93,7 +90,7 @@ proc scan_can_end {inst strict} {
     expr {$strict ? [scan_known $inst 2] : [scan_reset_live $inst]}
 }
 
-# The last flop that passes the cone test, or -1
+# last flop passing the cone test
 proc scan_strict_index {flops} {
     for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
         if {[scan_can_end [lindex $flops $index] 1]} {
@@ -103,8 +100,8 @@ proc scan_strict_index {flops} {
     return -1
 }
 
-# The last flop that can end the chain moves to its end. Where none passes
-# the cone test, a flop with a live reset serves.
+# chain end flop
+# Where none passes the cone test, a flop with a live reset serves.
 proc scan_end_index {flops} {
     set index [scan_strict_index $flops]
     if {$index >= 0} {
@@ -127,7 +124,7 @@ proc scan_clear_end {flops} {
     concat [lreplace $flops $index $index] [list [lindex $flops $index]]
 }
 
-# The clock port behind a flop: up through buffers, inverters and clock gates
+# clock port behind a flop
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -160,8 +157,9 @@ set tile_centres [lmap tile $tiles {
     expr {([$box xMin] + [$box xMax]) / 2}
 }]
 
-# Each clk flop joins the slice of the nearest tile, and the half of that
-# slice on its side of the tile's centre.
+# slice halves by nearest tile
+# Chain 2s+i runs through the west half of slice s, chain i of tile s and
+# the east half. Chain 8 holds the clk_ring flops.
 set ring_flops {}
 set groups {}
 foreach inst [scan_flops $block] {
@@ -202,10 +200,10 @@ foreach slice [lsort -integer [dict keys $groups]] {
         }
         set east [scan_serpentine $east 1]
         if {[scan_strict_index $east] < 0} {
-            # The segment after the tile borrows the west half's last flop
-            # that passes the cone test, or else its last reset flop where
-            # the east half has none at all. In the memory columns, slice 3's
-            # east half holds no flop that passes the test.
+            # The segment after the tile borrows the west half's last
+            # passing flop, or its last reset flop where the east half has
+            # none. Slice 3's east half in the memory columns holds no
+            # passing flop.
             set west_order [scan_serpentine $west 1]
             set index [scan_strict_index $west_order]
             if {$index < 0 && [scan_end_index $east] < 0} {

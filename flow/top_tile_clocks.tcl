@@ -1,7 +1,4 @@
-# ECO on the top's routed tree: the tiles' clock spine is held back until the
-# tiles' registers meet the top's mean clock arrival. The tile's Liberty view
-# gives a longer internal latency than its registers see, so the tree clocks
-# the tiles early, and routing widens the gap (0.4 ns at the slow corner).
+# Tile clock spine ECO on the routed top
 set corner [lindex $::env(CORNERS) 0]
 set internal [string trim [exec cat $::env(PEA_TILE_LATENCY)]]
 
@@ -27,12 +24,13 @@ foreach inst [$block getInsts] {
 }
 set target [expr {$total / $count - $internal}]
 
-# The tiles share one spine, so a buffer at a time goes before the spine's
-# driver, while that brings the tiles' mean clock arrival nearer its target.
-# Timing is updated from the pins alone after each buffer: an extraction
-# with the new nets still open drops the buffer's delay (one sg13g2_buf_2
-# read 0.10 ns after insertion and 0.009 ns after such an extraction). The
-# wires that routing adds to each stage are counted as PEA_SPINE_WIRE_NS.
+# The tile view gives a longer internal latency than its registers see, so
+# the tree clocks the tiles early, 0.4 ns at the slow corner once routed.
+# Buffers go ahead of the spine driver one at a time while that brings the
+# tiles' mean arrival nearer its target. Timing is updated from pins alone
+# after each buffer, because an extraction with the new nets open drops the
+# buffer's delay (one sg13g2_buf_2 read 0.10 ns, then 0.009 ns).
+# Routed wire per stage is counted as PEA_SPINE_WIRE_NS.
 set tiles [lmap tile [$block getInsts] {
     if {[[$tile getMaster] getName] ne "pea_tile"} continue
     $tile getName
@@ -49,8 +47,7 @@ if {$spine_driver eq "NULL"} {
     utl::error FLW 949 "no clock spine driver clk_trunk_tiles"
 }
 set location [[$spine_driver findITerm A] getBBox]
-# the trunk's cells and nets are kept untouched; the driver and its input
-# net are freed for the edit
+# free the spine driver for the edit
 set spine_input [[$spine_driver findITerm A] getNet]
 set input_kept [$spine_input isDoNotTouch]
 unset_dont_touch [get_cells clk_trunk_tiles]

@@ -1,5 +1,4 @@
-# Memory column trial: router DRC, routed memory pins, unrouted nets and the
-# memories' supply pins on the grid; exits 1 on any miss
+# Memory column trial checks
 
 set failures 0
 proc judge {passed check text} {
@@ -27,8 +26,7 @@ proc box_of {object} {
     list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
 }
 
-# Routed shapes of a net on one layer: wire segments, and vias with a
-# landing on that layer
+# routed shapes of a net on one layer
 proc net_shapes {net layer} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -59,7 +57,7 @@ set macros [lmap inst [$block getInsts] {
 }]
 judge [expr {[llength $macros] == 3}] macros "[llength $macros] memories [lmap inst $macros {$inst getOrient}]"
 
-# memory signal pins: each on a net whose wires reach it on Metal2
+# memory signal pins reached on Metal2
 set pins 0
 set open {}
 foreach inst $macros {
@@ -91,7 +89,7 @@ foreach inst $macros {
 puts "count    memory signal pins $pins, unconnected [llength $open]"
 judge [expr {$pins > 0 && ![llength $open]}] "memory pins" "[llength $open] of $pins without a routed connection [lrange $open 0 4]"
 
-# signal nets: every net with two or more pins has wires
+# unrouted signal nets
 set nets 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -105,8 +103,7 @@ foreach net [$block getNets] {
 puts "count    signal nets $nets, unrouted [llength $unrouted]"
 judge [expr {$nets > 0 && ![llength $unrouted]}] "routing" "[llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
 
-# Supply pins: each memory supply pin on its net, and each of its Metal4
-# shapes under a Via4 of that net
+# memory supply pins under Via4
 set bars 0
 set loose {}
 foreach inst $macros {
@@ -160,7 +157,7 @@ foreach supply {VDD VSS} {
     judge [expr {![catch {check_power_grid -net $supply} message]}] "grid $supply" $message
 }
 
-# DRC markers by rule and layer in a report of the router's
+# router DRC markers by rule and layer
 proc markers {report} {
     set markers {}
     set handle [open $report]
@@ -176,8 +173,8 @@ proc markers {report} {
     return $markers
 }
 
-# The router's own report of its last iteration counts, and so does a
-# fresh check of the database. Markers are read from either line form.
+# Both the router's last iteration report and a fresh check of the database
+# count.
 set router [markers $::env(PEA_ROUTER_DRC)]
 set total [tcl::mathop::+ 0 {*}[dict values $router]]
 puts "count    router DRC markers at the end of routing $total"

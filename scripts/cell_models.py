@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Zero-delay simulation models, from Liberty, of the cells that netlists use."""
+"""Zero-delay models of the cells that netlists use, from Liberty."""
 
 import argparse
 import re
@@ -52,7 +52,7 @@ def parse_liberty(text):
     return stack[0]
 
 
-# Liberty boolean expressions: ' and ! invert, ^ before * & or a space, + | last
+# Precedence is ' and ! first, then ^, then * & or space, then + |
 EXPRESSION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'^*&+|()])")
 
 

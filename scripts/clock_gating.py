@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of each level's flops whose clock passes a clock gate, from its netlist."""
+"""Share of each level's flops behind a clock gate, from its netlist."""
 
 import argparse
 import sys

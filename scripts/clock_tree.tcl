@@ -1,5 +1,4 @@
-# Clock insertion delay and skew over every flop and memory clock pin of
-# pea_top, its tiles' flops included
+# Clock insertion delay and skew of pea_top with its tiles
 
 source [file dirname [info script]]/flat_design.tcl
 
@@ -12,9 +11,9 @@ if {!$clock_tree} {
     exit 2
 }
 
-# Insertion is the late arrival of the rising edge, the one every flop and
-# memory here samples on, so it carries the constraints' 5% late derate.
-# Skew is the spread of those same arrivals.
+# Insertion is the late arrival of the rising edge, which every flop and
+# memory here samples on, so it carries the 5% late derate. Skew is the
+# spread of those arrivals.
 set failures 0
 foreach clock {clk clk_ring} {
     set sinks {}

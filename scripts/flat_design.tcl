@@ -1,4 +1,4 @@
-# pea_top linked flat with its four tiles, at one corner and in one mode
+# pea_top linked flat with its tiles, one corner and mode
 
 foreach name {PEA_ROOT PEA_LIBS PEA_MODE PEA_TOP_NETLIST PEA_TILE_NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -56,8 +56,8 @@ if {[info exists ::env(PEA_TOP_SPEF)] && $::env(PEA_TOP_SPEF) ne ""} {
     puts "note  parasitics: $unannotated drivers without a network"
 }
 
-# The constraints measure port budgets from the tree's mean arrival once a
-# tree is built, so they are read after the clocks are propagated.
+# Port budgets count from the tree's mean arrival once it is built, so the
+# constraints are read after the clocks are propagated.
 set clock_tree [expr {[info exists ::env(PEA_CLOCK_TREE)] && $::env(PEA_CLOCK_TREE)}]
 if {$clock_tree} {
     set ::clock_tree_built 1
@@ -67,8 +67,8 @@ if {$clock_tree} {
     set_propagated_clock [all_clocks]
 }
 
-# Clock reconvergence pessimism is removed: the tiles share the trunk and
-# their spine, and the derate on that shared part is no real difference
+# Clock reconvergence pessimism is removed because the tiles share the trunk
+# and their spine, and derate on that shared part is no real difference
 # between launch and capture.
 set ::sta_crpr_enabled 1
 
@@ -77,7 +77,7 @@ set design_note [format "%s, %s corner, %s, %s" $::env(PEA_MODE) $corner_name \
     [expr {$parasitics ? "extracted parasitics" : "no parasitics"}] \
     [expr {$clock_tree ? "propagated clocks" : "ideal clocks"}]]
 
-# A fault, for the test that the check catches one
+# fault for the self-test
 if {[info exists ::env(PEA_FAULT)] && $::env(PEA_FAULT) ne ""} {
     puts "note  fault applied: $::env(PEA_FAULT)"
     source $::env(PEA_FAULT)

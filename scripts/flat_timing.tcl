@@ -15,7 +15,7 @@ foreach value [list $setup $hold $setup_tns $hold_tns] {
     }
 }
 
-# The paths that only a flat run sees: those through the pins of a tile
+# paths through tile pins, seen only flat
 set edge_pins [get_pins [lmap tile $tiles { string cat $tile /* }]]
 foreach {delay name} {max setup min hold} {
     set paths [find_timing_paths -through $edge_pins -path_delay $delay -group_path_count 1 -sort_by_slack]

@@ -1,4 +1,4 @@
-# Tile utilization, or the channels between the tiles of the top, from a DEF
+# Tile utilization or top channel widths from a DEF
 
 foreach name {PEA_DEF PEA_LEFS PEA_ROLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,7 +55,7 @@ if {$role eq "top"} {
     exit [expr {$failures ? 1 : 0}]
 }
 
-# Standard cells over the core, without fill, decap and tap cells
+# standard cells without fill, decap and taps
 set area 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -77,14 +77,14 @@ set summary [format "%d cells, %.0f um2 in a core of %.2f x %.2f um (%d rows): %
     $count $area $core_width $core_height $rows [expr {100 * $utilization}]]
 
 if {$role eq "floorplan"} {
-    # The outline is derived from the synthesized area at the layout's own
-    # floorplan figure; the target is judged on the final tile.
+    # The outline comes from the synthesized area at the floorplan figure,
+    # and the target is judged on the final tile.
     puts [format "INFO  tile utilization at floorplan (%s): %s, the outline's figure %.0f%%" \
         $source $summary [expr {100 * $::env(PEA_UTILIZATION)}]]
     exit 0
 }
 
-# The final tile is held to the specification's utilization within one point.
+# final tile within one point of the target
 set target $::env(PEA_UTILIZATION)
 set good [expr {abs($utilization - $target) <= 0.01 + 1e-9}]
 puts [format "%s  tile utilization (%s): %s, target %.0f%% within one point" \

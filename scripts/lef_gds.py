@@ -102,7 +102,7 @@ def main():
         print(f'FAIL  outline: LEF SIZE {size[0]} by {size[1]} um, GDS boundary {outline} ({boundary.count()} shapes)')
         failures += 1
 
-    # pins: shapes and labels of the top cell
+    # pins, shapes and labels of the top cell
     pin_shapes = {}
     labels = {}
     for layer in ROUTING:
@@ -140,8 +140,8 @@ def main():
     else:
         print(f'PASS  pins: {len(pins)} LEF pins, {rect_count} shapes, each a labelled pin shape of the GDS, none more there')
 
-    # obstructions: all metal of the flattened layout lies under the LEF's
-    # obstructions and pins of its layer
+    # All metal of the flattened layout must lie under the LEF's obstructions
+    # and pins of its layer.
     uncovered = []
     for layer in ROUTING:
         cover = db.Region()

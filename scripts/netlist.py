@@ -1,4 +1,4 @@
-"""Reader for the structural Verilog that synthesis and the layout flow write."""
+"""Reader for the structural Verilog of synthesis and layout."""
 
 import re
 from dataclasses import dataclass, field

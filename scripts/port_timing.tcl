@@ -1,4 +1,4 @@
-# Worst setup and hold slack at each signal port, from a layout or a view
+# Worst setup and hold slack at each signal port
 
 proc require {names} {
     foreach name $names {
@@ -104,7 +104,7 @@ if {[info exists ::env(PEA_SDC_FILE)] && $::env(PEA_SDC_FILE) ne ""} {
 set_propagated_clock [all_clocks]
 set ::sta_crpr_enabled 1
 
-# the slack of the worst path of one kind through a port, or none
+# worst slack of one kind through a port
 proc port_slack {port delay} {
     if {[get_property $port direction] eq "input"} {
         set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]

@@ -1,4 +1,4 @@
-# Power of pea_top, flat with its tiles, from the activity of one bench run
+# Flat power of pea_top from one bench run
 
 source [file dirname [info script]]/flat_design.tcl
 
@@ -24,8 +24,8 @@ if {$share < 95.0} {
 
 report_power -digits 4
 
-# total, sequential, combinational, clock, macro, pad: internal, switching,
-# leakage and total of each
+# Six groups (total, sequential, combinational, clock, macro, pad), each as
+# internal, switching, leakage and total.
 set figures [sta::design_power [sta::cmd_scene]]
 if {[llength $figures] != 24} {
     puts "FAIL  unexpected power figures: $figures"

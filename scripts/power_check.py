@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power at idle, half and full load from gate-level bench runs, and its ratios."""
+"""Standard-cell power at idle, half and full load, and its ratios."""
 
 import argparse
 import os

@@ -1,4 +1,4 @@
-// Four-state run of pea_top in which no control output may be unknown after reset
+// Four-state check of pea_top control outputs after reset
 
 `timescale 1ns / 1ps
 

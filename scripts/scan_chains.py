@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a layout netlist, followed from each scan_in bit to its scan_out bit."""
+"""Scan chains of a layout netlist, from scan_in to scan_out."""
 
 import argparse
 import re

@@ -1,5 +1,4 @@
-// Random bits through every scan chain, each due at its output +lengthN edges
-// later (inverted where +invertN is 1)
+// Random bits through every scan chain
 
 `timescale 1ns / 1ps
 

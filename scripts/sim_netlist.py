@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a layout netlist in which no net shares its name with an instance."""
+"""Layout netlist copy with no net named like an instance."""
 
 import argparse
 import re

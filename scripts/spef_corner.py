@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a SPEF file with every capacitance scaled, for a corner of its own."""
+"""SPEF copy with every capacitance scaled for a corner."""
 
 import argparse
 import re

@@ -11,13 +11,11 @@ export PEA_SCAN_EN_FREE = 1
 export CORNERS = slow fast
 
 # floorplan
-# The outline follows from the cell area (PRE_FLOORPLAN_TCL). The width is
-# the narrowest that a memory column of the top's arrangement allows, since
-# every upright cut of the tile carries the four 80-bit switch words on the
-# horizontal layers; a tall tile gives them more Metal3 tracks and shortens
-# the logic's own horizontal wires. The floorplan figure, 59% of the
-# synthesized area with scan flops, lands at 68% once the tree, repairs and
-# port buffers are in.
+# The width is the narrowest that the top's memory column allows, because
+# every upright cut carries the four 80-bit switch words on horizontal
+# layers.
+# A 59% floorplan figure (synthesized area with scan flops) lands at 68%
+# once the tree, repairs and port buffers are in.
 export PEA_TILE_WIDTH = 669.6
 export PEA_UTILIZATION = 0.59
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/tile_outline.tcl
@@ -43,7 +41,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PEA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
-# Repairs aim past the period, since the routed wires come out slower than
+# Repairs aim past the period because routed wires come out slower than
 # their estimates.
 export SETUP_SLACK_MARGIN = 0.15
 
@@ -51,21 +49,18 @@ export SETUP_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/tile_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 
-# The ECO stage repairs the last setup and hold misses on the routed wires
-# (flow/eco.tcl).
+# ECO stage on the routed wires
 export PEA_ECO = 1
 
-# Any lone buffer on a port's net counts as the port's own. Legalization
-# pushes the buffers up to 300 um from the tile's crowded edges, and a new
-# buffer at each pin would shove thousands of routed cells aside; the wire
-# from the pin is timed within the port budgets. Packing the buffers at
-# their pins before legalization overflowed Metal3 at global routing.
+# Any lone buffer on a port's net counts as the port's own, because
+# legalization pushes them up to 300 um from the crowded edges. Packing them
+# at their pins before legalization overflowed Metal3 at global routing.
 export PEA_PORT_BUFFER_REACH = 700
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# The final extraction takes vias at the technology LEF's resistance.
+# final extraction with LEF via resistance
 export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
 
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

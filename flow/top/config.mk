@@ -25,21 +25,16 @@ export ADDITIONAL_GDS = $(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/gds/$(sram).
 	$(PEA_TILE_VIEWS)/pea_tile.gds
 
 # floorplan
-# Tiles in a row along the north and a column of memories under each tile:
-# the two sample banks turned at its sides with their pins facing each
-# other, the coefficient bank upright at its foot. The foot band between
-# them carries the sample bus and the result train from slice to slice
-# under the turned banks; the feeder band holds the tiles' feed registers
-# and the clock trunk.
+# The foot band carries the sample bus and result train under the turned
+# banks, and the feeder band holds the feed registers and the clock trunk.
 export PEA_FOOT_BAND = 72
 export PEA_FEEDER_BAND = 100
 export PEA_CHANNEL = 19.68
 export PEA_CENTRE_GAP = 120
 export PEA_CENTRE_REGION = 1000
 export PEA_PIN_STRIP = 4
-# Cells keep 4 um from every macro. A turned bank's pin edge carries an
-# n-well that overhangs its outline by 0.225 um, and cells 2 um from it left
-# 1.7 um of p-well where the kit asks for 1.8 um (NW.b1).
+# Cells keep 4 um from every macro, because at 2 um the turned banks'
+# overhanging n-well left 1.7 um of p-well against the kit's 1.8 um (NW.b1).
 export PEA_MACRO_HALO = 4
 export PEA_MEMORY_GAP = 3.84
 export MACRO_PLACE_HALO = $(PEA_MACRO_HALO) $(PEA_MACRO_HALO)
@@ -74,19 +69,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/top_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# The final extraction takes vias at the technology LEF's resistance.
+# final extraction with LEF via resistance
 export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
 
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# The routed tree spreads wider than its estimates and some long nets come
-# out slower, so the ECO stage evens out the tree and repairs on extracted
-# wires (flow/eco.tcl).
+# The routed tree spreads wider than estimated and some long nets come out
+# slower, so the ECO stage evens the tree and repairs on extracted wires.
 export PEA_ECO = 1
 export PEA_PORT_BUFFER_REACH = 40
 export PEA_ECO_HOLD_MARGIN = 0.03
-# Each delay buffer on the tiles' clock spine counts 0.05 ns more than it
-# times at insertion, the share of its wires that are routed later (route-6:
-# 0.05 ns a stage unrouted, 0.10 ns routed).
+# Each spine delay buffer counts 0.05 ns over its insertion timing for wires
+# routed later (route-6 measured 0.05 ns a stage unrouted, 0.10 ns routed).
 export PEA_SPINE_WIRE_NS = 0.05

@@ -1,5 +1,4 @@
-# Layout settings of the memory column trial: pea_slice (INDEX 0) alone in
-# one column of the top's arrangement with turned sample banks
+# Layout settings of the memory column trial
 export DESIGN_NAME = pea_slice
 export DESIGN_NICKNAME = pea_slice
 export PLATFORM = ihp-sg13g2
@@ -20,9 +19,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ADDITIONAL_GDS = $(foreach sram,$(PEA_SRAMS),$(PEA_SRAM_DIR)/gds/$(sram).gds)
 
 # floorplan
-# The column's foot band lies between the coefficient bank and the turned
-# banks. Every side pin enters the column through the foot, and the band
-# takes 441 pins a side on alternate Metal3 and Metal5 tracks.
+# The foot band takes 441 pins a side on alternate Metal3 and Metal5
+# tracks.
 export PEA_FOOT_BAND = 72
 export PEA_NORTH_STRIP = 10
 export PEA_MACRO_HALO = 2

@@ -1,4 +1,4 @@
-# After the trial's floorplan: the memory column, the halos round it
+# Trial setup after the floorplan
 source $::env(PEA_FLOW)/column_macros.tcl
 
 if {[env_var_exists_and_non_empty PEA_ROUTER_SETTINGS_TCL]} {
@@ -20,7 +20,7 @@ set bottom [expr {[$core yMin] / double($dbu)}]
 place_memory_column [dict get $memories bank0] [dict get $memories coef] [dict get $memories bank1] \
     $left $bottom $::env(PEA_FOOT_BAND)
 
-# Keep-outs: a halo round every memory
+# halo round every memory
 set halo [expr {round($::env(PEA_MACRO_HALO) * $dbu)}]
 set die [$block getDieArea]
 foreach inst [$block getInsts] {

@@ -1,5 +1,4 @@
-# Trial outline: one memory column with its foot band and a strip for the
-# north pins above the banks
+# Trial outline
 source $::env(PEA_FLOW)/column_macros.tcl
 
 set block [ord::get_db_block]

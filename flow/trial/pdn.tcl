@@ -1,6 +1,4 @@
-# Trial power grid: the top's core grid, Metal5 over the upright coefficient
-# bank as in the top, and the turned banks' straps after pdngen
-# (post_pdn.tcl)
+# Trial power grid
 source $::env(PEA_FLOW)/memory_grid.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

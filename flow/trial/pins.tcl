@@ -1,7 +1,4 @@
-# Trial pins: the tile's pins and the operation and configuration inputs on
-# the north edge over the middle of the column, the sample bus, window
-# chain, broadcast and result train on the west and east edges in the foot
-# band
+# Trial pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # Side pins alternate between Metal3 and Metal5 on neighbouring tracks, so
-# that each layer has a free track between two pins.
+# each layer has a free track between two pins.
 set track 0.42
 set band_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 foreach {x patterns} [list 0 {bus_in_* chain_west_in* chain_west_out* bcast_in* train_in_*} \
@@ -55,8 +52,7 @@ foreach {x patterns} [list 0 {bus_in_* chain_west_in* chain_west_out* bcast_in* 
     }
 }
 
-# North pins on Metal2, spread over the middle of the column, the tile's in
-# the centre and clk at the centre of those
+# north pins on Metal2, clk at the centre
 set pitch 0.48
 set north [port_bits {config_* decoded_* rst_n scan_en cfg_* issue_* feed_* res_*}]
 set left [expr {$middle_left + $halo + 4}]

@@ -1,4 +1,4 @@
-# After pdngen: Metal5 straps on the turned banks' supply bars
+# Metal5 straps on the turned banks, after pdngen
 source $::env(PEA_FLOW)/memory_grid.tcl
 
 set turned {}
