@@ -13,7 +13,7 @@ CHECK_STA = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_ODB = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_POPPY = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECKS)/poppy
 
-# Liberty by corner: cells, then the memories
+# Liberty by corner, cells before memories
 check_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(sram)_$(2).lib)
 CHECK_LIBS_slow := $(call check_libs,slow_1p08V_125C,slow_1p08V_125C)
@@ -27,8 +27,7 @@ CHECK_TOP_LEFS := $(CHECK_TILE_LEFS) $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_
 CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/verilog/$(sram).v) \
 	$(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Layout of each level: routed once the flow has written its final DEF,
-# else placed. The flat checks and parasitics need both levels routed.
+# layout stage of each level
 # CHECK_TILE_STAGE=placed and the like on the command line force a stage.
 CHECK_TILE_RESULTS := $(CHECK_ROOT)/build/tile/orfs/results/ihp-sg13g2/pea_tile/base
 CHECK_TOP_RESULTS := $(CHECK_ROOT)/build/top/orfs/results/ihp-sg13g2/pea_top/base
@@ -59,14 +58,12 @@ CHECK_CLOCK_TREE := 0
 check_spef =
 endif
 
-# Files that the checks derive from the layout are made by a make that reads
-# this file alone, so that a check never starts a stage of the flow: a
-# missing layout file fails the check instead.
+# Layout-derived files are made by a make that reads this file alone, so a
+# check never starts a flow stage and a missing file fails it.
 CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(CHECK_ROOT)/tools/checks.mk \
 	CHECK_TILE_STAGE=$(CHECK_TILE_STAGE) CHECK_TOP_STAGE=$(CHECK_TOP_STAGE)
 
-# a fault for the checks to catch, from tests/cases/checks, and the folder
-# of the results (build/checks/own, or build/checks/bad for faults)
+# fault input and results folder
 CHECK_FAULT ?=
 CHECK_FAULT_PATH = $(if $(CHECK_FAULT),$(CHECK_ROOT)/$(CHECK_FAULT))
 CHECK_RUN ?= own
@@ -75,8 +72,8 @@ CHECK_OUT := $(CHECKS)/$(CHECK_RUN)
 .PHONY: own-checks own-checks-bad check-flat-timing check-clock-tree check-utilization check-power \
 	check-x check-scan
 
-# Netlists are written from each level's DEF, since the flow's own final
-# netlist leaves out the antenna diodes that its parasitics name.
+# Netlists are written from each level's DEF because the flow's final
+# netlist leaves out the antenna diodes its parasitics name.
 $(CHECKS)/netlists/pea_tile_$(CHECK_TILE_STAGE).v: $(CHECK_TILE_DEF)
 	@mkdir -p $(@D)
 	PEA_LEFS="$(CHECK_TILE_LEFS)" PEA_DEF=$< PEA_NETLIST=$@ $(CHECK_ODB) $(CHECK_ROOT)/scripts/write_netlist.tcl \
@@ -87,8 +84,8 @@ $(CHECKS)/netlists/pea_top_$(CHECK_TOP_STAGE).v: $(CHECK_TOP_DEF)
 	PEA_LEFS="$(CHECK_TOP_LEFS)" PEA_DEF=$< PEA_NETLIST=$@ $(CHECK_ODB) $(CHECK_ROOT)/scripts/write_netlist.tcl \
 		> $@.log 2>&1 || (tail -20 $@.log; false)
 
-# The kit has one set of extraction rules. The slow and fast corners take
-# its capacitance 12% up and down, as sign-off's parasitics files do.
+# The kit has one set of extraction rules, so the slow and fast corners take
+# its capacitance 12% up and down, as sign-off does.
 CHECK_RC_slow := 1.12
 CHECK_RC_fast := 0.88
 CHECK_RC_typ := 1.0
@@ -110,8 +107,8 @@ check_env = PEA_ROOT=$(CHECK_ROOT) PEA_MODE=$(1) PEA_CORNER=$(2) PEA_LIBS="$(CHE
 # $(call check_verdict,LOG): the log's verdict lines, or a failure if it has none
 check_verdict = grep -E '^(PASS|FAIL|INFO|pass|info|note) ' $(1) || { echo "FAIL  no verdict in $(1)"; false; }
 
-# The layout must be routed for a check that is judged on parasitics and the
-# clock tree; on the placed one it shows its figures and fails.
+# A check judged on parasitics and the clock tree needs the routed layout.
+# On the placed one it shows its figures and fails.
 check_routed = { test $(CHECK_TILE_DEF) -nt $(CHECK_TOP_DEF) && echo "note  the tile was laid out after the top" || true; }; \
 	test "$(CHECK_STAGE)" = routed || { echo "FAIL  $(1) needs both levels routed (tile $(CHECK_TILE_STAGE), top $(CHECK_TOP_STAGE))"; false; }
 
@@ -129,7 +126,7 @@ check-flat-timing:
 	$(call check_routed,flat timing) || failed=1; \
 	test $$failed -eq 0 && echo "PASS  flat timing" || { echo "FAIL  flat timing (logs in $(CHECK_OUT)/flat_timing)"; false; }
 
-# clock insertion and skew, judged at the slow corner and shown at the fast one
+# clock insertion and skew, judged slow, shown fast
 CHECK_INSERTION_NS := 5.1
 CHECK_SKEW_NS := 0.7
 
@@ -169,7 +166,7 @@ check-utilization:
 	test $$failed -eq 0 && echo "PASS  utilization and channels" \
 		|| { echo "FAIL  utilization and channels (logs in $(CHECK_OUT)/utilization)"; false; }
 
-# zero-delay models of the cells the netlists use, for every gate-level run
+# zero-delay cell models for gate-level runs
 CHECK_CELL_LIBERTY := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_ALL_LIBERTY := $(CHECK_LIBS_typ)
 
@@ -178,7 +175,7 @@ $(CHECKS)/$(CHECK_LAYOUT)/cells.v: $(CHECK_NETLISTS) $(CHECK_ROOT)/scripts/cell_
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/cell_models.py --liberty $(CHECK_CELL_LIBERTY) \
 		$(foreach sram,$(CHECK_SRAMS),--skip $(sram)) --output $@ $(CHECK_NETLISTS)
 
-# netlists for the simulators, with their names made unique
+# simulator netlists with unique names
 CHECK_TILE_SIM := $(CHECKS)/$(CHECK_LAYOUT)/pea_tile_sim.v
 CHECK_TOP_SIM := $(CHECKS)/$(CHECK_LAYOUT)/pea_top_sim.v
 
@@ -192,7 +189,7 @@ $(CHECK_TOP_SIM): $(CHECK_TOP_NETLIST) $(CHECK_ROOT)/scripts/sim_netlist.py
 
 CHECK_GATE_SOURCES = $(CHECKS)/$(CHECK_LAYOUT)/cells.v $(CHECK_SRAM_MODELS) $(CHECK_TILE_SIM) $(CHECK_TOP_SIM)
 
-# power at idle, half and full load, and the gated share of each level's flops
+# power by load and gated flop share
 CHECK_POWER_RUNS ?= idle=test=idle half=test=half full=test=workload
 CHECK_BENCH_PERIOD_NS := 6.51
 CHECK_IDLE_PCT := 15
@@ -248,8 +245,8 @@ check-x:
 	$(call check_poppy,x/netlist,$(CHECK_GATE_SOURCES) $(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
 	test $$failed -eq 0 && echo "PASS  four-state reset" || { echo "FAIL  four-state reset (logs in $(CHECK_OUT)/x)"; false; }
 
-# scan shift through every chain of the tile and of the top; a fault
-# applies to the top's run, which holds the tiles
+# scan shift through every chain
+# A fault applies to the top's run, which holds the tiles.
 check-scan:
 	@$(CHECK_MAKE) $(CHECK_GATE_SOURCES)
 	@mkdir -p $(CHECK_OUT)/scan
@@ -266,18 +263,11 @@ check-scan:
 		$(CHECK_ROOT)/scripts/scan_shift.sv $(CHECK_ROOT)/scripts/scan_top_tb.sv,pea_scan_top_tb,-f $(CHECK_OUT)/scan/top_chains.f,$(CHECK_FAULT_PATH)) \
 	test $$failed -eq 0 && echo "PASS  scan shift" || { echo "FAIL  scan shift (logs in $(CHECK_OUT)/scan)"; false; }
 
-# The hand-off views (make handoff), each against its source:
-# - the top's LEF against its GDS (outline, labelled pin shapes, all metal
-#   under the obstructions);
-# - each netlist against the routed netlist that the equivalence check
-#   proved (the same instances and nets, antenna diodes more);
-# - each SPEF against sign-off's own extraction at that corner, net by net
-#   (the sign-off runs of both levels must have been made from this layout);
-# - each Liberty file against the flat timing of the hand-off netlists and
-#   parasitics at its corner, port by port, with the budgets counted from
-#   the clock port;
-# - each SDC against the project's constraints, port by port, on the flat
-#   layout at the slow corner.
+# hand-off views against their sources
+# The LEF is checked against the GDS, each netlist against the proven one,
+# each SPEF against sign-off's extraction, each Liberty file against flat
+# timing at its corner and each SDC against our constraints.
+# The SPEF check needs sign-off runs of both levels made from this layout.
 CHECK_HANDOFF := $(CHECK_ROOT)/build/handoff
 CHECK_HANDOFF_WORK := $(CHECK_ROOT)/build/top/handoff_work
 CHECK_HANDOFF_TABLES := $(CHECKS)/handoff_tables
@@ -288,11 +278,10 @@ CHECK_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
 CHECK_LAYER_MAP := $(CHECK_PLATFORM)/sg13g2.map
 # a Python that has the klayout module
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The slack of a port from a view may differ from the layout's by 25 ps, a
-# quarter of the smallest hold margin that the flow keeps; the SDC written
-# for a mode must give the same slack as the project's constraints to half
-# a picosecond (the tables' resolution); a net's capacitance may differ from
-# sign-off's extraction by rounding only.
+# A port's slack from a view may differ from the layout's by 25 ps, a
+# quarter of the smallest hold margin the flow keeps. The SDC of a mode must
+# match our constraints to half a picosecond (the tables' resolution), and
+# net capacitance may differ from sign-off's by rounding only.
 CHECK_LIBERTY_NS := 0.025
 # The resets' delay is bounded from the port without the clock's latency,
 # which a view's setup arc (counted from its clock pin) cannot express.
@@ -301,7 +290,7 @@ CHECK_HANDOFF_UNMODELLED_REASON := its bound ignores clock latency, which the vi
 CHECK_SDC_NS := 0.0005
 CHECK_SPEF_FF := 0.01
 CHECK_SPEF_PCT := 0.1
-# bad inputs: a sed script for a view, or another corner's Liberty for one
+# bad inputs, a sed script or another corner's Liberty
 CHECK_HANDOFF_LEF_EDIT ?=
 CHECK_HANDOFF_NETLIST_EDIT ?=
 CHECK_HANDOFF_SPEF_EDIT ?=
@@ -315,9 +304,9 @@ CHECK_HANDOFF_VIEW_fast ?= fast
 handoff_file = $(if $(2),$(CHECK_OUT)/handoff/edited_$(notdir $(1)),$(1))
 handoff_edit = $(if $(2),sed -f $(CHECK_ROOT)/$(2) $(1) > $(CHECK_OUT)/handoff/edited_$(notdir $(1)) || failed=1;)
 
-# The SDC for each mode names a register of the top as its budgets'
-# reference, found with the tiles as Liberty views, as sign-off times the
-# top, so the SDC check times the top that way.
+# The SDC of each mode names a top register as its budget reference, found
+# with the tiles as Liberty views as sign-off times the top, so the SDC
+# check times the top that way too.
 CHECK_TILE_VIEW_slow := $(CHECK_ROOT)/build/tile/views/pea_tile_slow.lib
 
 # $(call handoff_env,CORNER): the layout side of a port timing session

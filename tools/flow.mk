@@ -38,8 +38,8 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PEA_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_
 	PEA_ECO_TREE_TCL=$(PEA_ROOT)/tools/eco_clock_tree.tcl PEA_ECO_MAX_SKEW=0.20 \
 	PEA_TILE_LATENCY=$(TILE_VIEWS)/pea_tile_latency_slow.txt
 
-# The tree builder's own limits, beside the flow's CTS variables. Without a
-# skew bound it spends skew on the data paths.
+# tree builder limits
+# Without a skew bound the tree builder spends skew on the data paths.
 TILE_CTS_OPTIONS := -max_skew 0.10
 TOP_CTS_OPTIONS := -max_skew 0.20
 
@@ -50,17 +50,16 @@ TOP_CTS_OPTIONS := -max_skew 0.20
 	top-synth top-floorplan top-place top-cts top-timing flow-place tile-equiv top-equiv \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
 
-# Each stage keeps the sha256 of its inputs as a key under build/LEVEL/key,
-# which is rewritten only when that content moves, so a stage runs again only
-# when one of its inputs changed. $(call update_key,FILES)
+# Each stage keeps the sha256 of its inputs under build/LEVEL/key and runs
+# again only when that changes. $(call update_key,FILES)
 define update_key
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# $(call save_def,BUILD,RESULTS,STEM): the stage's database as DEF, for the
-# sign-off command and open tools, which can't read the router's database
+# $(call save_def,BUILD,RESULTS,STEM) writes a DEF for sign-off and open
+# tools, which can't read the router's database.
 define save_def
 	@mkdir -p $(1)/def
 	PEA_ODB=$(2)/$(3).odb PEA_DEF=$(1)/def/$(3).def $(PNR) -exit $(PEA_ROOT)/flow/write_def.tcl \
@@ -113,9 +112,7 @@ $$($(1)_BUILD)/stamp/$(2): $$($(1)_BUILD)/key/$(2)
 	@touch $$@
 endef
 
-# Routing and the stages after it, for LEVEL: global route, detailed route,
-# fill cells, the ECO stage, the final database, DEF, netlist and
-# parasitics, and the GDS. $(call route_stages,LEVEL)
+# $(call route_stages,LEVEL) from global route to GDS
 define route_stages
 $$(eval $$(call layout_stage,$(1),grt,cts,do-5_1_grt,5_1_grt,\
 	$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $$($(1)_ROUTE_HOOKS)))
@@ -174,9 +171,9 @@ $(eval $(call layout_stage,TILE,cts,place,do-cts,4_cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_CTS_HOOKS)))
 $(eval $(call route_stages,TILE))
 
-# The top is placed and routed against views of the routed tile: LEF, GDS
-# and one Liberty file a corner, each corner in a session of its own, from
-# constraints without drivers.
+# The top is placed and routed against views of the routed tile, one Liberty
+# file a corner, each from its own session and from constraints without
+# drivers.
 $(TILE_BUILD)/key/views: $(TILE_BUILD)/stamp/gds FORCE
 	$(call update_key,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
 		$(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl)
@@ -249,7 +246,7 @@ synth: tile-synth top-synth
 place: flow-place
 route: tile-gds top-gds
 
-# timing at placement: slow corner, func mode
+# placement timing, slow corner, func mode
 TIMING_REPORT = PEA_MODE=func $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/report_timing.tcl
 
 $(TILE_BUILD)/reports/place_timing.txt: $(TILE_BUILD)/stamp/place
@@ -267,10 +264,8 @@ $(TOP_BUILD)/reports/place_timing.txt: $(TOP_BUILD)/stamp/place
 tile-timing: $(TILE_BUILD)/reports/place_timing.txt
 top-timing: $(TOP_BUILD)/reports/place_timing.txt
 
-# CI check of each routed level: constraints, macros, supplies, wires,
-# router DRC and slack at both corners, in func mode (with the layout checks)
-# and in shift mode. Misses of slack and DRC pass only where signoff/pending
-# lists them.
+# CI route check of each level, func and shift modes
+# Slack and DRC misses pass only where signoff/pending lists them.
 STD_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 ROUTE_CHECK = $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/check_route.tcl
 
@@ -321,9 +316,9 @@ check-route-bad-drc-run:
 
 check-route: check-route-bad check-route-tile check-route-top
 
-# Equivalence of the synthesized netlist with the RTL. The checker refuses
-# paths through links and inputs in its own folder, so it runs in the real
-# build folder with its inputs one folder below.
+# equivalence of the synthesized netlist
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
 STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # $(call equiv,LEVEL,BUILD,REFERENCE OPTIONS,LIBERTY,CLOCKS,EXTRA JOB LINES)
@@ -349,17 +344,15 @@ endef
 tile-equiv: $(TILE_BUILD)/stamp/synth
 	$(call equiv,tile,$(TILE_BUILD),,'$(STD_SLOW_LIB)','clk',)
 
-# The ring clock makes a second clock, so the pulse guard is off; its
-# crossings are judged by sign-off's crossing check instead.
+# The ring clock is a second clock, so the pulse guard is off and sign-off's
+# crossing check judges its crossings.
 top-equiv: $(TOP_BUILD)/stamp/synth
 	$(call equiv,top,$(TOP_BUILD),--blackbox pea_tile \
 		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
 		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
 		'clk'$(comma) 'clk_ring',"control_rule: off")
 
-# Flat timing of the routed top with the routed tiles inside it, one corner
-# a session: insertion delay and skew over every register and memory clock
-# pin of both levels, and slack across the tile edges
+# flat timing of the routed top, one corner a session
 FLAT_TIMING = $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/flat_timing.tcl
 
 flat-timing: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/final
@@ -376,11 +369,10 @@ flat-timing: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/final
 		|| (tail -20 $(TOP_BUILD)/reports/flat_timing_fast.txt; false)
 	grep -hE '^clk|^worst slack|^tns' $(TOP_BUILD)/reports/flat_timing_slow.txt $(TOP_BUILD)/reports/flat_timing_fast.txt
 
-# Equivalence of each level's routed netlist with the RTL. Scan is taken
-# off both sides: scan_en is held at 0, scan_out leaves the reference and a
-# copy of the netlist, and the tiles' scan inputs in that copy are tied low
-# as in the RTL. The copy also has the top's copies of clock gates merged
-# back into their gates (scan_off.py).
+# equivalence of the routed netlists
+# Scan is taken off both sides. scan_en is held at 0, scan_out leaves the
+# reference and a netlist copy, and that copy ties the tiles' scan inputs
+# low and has the gate copies merged back (scan_off.py).
 # $(call route_equiv,LEVEL,BUILD,RESULTS,REFERENCE OPTIONS,LIBERTY,CLOCKS,BLOCKS,EXTRA JOB LINES)
 define route_equiv
 	rm -rf $(2)/equiv_route && mkdir -p $(2)/equiv_route/in
@@ -451,13 +443,8 @@ check-floorplan-bad:
 
 check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
 
-# Hand-off views for chip integration under build/handoff: the top's merged
-# GDS and abstract, the netlists of both levels written from their routed
-# layouts, the parasitics of both levels extracted as sign-off extracts them
-# and scaled to each corner, the top's Liberty for each corner (each corner
-# in a session of its own, from constraints without drivers) and its
-# constraints for each mode. Files that only the checks read go to
-# build/top/handoff_work.
+# hand-off views under build/handoff
+# Files that only the checks read go to build/top/handoff_work.
 HANDOFF := $(PEA_ROOT)/build/handoff
 HANDOFF_WORK := $(TOP_BUILD)/handoff_work
 HANDOFF_ENV = PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \

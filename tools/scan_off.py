@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a routed netlist for eqcheck, with scan taken off as the RTL has it
-and the clock tree's copies of clock gates merged back into their gates."""
+"""Routed netlist for eqcheck, scan off and gate copies merged back."""
 import re
 import sys
 
@@ -16,7 +15,7 @@ text, count = re.subn(r'\boutput(\s+\[\d+:\d+\])?\s+scan_out;', r'wire\1 scan_ou
 if count != 1:
     sys.exit('scan_out is not an output of %s' % top)
 
-# The RTL ties the scan inputs of hardened blocks low; the chains run
+# The RTL ties the scan inputs of hardened blocks low, since the chains run
 # through them only after layout.
 for block in blocks:
     # a constant as wide as the connection it replaces
@@ -31,12 +30,11 @@ for block in blocks:
     if not count:
         sys.exit('no instance of %s' % block)
 
-# The top's clock tree hook copies clock gates whose registers spread far
-# apart (NAME_copyN beside NAME). eqcheck pairs each gate's latch with one of
-# the RTL's, so each copy is merged back: its output net is renamed to its
-# gate's and the copy goes. A copy must be its gate's cell with the same
-# enable and test enable, followed back through buffers; its clock input
-# comes from the same clock tree.
+# The clock tree hook copies gates whose registers spread far apart
+# (NAME_copyN beside NAME). eqcheck pairs each gate's latch with one of the
+# RTL's, so each copy's output net is renamed to its gate's and the copy goes.
+# A copy must be its gate's cell with the same enable and test enable
+# (through buffers) and a clock from the same tree.
 instance_pattern = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
 pin_pattern = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)')
 cells = {}
@@ -76,7 +74,7 @@ for name, (master, pins, match) in cells.items():
 for match, _, _ in sorted(merged, key=lambda entry: entry[0].start(), reverse=True):
     text = text[:match.start()] + text[match.end():]
 
-# their clock nets become their gates'; an escaped name keeps its space
+# clock nets renamed to their gates', escaped names keeping their space
 renames = {copy_net: gate_net for _, copy_net, gate_net in merged}
 
 

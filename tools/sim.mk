@@ -1,4 +1,4 @@
-# Testbench runs: Verilator as sign-off builds the bench, and poppy for four-state runs.
+# Testbench runs with Verilator, and with poppy for four-state runs
 
 BUILD ?= build
 PYTHON ?= python3

@@ -1,4 +1,4 @@
-# Synthesis of pea_top with pea_tile as a black box: gatesyn tools/synth_top.tcl OUT_DIR RTL_FILES..
+# gatesyn synthesis of pea_top, pea_tile as a black box
 lassign $argv out_dir
 set rtl_files [lrange $argv 1 end]
 file mkdir $out_dir
@@ -18,8 +18,8 @@ set_thread_count $::env(THREADS)
 # tree's depth is not charged to paths from and to ports.
 set_layout_estimate -figures {latency 0}
 
-# Registers stay as written: relay stages and read registers are placed
-# apart on purpose, and scan needs every flop.
+# Registers stay as written because relay stages and read registers are
+# placed apart on purpose, and scan needs every flop.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

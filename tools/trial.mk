@@ -1,7 +1,4 @@
-# Memory column trial: pea_slice (INDEX 0) alone in one column with turned
-# sample banks, synthesized with gatesyn and placed, powered and routed by
-# laypnr in the flow, under build/trial only. Each stage's wall time goes to
-# build/trial/times.txt.
+# Memory column trial, under build/trial only
 
 TRIAL_BUILD := $(PEA_ROOT)/build/trial
 TRIAL_RESULTS := $(TRIAL_BUILD)/orfs/results/ihp-sg13g2/pea_slice/base
