@@ -2,9 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements alone, each time by working
-concrete cases through it. The table keeps each fault that was shown, its
-severity, what was changed and the test or run that covers it. Runs are the
-testbench runs named by their ``+test`` argument.
+concrete cases through it. The revised floorplan and the redrawn specification
+were later reviewed in the same way. Each table below keeps the faults that a
+review could show, with their severity, the change made and the test or run
+that covers them. Testbench runs are named by their ``+test`` argument (for
+example ``workload``), and flow runs by their run record (for example
+route-5).
 
 First review
 ------------
@@ -25,8 +28,8 @@ First review
      - serious
      - The switch output loads from the adder output on the accumulator's
        edge. R only rounds and saturates.
-     - ``workload`` (bit-exact, ``cycles_per_output`` 5.0); ``ring`` (every
-       tile edge and the ring's return, bit-exact)
+     - ``workload`` (bit-exact, ``cycles_per_output`` 5.0) and ``ring``
+       (every tile edge and the ring's return, bit-exact)
    * - DR-2
      - With window shift, emit, send and release as words of their own a FIR
        period needs 7 or 8 words against 5 slots.
@@ -40,17 +43,17 @@ First review
      - serious
      - No skid buffer. ``op_ready`` is a register whose next value decodes the
        word on the pins, counting the word accepted on the same edge.
-     - RTL assertions, active in every run: acceptance to the tile issue pins
-       in exactly four edges in all four tiles, and issue to every enabled
-       PE's X stage on the next edge
+     - RTL assertions in every run, which check that an accepted word reaches
+       the tile issue pins in exactly four edges in all four tiles, and every
+       enabled PE's X stage on the next edge
    * - DR-4
      - In systolic mode all eight PEs executed the emit of step T-1, so eight
        results (seven partial) entered the FIFO every period.
      - serious
      - An emit mask in the configuration, apart from the enable mask. Only
        PEs in both masks emit.
-     - ``workload`` checks the exact count and order of outputs; ``simd``
-       emits from all eight PEs
+     - ``workload``, which checks the exact count and order of outputs, and
+       ``simd``, which emits from all eight PEs
    * - DR-5
      - A coefficient load or distribution change armed during a sample block
        turned the block's next beat into coefficients, or left slices with
@@ -65,14 +68,13 @@ First review
        eight-entry file, and the ring's return crosses three tiles.
      - minor
      - At that value a pass holds 32 taps and the ring closure is not offered.
-       The design is built at 2.
-     - the specification's statement; no run, since the design is built at 2
+     - the specification's statement only, since the design is built at 2
    * - DR-7
      - ``rst_ring_n`` during a transfer could give the PEs a mixture of old
        and reset settings.
      - minor
      - Only a completed handshake moves a word, and the shadow register has no
-       reset (see also case 4 below).
+       reset (see case 4 of the second review).
      - ``reset_ring``
    * - DR-8
      - A 0.4 ns tree skew target and a 0.3 ns early SRAM clock reach the
@@ -89,15 +91,15 @@ Second review
    :header-rows: 1
    :widths: 5 30 8 32 25
 
-   * - case
+   * - id
      - failing case
      - severity
      - fix
      - covered by
    * - 1
-     - ``op_ready`` from state alone also refused words that need no samples:
-       a ``CSTREAM`` after reset, or the last operations of a burst, waited
-       for a block that never came.
+     - An ``op_ready`` from state alone also refused words that need no
+       samples, so a ``CSTREAM`` after reset, or the last operations of a
+       burst, waited for a block that never came.
      - serious
      - While a word waits, ``op_ready`` rises for it alone once its own
        resources are there.
@@ -136,9 +138,9 @@ Second review
 Review of the revised floorplan
 -------------------------------
 
-The floorplan was redrawn after the first routed builds, to meet the tile's
-68% utilization, and the revised plan was reviewed in the same way before
-the outline was frozen.
+The floorplan was redrawn after the first routed builds to meet the tile's
+68% utilization, and the revised plan was reviewed before the outline was
+frozen.
 
 .. list-table::
    :header-rows: 1
@@ -150,21 +152,22 @@ the outline was frozen.
      - fix
      - covered by
    * - FR-1
-     - Fitting the first routed builds, the logic's own Metal3 share grows
-       with density, so a 68% tile of 800 to 1,000 um might need more than
-       all of Metal3 even though the switch words take only a third.
+     - A fit to the first routed builds shows the logic's own Metal3 share
+       growing with density, so a 68% tile 800 to 1,000 um wide might need
+       more than all of Metal3, although the switch words take only a third.
      - serious
      - Shapes of 1,010, 816, 739 and 670 um were taken through placement and
        global routing at about 68% before the outline was frozen. Metal3 use
        falls as the tile narrows, and the 669.6 um tile routes.
-     - run tile-shape; route-5 (67.6% final, no router violation)
+     - run tile-shape and route-5 (67.6% final, no router violation)
    * - FR-2
      - The unturned SRAM row with 800 um tiles gives a die of 7.47 mm2, over
        the 7 mm2 limit.
      - serious
-     - The top arrangement was decided by a trial of the turned macros first:
-       a memory column under each tile, 4.59 mm2.
-     - run trial-1; the die area goal of ``pea_top`` in sign-off
+     - The top arrangement was decided first, by a trial of the turned
+       macros. It places a memory column under each tile, in a die of
+       4.59 mm2.
+     - run trial-1 and the die area goal of ``pea_top`` in sign-off
    * - FR-3
      - The switch link left 0.15 ns for skew, but 5% derate on the unshared
        part of two tiles' clock paths costs about 0.25 ns by itself when the
@@ -180,68 +183,68 @@ the outline was frozen.
        a Metal2 stub across the edge against Metal2's direction, and its
        Metal4 supply pins become horizontal bars that Metal5 must cover.
      - minor
-     - One slice column was fully routed and powered first: every pin and
-       tie-off connected, Metal5 straps laid on the bars.
-     - run trial-1 (878 pins, no router DRC marker); sign-off's drc and lvs
-       on the top
+     - One slice column was fully routed and powered first, with every pin
+       and tie-off connected and Metal5 straps laid on the bars.
+     - run trial-1 (878 pins, no router DRC marker), then sign-off's drc and
+       lvs on the top
    * - FR-5
      - Under the unturned row, the feeds from the end slices run about 4 mm
        in one cycle.
      - minor
-     - Not applicable: the columns stand under their tiles, so no feed
-       crosses more than its own column.
+     - None needed. The columns stand under their tiles, and no feed crosses
+       more than its own column.
      - none needed
 
 Review of the redrawn specification
 -----------------------------------
 
-The specification departs from the revised plan in two places: the
+The specification departs from the revised plan in two places. The
 coefficient bank lies below both turned banks, and the south pins have a gap
-of their own between the middle columns. One more reviewer, given only the
-requirements and the redrawn specification, worked its floorplan, clocking
-and budgets through.
+of their own between the middle columns. The redrawn specification was
+reviewed from the requirements and the specification alone, by working its
+floorplan, clocking and budgets through.
 
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
 
-   * - case
+   * - id
      - failing case
      - severity
      - fix
      - covered by
    * - 1
-     - The foot band alone has 308 Metal3 and Metal5 tracks past the reserve
-       for the sample bus and the result train, 256 to 320 wires.
+     - Past its reserve, the foot band alone has 308 Metal3 and Metal5
+       tracks for the sample bus and the result train, which need 256 to 320
+       wires.
      - serious
      - The wires from column to column may also pass in the feeder band
-       above the banks, which the specification now says; the router
+       above the banks, as the specification now says, and the router
        chooses.
-     - route-5: global route of the whole top with no gcell edge short of
-       tracks, detailed route with no violation
+     - route-5, whose global route of the whole top leaves no gcell edge
+       short of tracks and whose detailed route has no violation
    * - 2
-     - Read against the clock pin, the tile's 5.21 ns output delay leaves
-       less than its own 1.34 ns tree.
+     - Counted from the clock pin, the tile's 5.21 ns output delay leaves
+       less time than the tile's own 1.34 ns clock tree takes.
      - serious
-     - None needed in the design: the tile's budgets count from the mean
-       arrival at its registers, as the top's do. The specification now
-       says so.
+     - None in the design. The tile's budgets count from the mean arrival at
+       its registers, as the top's do, and the specification now says so.
      - sign-off's slack and port checks on the tile
    * - 3
      - The top's and the tiles' registers share only the root, so derate on
        the rest could take more than the 0.15 ns left for skew on the feeds
        and results.
      - serious
-     - None in the budgets: the flat check carries derate and skew on every
-       path across a tile edge and is the test of them.
+     - None in the budgets. The flat check carries derate and skew on every
+       path across a tile edge and is their test.
      - the project's flat timing check on route-5
    * - 4
      - After derate the switch link keeps 0.18 ns for skew, under the tree's
        0.3 ns aim.
      - minor
      - The tiles are copies on one spine, so the skew between neighbours is
-       the spine's difference at their pins and their trees' own spread;
-       the specification now gives it.
+       the spine's difference at their pins plus their trees' own spread.
+       The specification now gives it.
      - the project's flat timing check on route-5
    * - 5
      - The column is drawn as wide as two turned banks and the coefficient
@@ -251,12 +254,12 @@ and budgets through.
      - None. A narrower column would allow a narrower tile, but the 669.6 um
        tile already routes at 68%, and the offset costs no slack that the
        flat check shows.
-     - run tile-shape; the flat timing check
+     - run tile-shape and the flat timing check
    * - 6
      - Centring the tile row puts it half a site off the grid.
      - minor
-     - None needed: the origin is rounded up to the site grid; the
-       specification now says so.
+     - None in the design. The origin is rounded up to the site grid, as the
+       specification now says.
      - the floorplan check in CI
    * - 7
      - The outline was redrawn after the RTL freeze.
@@ -265,15 +268,15 @@ and budgets through.
        goals, and the specification names the build that fixed it.
      - sign-off's goals check at both levels
    * - 8
-     - 59% of the 147-row core is 58.6%, so the derivation's 68.0% is
-       67.6%; the growth's base was not given.
+     - On the 147-row core 59% is really 58.6%, so the derivation's 68.0%
+       is 67.6%. The base of the growth figure was not given.
      - minor
      - The derivation now uses 58.6%, names the scan-sized area as the base
        and gives the margin.
      - the utilization check (67.6%)
    * - 9
-     - The requirements let the top route on Metal1; the specification said
-       Metal2 and up.
+     - The requirements let the top route on Metal1, but the specification
+       said Metal2 and up.
      - minor
      - The specification now says the top routes on Metal1 to TopMetal1,
        with Metal1 left to the cells' pins and rails.
@@ -283,19 +286,20 @@ and budgets through.
        feeders section still spoke of a band between them and the tiles.
      - minor
      - The columns keep the requirements' order from south to north (SRAMs,
-       feeders, tiles) for each slice, as the revised plan allows; the
+       feeders, tiles) for each slice, as the revised plan allows. The
        feeders section is corrected.
      - the floorplan check in CI
    * - 11
      - The operation port's registers in the centre gap have no clock tap.
      - minor
-     - They have one of their own now, down the gap from the root: on a
-       slice's tap they came 0.4 ns late and broke the 0.7 ns skew limit.
+     - They now have a tap of their own, run down the gap from the root.
+       On a slice's tap they arrived 0.4 ns late and broke the 0.7 ns skew
+       limit.
      - the project's clock tree check on route-5
    * - 12
      - The specification said a turned bank blocks Metal5, yet lays Metal5
        straps on it.
      - minor
-     - Corrected: a bank blocks Metal1 to Metal4, and the straps take half
-       of Metal5 above it.
+     - The specification now says that a bank blocks Metal1 to Metal4 and
+       that the straps take half of Metal5 above it.
      - sign-off's drc on the top

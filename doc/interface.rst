@@ -1,10 +1,27 @@
 Gooding-PEA interface
 =====================
 
-This document gives everything that is visible at the ports of ``pea_top``
-and at the ports of the hardened tile ``pea_tile``. It is written so that a
-testbench can be built from it without reading the RTL. Numbers that the
-verification depends on are given here once.
+``pea_top`` is the complex multiply-accumulate array of the baseband chip.
+Samples come in and results go out on 64-bit AXI4-Stream ports, the sequencer
+sends operations on a 32-bit valid/ready port, and a serial register ring sets
+the mode, the switch sources and the PE masks. This document specifies what is
+seen at those ports and at the ports of the hardened tile ``pea_tile``, fully
+enough to build a testbench without reading the RTL.
+
+Array and numbering
+-------------------
+
+The eight processing elements (PEs) form a mesh of two rows and four columns.
+PE(r, c) is in row r (0 is north) and column c (0 is west). Column c is tile c.
+The PE number is ``n = 4r + c``, and masks and tables below are indexed by it.
+
+The serpentine chain visits PEs at positions p = 0 to 7 in this order:
+
+====  ===  ===  ===  ===  ===  ===  ===  ===
+p     0    1    2    3    4    5    6    7
+PE    0,0  0,1  0,2  0,3  1,3  1,2  1,1  1,0
+n     0    1    2    3    7    6    5    4
+====  ===  ===  ===  ===  ===  ===  ===  ===
 
 Data formats
 ------------
@@ -14,7 +31,7 @@ imaginary part in bits 15:0, both two's complement.
 
 The accumulators hold 40-bit two's-complement values in the scale of a product
 of two Q1.15 numbers (Q10.30 with 2^-30 as the least bit). A Q1.15 value ``v``
-enters that scale as ``v * 2^15`` (sign-extended).
+enters that scale as ``v * 2^15``, sign-extended.
 
 A result is the accumulator rounded half-up to Q1.15 and saturated, for each
 component::
@@ -29,8 +46,8 @@ exact 32-bit values.
 Ports of ``pea_top``
 --------------------
 
-Every input is sampled on the rising edge of its clock. Every output is driven
-by a register.
+Every output is driven by a register. Inputs are sampled on the rising
+edge of the clock given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +96,7 @@ by a register.
      - 1
      - in
      - clk
-     - block type, read on the first beat of a block: 0 samples, 1 coefficients
+     - block type (0 samples, 1 coefficients)
    * - ``s_axis_tready``
      - 1
      - out
@@ -149,7 +166,7 @@ by a register.
      - 1
      - in
      -
-     - test mode: clock gates open, resets held inactive
+     - test mode, with every clock gate open
    * - ``scan_in``
      - 9
      - in
@@ -161,28 +178,12 @@ by a register.
      -
      - chain outputs
 
-In functional use ``scan_en`` and ``scan_mode`` are 0. The RTL drives
-``scan_out`` low; the chains are stitched during layout.
+In functional use ``scan_en`` and ``scan_mode`` are 0. The chains are stitched
+during layout, and the RTL drives ``scan_out`` low.
 
-All three valid/ready interfaces follow the AXI4-Stream rules: a transfer
-happens on a rising edge where valid and ready are both 1, and a source that
-raises valid holds its data and valid until the transfer. This applies to
-``op_data`` too, and the array relies on it (see `Flow control`_).
-
-Array and numbering
--------------------
-
-The eight processing elements (PEs) form a mesh of two rows and four columns.
-PE(r, c) is in row r (0 is north) and column c (0 is west). Column c is tile c.
-The PE number is ``n = 4r + c``; masks and tables below are indexed by it.
-
-The serpentine chain visits PEs at positions p = 0 to 7 in this order:
-
-====  ===  ===  ===  ===  ===  ===  ===  ===
-p     0    1    2    3    4    5    6    7
-PE    0,0  0,1  0,2  0,3  1,3  1,2  1,1  1,0
-n     0    1    2    3    7    6    5    4
-====  ===  ===  ===  ===  ===  ===  ===  ===
+The operation port follows the same AXI4-Stream handshake as the two streams.
+Note that the array relies on a source holding ``op_data`` and ``op_valid``
+until the transfer (see `Flow control`_).
 
 Configuration ring
 ------------------
@@ -192,15 +193,14 @@ The ring is a 45-bit shift register on ``clk_ring``. On a rising edge with
 
     sr <= {sr[43:0], ring_in}
 
-``ring_out`` is ``sr[44]``. A host therefore sends the most significant bit
-first, and 45 shifts move a whole word through. Several blocks can be chained
-through ``ring_out`` and ``ring_in``.
+``ring_out`` is ``sr[44]``, so a host sends the most significant bit first and
+moves a whole word through in 45 shifts. Several blocks can be chained through
+``ring_out`` and ``ring_in``.
 
 On a rising edge with ``ring_update`` = 1 and ``ring_shift`` = 0, the shift
-register is copied into the shadow register, and a transfer to the ``clk``
-domain starts. An update while a transfer is still running is ignored. A
-transfer ends within 16 ``clk_ring`` cycles, drain included, so a host leaves
-at least 16 ``clk_ring`` cycles between updates.
+register is copied into the shadow register and a transfer to the ``clk``
+domain starts. A transfer ends within 16 ``clk_ring`` cycles, drain included,
+and a host must leave at least 16 ``clk_ring`` cycles between updates.
 
 .. list-table:: Configuration word
    :header-rows: 1
@@ -216,7 +216,8 @@ at least 16 ``clk_ring`` cycles between updates.
      - 0 every slice takes every beat, 1 beat i goes to slice i mod 4
    * - 4:2
      - ``taps``
-     - T - 1, where T (1 to 8) is the number of taps a PE holds in systolic mode
+     - T - 1, where T (1 to 8) is the number of taps a PE holds in systolic
+       mode
    * - 12:5
      - ``enable``
      - bit n enables PE n
@@ -225,27 +226,22 @@ at least 16 ``clk_ring`` cycles between updates.
      - bit n lets PE n emit results
    * - 44:21
      - ``source``
-     - bits 21+3n to 23+3n: the switch input of PE n. 0 north, 1 south,
-       2 east, 3 west, 4 broadcast, 5 to 7 read zero
+     - switch input of PE n in bits 21+3n to 23+3n (0 north, 1 south,
+       2 east, 3 west, 4 broadcast, 5 to 7 read zero)
 
 A neighbour that does not exist (north of row 0, south of row 1, west of
 column 0, east of column 3) reads zero. The south input of PE(0,0) is
 PE(1,0), which closes the serpentine chain into a ring inside tile 0.
 
-The ``clk`` side applies a transferred word only between operations: once a
-transfer is seen, ``op_ready`` falls, the port waits until every accepted
-operation has left the array (no operation accepted for 16 cycles), and the
-whole word then takes effect on one edge. ``op_ready`` then rises again.
-
-After ``rst_n``, the active configuration is all zeros: every PE is disabled
-and nothing is emitted. A ``ring_update`` pulse without shifting restores the
-word still held in the shift register.
+The ``clk`` side applies a transferred word only between operations. Once it
+sees a transfer, ``op_ready`` falls and the port waits until every accepted
+operation has left the array (no operation accepted for 16 cycles). The whole
+word then takes effect on one edge, and ``op_ready`` rises again.
 
 Operation port
 --------------
 
-One 32-bit word is accepted per cycle at most. Bits not listed below are
-ignored. Reserved opcodes execute as a NOP without fields.
+Bits that the tables below do not list are ignored.
 
 .. list-table:: Opcodes (bits 31:29)
    :header-rows: 1
@@ -267,7 +263,7 @@ ignored. Reserved opcodes execute as a NOP without fields.
      - expect one coefficient block on the stream
    * - 4 to 7
      - reserved
-     - no effect
+     - none, executed as a ``NOP`` without feed fields
 
 .. list-table:: Feed fields (``NOP`` and ``MAC``)
    :header-rows: 1
@@ -280,14 +276,14 @@ ignored. Reserved opcodes execute as a NOP without fields.
      - read the next word (SIMD) or sample (systolic) from the active bank
    * - 14
      - ``release``
-     - after this operation's read (if any), return the active bank to the
-       writer; the next read uses the other bank from its start
+     - return the active bank to the writer, after this operation's read if
+       it has one
    * - 13
      - ``shift``
-     - systolic mode only: shift every window by one entry
+     - shift every window by one entry (systolic mode only)
    * - 11:9
      - ``step``
-     - systolic mode only: window entry j used as the sample operand
+     - window entry used as the sample operand (systolic mode only)
 
 .. list-table:: ``MAC`` fields
    :header-rows: 1
@@ -311,7 +307,7 @@ ignored. Reserved opcodes execute as a NOP without fields.
      - PEs in both the enable and emit masks emit the rounded new sum
    * - 8
      - ``last``
-     - with ``emit``: the last result of this operation ends an output packet
+     - with ``emit``, the last result of this operation ends an output packet
 
 .. list-table:: ``CLOAD`` fields
    :header-rows: 1
@@ -321,84 +317,87 @@ ignored. Reserved opcodes execute as a NOP without fields.
      - effect
    * - 7:0
      - ``address``
-     - coefficient bank address, read in every slice
+     - coefficient bank address
    * - 10:8
      - ``entry``
      - coefficient-file entry written
    * - 12:11
      - ``rows``
-     - bit r: the enabled PE of row r in each tile takes its slice's word
+     - bit r selects row r
 
 Execution
 ~~~~~~~~~
 
 Every enabled PE executes an accepted operation on the same edge, exactly five
-``clk`` edges after the edge that accepted it. Disabled PEs do nothing: their
-operands, accumulators, switch output and coefficient file hold.
+``clk`` edges after the edge that accepted it. Disabled PEs do nothing, and
+their operands, accumulators, switch output and coefficient file hold.
 
 A ``MAC`` in PE n, with sample operand ``a``, coefficient ``b = file[entry]``
-and switch input ``s``::
+and switch input ``s``, computes::
 
     src  = 0 | acc | s | broadcast        (by source)
     acc' = src + (a.re*b.re - a.im*b.im) + i*(a.re*b.im + a.im*b.re)
 
-computed per component in 40 bits. On the same edge the switch output takes
+Each component is computed in 40 bits. On the same edge the switch output takes
 ``acc'`` (send = 1) or ``a * 2^15`` per component (send = 2). A neighbour that
 adds this PE's switch output in the next operation sees the new value, so a
 partial sum moves one PE per operation with no extra cycle. With emit, the
 result is ``round_saturate(acc')``.
 
-The sample operand ``a`` of PE n:
+The sample operand ``a`` of PE n depends on the mode:
 
-- SIMD mode: half r of the word most recently read by slice c (row 0 takes
-  bits 31:0, row 1 bits 63:32). Before the first read after ``rst_n`` it is
-  unknown.
-- systolic mode: entry ``step`` of window p, where p is the PE's chain position.
+- In SIMD mode it is half r of the word most recently read by slice c (row 0
+  takes bits 31:0, row 1 bits 63:32). Before the first read after ``rst_n`` it
+  is unknown.
+- In systolic mode it is entry ``step`` of window p, where p is the PE's chain
+  position.
 
 The broadcast operand of every PE is the sample operand of PE(0,0) in the same
-operation, in accumulator scale. It is the ``source`` = 3 value and the value
-that the switch input gives with source code 4.
+operation, in accumulator scale. It is the value taken with ``source`` = 3 and
+the value that the switch input gives with source code 4.
 
 Windows
 ~~~~~~~
 
-In systolic mode there are eight windows, one for each chain position, of
-T + 1 entries each (entries 0 to T). A ``shift`` moves, in one step, entry j-1
-to entry j in every window, entry T of window p to entry 0 of window p+1, and
-the most recently read sample into entry 0 of window 0. The sample that a shift
-takes is the one read by an earlier operation: when one operation has both
-``read`` and ``shift``, the shift uses the previous read. The ``step`` operand
-is read after the operation's own shift. Windows are not cleared by reset. After ``taps`` grows, the entries beyond
-the old T hold unknown values until enough shifts have filled them.
+In systolic mode there are eight windows, one for each chain position, each of
+T + 1 entries (0 to T). A ``shift`` moves, in one step, entry j-1 to entry j in
+every window, entry T of window p to entry 0 of window p+1, and the most
+recently read sample into entry 0 of window 0. The sample that a shift takes
+was read by an earlier operation, so when one operation has both ``read`` and
+``shift``, the shift uses the previous read. The ``step`` operand is read after
+the operation's own shift. After ``taps`` grows, the entries beyond the old T
+hold unknown values until enough shifts have filled them.
 
-For a T-tap-per-PE FIR over 8T taps, each period of T operations is::
+A FIR of 8T taps, T to a PE, runs one period of T operations for each output::
 
     step 0:      MAC entry 0, source switch, read, shift, step 0
     step j:      MAC entry j, source accumulator, step j          (0 < j < T-1)
     step T-1:    MAC entry T-1, source accumulator, send sum, emit, step T-1
 
-with the last sample of a bank read together with ``release``, PE(0,0)
-configured to read north (zero), PE at position p+1 reading from position p,
-the emit mask holding only PE(1,0), and the taps of chain position p in its
+The last sample of a bank is read together with ``release``. PE(0,0) is
+configured to read north (zero), the PE at position p+1 reads from position p,
+the emit mask holds only PE(1,0), and chain position p holds its taps in
 entries 0 to T-1. A ``NOP`` with ``read`` primes the read register before the
-first period. The chain then gives one output every T operations.
+first period. The chain then gives one output every T operations. For example,
+a 40-tap filter uses T = 5 and gives one output every five cycles.
 
 Coefficient loads
 ~~~~~~~~~~~~~~~~~
 
-``CLOAD`` reads ``address`` of the coefficient bank in every slice, and the
-enabled PE of each row selected by ``rows`` in tile c writes the word of slice
-c into ``entry`` of its coefficient file, on the execution edge.
+``CLOAD`` reads ``address`` of the coefficient bank in every slice. In tile c,
+the enabled PE of each row selected by ``rows`` writes the word of slice c into
+``entry`` of its coefficient file on the execution edge.
 
 Stream input
 ------------
 
-The stream carries blocks. A block starts with the first beat after reset,
-after a beat with ``s_axis_tlast``, or after a block that reached its length
-limit. ``s_axis_tuser`` on the first beat sets the block's type; on later beats
-it is ignored. The ``distribution`` field of the active configuration is taken
-on the first beat as well, so a change of distribution takes effect at the next
-block boundary.
+Each slice has two sample banks (0 and 1) of 256 words of 64 bits and one
+coefficient bank of 256 words of 32 bits. The stream carries blocks of samples
+or coefficients. A block starts with the first beat after reset, after a beat
+with ``s_axis_tlast``, or after a block that reached its length limit.
+``s_axis_tuser`` on the first beat sets the block's type and is ignored on
+later beats. The ``distribution`` field of the active configuration is taken
+on the first beat as well.
 
 .. list-table:: Where beat i of a block is written
    :header-rows: 1
@@ -410,44 +409,39 @@ block boundary.
    * - samples
      - word i of the write bank in every slice
      - word floor(i/4) of the write bank in slice i mod 4
-     - 256 beats, or 1024 beats
+     - 256 beats with distribution 0, 1024 with distribution 1
    * - coefficients
      - addresses 2i and 2i+1 of the coefficient bank in every slice
      - addresses 2 floor(i/4) and 2 floor(i/4)+1 in slice i mod 4
-     - 128 beats, or 512 beats
+     - 128 beats with distribution 0, 512 with distribution 1
 
-In a coefficient beat the word in bits 31:0 goes to the even address. Each
-slice has two sample banks (0 and 1) of 256 words of 64 bits and one
-coefficient bank of 256 words of 32 bits. Sample blocks go to bank 0, bank 1,
-bank 0 and so on. A sample block waits (``s_axis_tready`` low) until its bank
-has been released by the array. A coefficient block waits until no
-coefficient load is in flight, and is accepted at one beat every two cycles
-at most.
+In a coefficient beat the word in bits 31:0 goes to the even address.
 
-After reset both banks are free and empty, the first sample block goes to
-bank 0 and the array reads bank 0 first.
+Sample blocks go to bank 0, bank 1, bank 0 and so on. A sample block waits
+(``s_axis_tready`` low) until the array has released its bank. A coefficient
+block is accepted at one beat every two cycles at most. After reset the first
+sample block goes to bank 0 and the array reads bank 0 first.
 
 Bank reads
 ~~~~~~~~~~
 
 The array reads the bank most recently filled and not yet released, from word
-0 (sample 0) on. In SIMD mode a read takes one word in every slice; in
+0 (sample 0) on. In SIMD mode a read takes one word in every slice. In
 systolic mode a read takes one sample in slice 0, sample k being half k mod 2
-of word floor(k/2). The read pointer is not limited by the block's length:
-a read past it returns whatever the bank holds at that address, and it wraps
-after word 255 (sample 511). It counts reads, so a change of mode between two
-releases keeps the count. A
-``release`` returns the bank to the writer and sets the read pointer to the
-start of the other bank.
+of word floor(k/2).
+
+The read pointer counts reads and is not limited by the block's length. A read
+past the end of the block returns whatever the bank holds at that address, and
+the pointer wraps after word 255 (sample 511). A change of mode between two
+releases keeps the count. A ``release`` sets the read pointer to the start of
+the other bank.
 
 Flow control
 ------------
 
-``op_ready`` is a register. It is 0 in reset and for two to eight cycles after
-``rst_n`` rises, and so is ``s_axis_tready``. Otherwise it is 1 while the
-array could accept any word, counting the word accepted on the same edge. It
-falls, one word later at most, when one of the resources below is missing for
-some word:
+``op_ready`` is a register. It is 1 while the array could accept any word,
+counting the word accepted on the same edge. When one of the resources below
+is missing for some word, it falls at most one word later.
 
 .. list-table::
    :header-rows: 1
@@ -468,28 +462,30 @@ some word:
        already accepted
 
 While ``op_valid`` is 1 and ``op_ready`` is 0, the array decodes the presented
-word, and raises ``op_ready`` within two cycles once that word's own resources
-are there. So an operation that reads no bank is never held up by an empty
-bank, and an operation that emits nothing is never held by a full FIFO. While a
-resource stays missing, such words are accepted at one every two cycles, since
-``op_ready`` falls again after each of them.
+word and raises ``op_ready`` within two cycles once that word's own resources
+are there. An operation that reads no bank is therefore never held up by an
+empty bank, and an operation that emits nothing is never held up by a full
+FIFO. While a resource stays missing, such words are accepted at one every two
+cycles, because ``op_ready`` falls again after each of them.
 
 Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
-comes first: a block that completes before its ``CSTREAM`` is accepted still
-counts. At most eight coefficient blocks may complete ahead of their
+comes first. A block that completes before its ``CSTREAM`` is accepted still
+counts, and at most eight coefficient blocks may complete ahead of their
 ``CSTREAM`` words.
 
 Results and stream output
 -------------------------
 
 An emitting ``MAC`` gives one result for each PE in both masks, in order of PE
-number. Results of later operations follow. Two results make a beat, the
-earlier in bits 31:0, and results of one operation can share a beat with the
-next operation's. ``m_axis_tlast`` is set on the beat that holds the last
-result of a ``MAC`` with ``last``; if that result is in bits 31:0, the beat is
-sent at once with bits 63:32 zero. The output FIFO holds the results of eight
-operations, and the packer those of a ninth. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and
-``m_axis_tlast`` hold their last value; after ``rst_n`` they are 0.
+number, and the results of later operations follow. Two results make a beat,
+and the results of one operation can share a beat with the next operation's.
+``m_axis_tlast`` is set on the beat that holds the last result of a ``MAC``
+with ``last``. If that result is in bits 31:0, the beat is sent at once with
+bits 63:32 zero.
+
+The output FIFO holds the results of eight operations, and the packer those of
+a ninth. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast``
+hold their last value. After ``rst_n`` they are 0.
 
 Requests on one resource
 ------------------------
@@ -500,13 +496,14 @@ Requests on one resource
    * - meeting
      - outcome
    * - a read and the fill of the same bank
-     - cannot meet: the read waits in ``op_ready`` until the bank is full
+     - they cannot meet, because the read waits in ``op_ready`` until the bank
+       is full
    * - a coefficient load and a coefficient block
-     - the block waits for loads in flight; loads wait for the block
+     - the block waits for loads in flight, and loads wait for the block
    * - an emit and a full output FIFO
      - the emitting word waits in ``op_ready``
    * - a configuration transfer and operations in flight
-     - the transfer waits for the drain; new words wait for the transfer
+     - the transfer waits for the drain, and new words wait for the transfer
    * - two ``ring_update`` pulses during one transfer
      - the second is ignored
    * - ``rst_ring_n`` during a transfer
@@ -521,21 +518,28 @@ Resets
 ------
 
 ``rst_n`` and ``rst_ring_n`` are asserted asynchronously and released
-synchronously inside the array.
+synchronously inside the array. Both are held inactive inside the array while
+``scan_mode`` is 1.
 
-``rst_n`` clears the ``clk`` domain: accumulators and switch outputs to zero,
-both banks free and empty, the read pointer, the output FIFO, the
-coefficient-block matching, and the active configuration. ``s_axis_tready``,
-``m_axis_tvalid`` and ``op_ready`` are 0 during the reset. Coefficient files,
-windows and SRAM contents are not cleared. The ring, its shift register and its
-shadow keep running and keep their contents.
+``rst_n`` clears the ``clk`` domain:
+
+- accumulators and switch outputs, to zero
+- the banks, to free and empty, and the read pointer
+- the output FIFO and the coefficient-block matching
+- the active configuration, to all zeros, so every PE is disabled and nothing
+  is emitted
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``op_ready`` are 0 during the reset.
+``op_ready`` and ``s_axis_tready`` stay 0 for two to eight cycles after
+``rst_n`` rises. Coefficient files, windows and SRAM contents are not cleared.
+The ring, its shift register and its shadow keep running and keep their
+contents, so a ``ring_update`` pulse without shifting restores the word still
+held in the shift register.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
-handshake, and ``ring_update`` is ignored for two ``clk_ring`` cycles after
-it ends. The shadow register is not cleared, so the ``clk`` side keeps or
-takes only whole words. The ``clk`` domain keeps running.
-
-While ``scan_mode`` is 1, both resets are held inactive inside the array.
+handshake, and ``ring_update`` is ignored for two ``clk_ring`` cycles after the
+reset ends. The shadow register is not cleared. The ``clk`` domain keeps
+running.
 
 Ports of ``pea_tile``
 ---------------------
@@ -555,7 +559,8 @@ registers), and every output is a register.
    * - ``clk``, ``rst_n``
      - 1
      - in
-     - clock; reset, synchronised at the top and registered once more inside
+     - clock, and reset synchronised at the top and registered once more
+       inside
    * - ``scan_en``, ``scan_mode``
      - 1
      - in
