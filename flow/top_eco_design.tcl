@@ -59,8 +59,11 @@ repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
 # and their wires break the memory's 0.6 ns slew limit.
 # The case on scan_mode is lifted because it hides those nets from the
 # repair, while sign-off still checks them.
+# A slew margin of 10% is kept, because sign-off's timer reads long routed
+# nets up to 2% slower than ours (release-1: 0.815 ns against a 0.8 ns limit
+# on a 1 mm net that our timer passed).
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
 
 # antenna diodes at new gates behind tiles
