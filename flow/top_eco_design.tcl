@@ -60,11 +60,28 @@ repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
 # The case on scan_mode is lifted because it hides those nets from the
 # repair, while sign-off still checks them.
 # A slew margin of 10% is kept, because sign-off's timer reads long routed
-# nets up to 2% slower than ours (release-1: 0.815 ns against a 0.8 ns limit
-# on a 1 mm net that our timer passed).
+# nets up to 2% slower than ours (0.815 ns against a 0.8 ns limit on a 1 mm
+# net that our timer passed). Nets driven by a tile's output are left out:
+# the repair can't speed up the tile's driver, and its buffers on them came
+# out slower than the nets were (0.896 ns).
+set tile_outputs {}
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "pea_tile"} continue
+    foreach pin [$tile getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [[$pin getMTerm] getIoType] eq "OUTPUT" && ![$net isDoNotTouch]} {
+            lappend tile_outputs $net
+            $net setDoNotTouch 1
+        }
+    }
+}
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10
 set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
+foreach net $tile_outputs {
+    $net setDoNotTouch 0
+}
+utl::info FLW 937 "[llength $tile_outputs] tile output nets kept from the slew repair"
 
 # antenna diodes at new gates behind tiles
 set diodes 0
