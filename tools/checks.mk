@@ -393,7 +393,7 @@ check-handoff-bad:
 	@mkdir -p $(CHECKS)/bad
 	@caught=0; missed=""; \
 	$(call check_bad,handoff_lef,check-handoff-files,CHECK_HANDOFF_LEF_EDIT=tests/cases/checks/lef_pin_moved.sed,\
-		^FAIL +pins: [0-9]+ LEF pin shapes not in the GDS ..clk) \
+		^FAIL +pins: [0-9]+ LEF pin shapes not in the GDS ...clk) \
 	$(call check_bad,handoff_obstructions,check-handoff-files,CHECK_HANDOFF_LEF_EDIT=tests/cases/checks/lef_obstructions_removed.sed,\
 		^FAIL +obstructions: metal outside) \
 	$(call check_bad,handoff_netlist,check-handoff-files,CHECK_HANDOFF_NETLIST_EDIT=tests/cases/checks/netlist_cell_swapped.sed,\
