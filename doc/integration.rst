@@ -4,8 +4,8 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,783.04 x 1,648.08 um
 (4.59 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of the route-5
-build; the README names the runs and the commit.
+two supplies and two clocks. The figures below are those of release 1.0
+(commit ``5dbe4e4``, run release-1) unless a run is named.
 
 Outline and pins
 ----------------
@@ -57,15 +57,14 @@ Metal4 supply pins; both ``VDD!`` and ``VDDARRAY!`` of each SRAM are tied to
 
 The 3% static IR-drop budget is split as 1.5% in the tile and 1.5% at the
 top, since the drops add. With ideal supplies at the TopMetal2 stripes the
-top drops 0.175% and the tile 0.105% (runs signoff-top-8 and
-signoff-tile-5), so the chip's own grid may take up to 1.5% on its way to
-the stripes.
+top drops 0.175% and the tile 0.105% in sign-off's analysis, so the chip's
+own grid may take up to 1.5% on its way to the stripes.
 
 The block carries no decap cells, because the kit's decap cells break rule
 M1.b next to the other cells. The chip's supply must therefore bring the
 decoupling that the block's switching needs, in its own decap cells or
-capacitors next to the block. The block draws about 132 mW in sign-off's power run
-(signoff-top-8, SRAMs included), about 110 mA at 1.2 V.
+capacitors next to the block. The block draws about 131 mW in sign-off's
+power run (SRAMs included), about 110 mA at 1.2 V.
 
 Fill
 ----
@@ -78,8 +77,9 @@ TopMetal1 and TopMetal2. Without fill, the kit's global density rules fail
 on the block (run density-tile, on the earlier tile): Activ, Metal1 to Metal5
 under 35% and TopMetal1 and TopMetal2 under 25%. The block's sign-off
 timing was extracted without fill, so fill capacitance is not in its
-figures; the slack at the slow corner (+0.12 ns in the tile, the figures in
-the README at the top) is what the chip has to cover it with.
+figures. The setup slack at the slow corner is what the chip has to cover
+it with: +0.120 ns in the tile, +0.426 ns at the top, and +0.023 ns on the
+worst flat path across the hierarchy.
 
 Clocks
 ------
@@ -93,7 +93,7 @@ Inside the block ``clk`` rises from its pin to a trunk under the tiles,
 whose root drives the taps of the four slices, a tap for the operation port
 and one spine that all four tiles' clock pins share. The insertion delay
 from the pin to the block's registers and SRAM clock pins is given below
-(the project's flat check of the routed block, run route-5).
+(the project's flat check of the routed block).
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,8 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 3.18 to 3.69 ns
-     - 1.26 to 1.54 ns
+     - 3.19 to 3.66 ns
+     - 1.25 to 1.50 ns
    * - ``clk_ring``
      - 1.04 to 1.16 ns
      - 0.44 to 0.52 ns
@@ -211,47 +211,83 @@ What the chip must add
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed design into
-``build/handoff/`` from the last routed databases of both levels. Each timing
-view is written in a session of its own, with only that corner's libraries
-loaded, because a session with several corners gives every view the slow
-corner's clock-to-output delays and hides hold misses one level up. The
-views leave out the input drivers of the block's constraints, so the chip's
-own drivers are not counted twice.
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+databases of both levels, and ``make check-handoff`` checks each of them
+once against its source. The table gives the views of release 1.0 and the
+figures of their checks (run release-1).
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - contents
+     - contents and how it is made
+     - checked against
    * - ``pea_top.gds``
-     - the layout, with the tiles and the kit's SRAM cells merged in
+     - the layout, with the tiles and the kit's SRAM cells merged in, as the
+       flow streams it
+     - the file that sign-off read at both levels' DRC and LVS (byte for
+       byte)
    * - ``pea_top.lef``
-     - the abstract: outline, pins and obstructions
+     - the abstract (outline, 199 pins on their edges and layers,
+       obstructions over every layer the block uses, ``VDD`` and ``VSS`` on
+       TopMetal2), written from the routed database
+     - the GDS: the outline is the GDS boundary, each pin shape is a
+       labelled pin shape of the GDS top cell and none is missing, and all
+       metal of the flattened layout lies under the obstructions and pins
    * - ``pea_top.v``, ``pea_tile.v``
-     - the routed netlists, with scan and the clock trees; ``pea_top.v``
+     - the netlists written from each level's routed layout (scan, clock
+       trees and antenna diodes included, fill left out); ``pea_top.v``
        instantiates ``pea_tile`` four times
+     - the routed netlists that the equivalence check proved against the
+       RTL: the same instances, cells and nets, with only antenna diodes more
+   * - ``pea_top_CORNER.spef``, ``pea_tile_CORNER.spef``
+     - parasitics of each level, extracted as sign-off extracts them and
+       scaled per corner (wire capacitance x1.12 slow, x0.88 fast)
+     - sign-off's own extraction at that corner, net by net (total
+       capacitance within 0.01 fF or 0.1%)
    * - ``pea_top_slow.lib``, ``pea_top_typ.lib``, ``pea_top_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the SRAMs
-       at -55 C, the kit's fast corner for them)
-   * - ``pea_top_CORNER.spef``, ``pea_tile_CORNER.spef``
-     - the extracted parasitics, scaled per corner as sign-off scales them
-       (wire capacitance x1.12 slow, x0.88 fast)
+       at -55 C, the kit's fast corner for them), each written in a session
+       with only that corner loaded
+     - the flat timing of the hand-off netlists and parasitics at the same
+       corner, port by port (worst setup and hold slack within 25 ps)
    * - ``pea_top_func.sdc``, ``pea_top_shift.sdc``
-     - the block's constraints for each mode, with the mode switches and
-       port budgets resolved
-   * - ``pea_tile.*``
-     - the tile's GDS, LEF, Liberty and parasitics, needed only for flat
-       timing across the block
+     - the block's constraints for each mode, with the mode switches and the
+       port budgets resolved to numbers
+     - the project's constraints, port by port on the routed top at the slow
+       corner (the same slack to 0.5 ps)
 
-The timing models leave out path exceptions that use ``-through`` or ``-to``,
-such as the bounds on the crossings between ``clk`` and ``clk_ring``, so they
-are tighter than the block's own constraints on those paths.
+The timing models are written from constraints without input drivers, so
+the chip's own drivers are not counted twice. They carry no on-chip
+variation, so the chip applies its 5% derate to their arcs as to any cell;
+the port check above timed them that way. Their setup and clock-to-output
+arcs count from the ``clk`` pin and include the block's clock tree, so the
+chip times them against the clock at the pin, where the SDC files count the
+budgets from a register at the tree's mean arrival (see Clocks). They leave
+out path exceptions that use ``-through`` or ``-to``, such as the bounds on
+the crossings between ``clk`` and ``clk_ring``, so they are tighter than the
+block's constraints on those paths. The resets' bound ignores clock latency,
+which a model cannot express, so ``rst_n`` and ``rst_ring_n`` were left out
+of the port check and are timed by the SDC alone.
+
+Each view check was also run on a bad input and failed: a moved pin and a
+LEF without obstructions, a netlist with one cell swapped, parasitics
+without their corner scale, the slow model in place of the fast one, and an
+SDC with one budget changed (``tests/cases/checks``).
 
 Known weaknesses
 ----------------
 
-The specification lists the mutants that survive and what the testbench does
-not reach. Sign-off ran the kit's DRC deck without its extra rules and
-without the density rules, and its ``rtl`` check rests on random cycles for
-the multipliers' compare points.
+The specification (Known weaknesses) lists the mutants that survive and what
+the testbench does not reach. For integration these matter most:
+
+- The clock skew inside the block is 0.466 ns at the slow corner, within its
+  0.7 ns limit but above the 0.3 ns aim.
+- Flat ``func`` setup at the slow corner is +0.023 ns, so fill capacitance
+  or a slower ``clk`` edge at the pin than the SDC's driver gives can use it
+  up.
+- Sign-off ran the kit's DRC deck without its extra rules and without the
+  density rules, and its ``rtl`` check rests on random cycles for the
+  multipliers' compare points.
+- The SRAMs' power is an estimate from their Liberty tables at the typical
+  corner.

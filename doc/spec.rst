@@ -280,8 +280,8 @@ The outline is a rectangle. The four tiles stand in a row along the north, and
 under each tile stands a column with its slice's three SRAMs and feeders. The
 stream input enters on the west edge, the stream output leaves on the east
 edge, and the operation port, ring, scan, clocks and resets sit in a gap at
-the centre of the south edge. The figures below are those of the route-5 build
-(commit cf92cd1).
+the centre of the south edge. The outlines below are those of release 1.0
+(run release-1), unchanged since route-5.
 
 .. list-table::
    :header-rows: 1
@@ -422,14 +422,16 @@ small tree at the centre.
 
 The targets at the slow corner are an insertion delay of about 3.5 ns (limit
 5.1 ns) to every flop and SRAM clock pin, and a skew under 0.3 ns (limit 0.7
-ns). Route-5 meets the limits but not the aim: the project's flat check reads
-3.18 to 3.69 ns and a skew of 0.506 ns over 14,362 flops and 12 SRAM clock
-pins (1.26 to 1.54 ns and 0.281 ns at the fast corner). The top's registers
-arrive at 3.18 to 3.65 ns, the SRAM clock pins at 3.26 to 3.43 ns and the
-tiles' registers at 3.52 to 3.69 ns: the routed top's ECO, which delays the
-spine until the tiles meet the top's mean arrival, stopped at its limit of
-eight buffers without seeing their delay, so the tiles end about 0.15 ns late
-(run route-5).
+ns). Release 1.0 meets the limits but not the aim. The project's flat check
+reads 3.19 to 3.66 ns and a skew of 0.466 ns over 14,362 flops and 12 SRAM
+clock pins, and 1.25 to 1.50 ns and 0.245 ns at the fast corner (run
+release-1). The routed top's ECO delays the spine with six buffers, which
+brings the tiles' registers to 3.30 to 3.47 ns among the SRAM clock pins
+(3.27 to 3.43 ns). What is left is the top's own spread, from a slice's lane
+register at 3.19 ns to an output FIFO entry at 3.66 ns, which was not worked
+on. Each spine buffer is counted at its routed delay (0.10 ns), because at
+insertion its wires are not yet routed and it times at half of that (run
+route-7).
 
 Timing budgets
 --------------
@@ -510,12 +512,12 @@ derates on the clock paths that they don't share. With the tiles on one
 spine those are each tile's own tree of about 1.3 ns, so derate takes about
 0.13 ns of the 0.31 ns and leaves 0.18 ns for the skew between two
 neighbouring tiles' registers. The tiles are copies, so that skew is the
-spine's difference at their clock pins (0.03 ns on route-5) and their trees'
-own spread. The flat timing check reads the links with clock reconvergence
+spine's difference at their clock pins (0.03 ns) and their trees' own
+spread. The flat timing check reads the links with clock reconvergence
 pessimism removed, so the shared trunk and spine cost nothing, and it is
-what holds the links: on route-5 the worst path across a tile edge has
-+0.680 ns of setup and +1.105 ns of hold slack at the slow corner, and
-+0.385 ns of hold slack at the fast corner.
+what holds the links. In release 1.0 the worst path across a tile edge has
++0.665 ns of setup and +0.675 ns of hold slack at the slow corner, and
++0.181 ns of hold slack at the fast corner (run release-1).
 
 Sizes
 -----
@@ -550,6 +552,42 @@ small muxes. Nothing was
 added to reach a size and no function was cut. Scan adds 12% to the tile's
 synthesized area, and the clock tree and timing repair another 15%
 (route-5).
+
+Power
+-----
+
+Standard-cell power comes from the testbench's activity on the routed
+netlists of release 1.0, with extracted parasitics at the typical corner
+(1.20 V, 25 C), over the steady part of each run (run release-1). Half load
+is the ``half`` run, with four of the eight PEs masked. Idle is the
+configured array with the clock running and no traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - share of full load
+     - SRAMs (estimate)
+   * - full (``workload``)
+     - 113.3 mW
+     - 100%
+     - 3.4 mW
+   * - half (``half``)
+     - 72.1 mW
+     - 63.6% (limit 70%)
+     - 2.1 mW
+   * - idle (``idle``)
+     - 6.1 mW
+     - 5.4% (limit 15%)
+     - 0.6 mW
+
+Of the flops, 98.9% in the tile (1,558 of 1,576) and 97.2% in the top
+(7,924 of 8,153) sit behind a clock gate, against the 90% asked for. The
+SRAM figures rest on the kit's Liberty power tables of the SRAM macros at
+the typical corner, an abstract model of their arrays, so they are
+estimates. At idle most of the standard-cell power (4.7 mW) is the clock
+network, which keeps running up to the clock gates while the array waits.
 
 Verification
 ------------
@@ -632,11 +670,12 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
-- The routed top's ECO delays the tile spine by timing each added buffer on
-  an extraction in which the buffer's nets are still unrouted; it did not
-  see their delay and stopped at its limit of eight buffers, so the tiles'
-  registers arrive about 0.15 ns after the top's (route-5). The skew stays
-  within its limit, but not within the plan's aim.
+- The clock skew (0.466 ns) meets its 0.7 ns limit but not the plan's 0.3 ns
+  aim. The spine ECO counts each buffer's routed wire from one measured
+  figure (route-6), not from the layout, so a change near the trunk can move
+  the tiles' clocks again.
+- Flat ``func`` setup at the slow corner is +0.023 ns, the thinnest margin of
+  the design (run release-1).
 - In one build the top's ECO stage left two nets routed in two pieces, which
   only sign-off's extraction showed. The cause was not traced; the route
   check now fails on any net extracted in pieces.
@@ -649,3 +688,9 @@ there on an RTL change needs a reason from a report, a review or a failing
 test, and coverage runs in CI. The outlines were redrawn after the freeze,
 without an RTL change, to meet the tile's 68% utilization; they are those of
 the route-5 build (commit 58636f2) and are listed under Floorplan.
+
+Release 1.0 is commit ``5dbe4e4`` (tag ``v1.0``). It was cloned into an empty
+folder and rebuilt to GDS at both levels, signed off at both levels with the
+release bars and checked by the project's own scripts and the hand-off
+checks (run release-1). Later commits change documents and run records
+only.

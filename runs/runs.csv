@@ -34,3 +34,5 @@ signoff-top-8,cf92cd1,pea_top,whole sign-off,0.444,0.000,0.082,0,0,4586673,SIGNO
 release-check-1,cf92cd1,pea_tile,whole sign-off --release,0.120,0.000,0.046,0,0,377132,SIGNOFF PASS with nothing open (29 passed); working-copy build
 release-check-1,cf92cd1,pea_top,whole sign-off --release,0.444,0.000,0.082,0,0,4586673,SIGNOFF PASS with nothing open (31 passed); working-copy build
 route-7,64a399c,pea_top,detailed route + ECO,0.476,0.000,0.205,,0,4586673,spine ECO counts routed wire: 6 buffers; flat skew 0.466 ns; route check figures (working copy)
+release-1,5dbe4e4,pea_tile,whole sign-off --release (clean checkout),0.120,0.000,0.046,0,0,377132,SIGNOFF PASS with the release bars (29 passed); own checks 6 of 6; hand-off checks pass
+release-1,5dbe4e4,pea_top,whole sign-off --release (clean checkout),0.426,0.000,0.080,0,0,4586673,SIGNOFF PASS with the release bars (31 passed); flat skew 0.466 ns; 113.3 mW full load

@@ -17,16 +17,16 @@ pea_tile,wire_length_um,907696
 pea_top,bench_cycles_per_output,5
 pea_top,bench_power_from_ns,10370
 pea_top,bench_power_to_ns,57308
-pea_top,cell_area_um2,749320
+pea_top,cell_area_um2,743166
 pea_top,core_area_um2,4.54988e+06
 pea_top,die_area_um2,4.58667e+06
 pea_top,excepted_endpoints,204
 pea_top,exceptions,10
-pea_top,hold_slack_ns,0.081617
+pea_top,hold_slack_ns,0.07971
 pea_top,max_delays_ns,26.51
 pea_top,period_ns,6.51
-pea_top,power_mw,131.759
-pea_top,setup_slack_ns,0.444459
+pea_top,power_mw,131.188
+pea_top,setup_slack_ns,0.426153
 pea_top,synth_cells,16369
 pea_top,timed_endpoints,38174
-pea_top,wire_length_um,3.10368e+06
+pea_top,wire_length_um,3.09003e+06

@@ -10,59 +10,62 @@ feeders between them.
 
 ![pea_top layout](doc/pictures/pea_top.png)
 
-The picture shows the routed top level of route-5: the four tiles along the
-north, and under each tile a column with its slice's SRAMs, the two sample
-banks turned at its sides and the coefficient bank at its foot. It is drawn
-by `doc/layout_picture.tcl` from `build/top/final.def`.
-
-## Targets and results
-
-Figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless the row says
-otherwise. Each names the run that made it (records in `runs/`). All come from
-the route-5 build (layout at commit `cf92cd1`, checks at `65ec377`).
-
-| target (requirements) | limit | pea_tile | pea_top | run |
-|---|---|---|---|---|
-| core clock 153.6 MHz, setup slack | >= 0 ns | +0.120 ns | +0.444 ns | signoff-tile-5; signoff-top-8 |
-| hold slack, slow and fast | >= 0 ns | +0.046 ns | +0.082 ns | signoff-tile-5; signoff-top-8 |
-| flat setup / hold across the hierarchy | >= 0 ns | | +0.034 / +0.244 ns (fast +2.019 / +0.074) | route-5 (own check, both modes) |
-| ring clock 25 MHz, scan shift 50 MHz | met | met | met | signoff-tile-5; signoff-top-8 |
-| clock insertion, every flop and SRAM clock pin | <= 5.1 ns | | 3.18 to 3.69 ns | route-5 (own check, flat) |
-| clock skew | <= 0.7 ns | | 0.506 ns | route-5 (own check, flat) |
-| idle power / full load | <= 15% | | 5.4% | route-5 (own check, 113.9 mW full) |
-| half the PEs masked / full load | <= 70% | | 63.8% | route-5 (own check) |
-| flops behind clock gates | >= 90% | 98.9% | 97.2% | route-5 (own check) |
-| static IR drop (3% split 1.5 + 1.5) | <= 1.5% a level | 0.105% | 0.175% | signoff-tile-5; signoff-top-8 |
-| tile utilization, final cells over core | 68% +- 1 | 67.6% | | route-5 (own check) |
-| channels between tiles | <= 20 um | | 19.68 um | route-5 (own check) |
-| outline | tile <= 0.43 mm2, die < 7 mm2 | 0.377 mm2 | 4.587 mm2 | signoff-tile-5; signoff-top-8 |
-| 40-tap FIR, one output every five cycles | 5.0 cycles | | 5.000 | bench `workload` |
-| cells, first synthesis (planned 22,000 / 27,000) | | 13,811 | 15,067 | synth-1 |
-| cells, at sign-off (synthesized, the top without its tiles) | | 13,599 | 16,369 | signoff-tile-5; signoff-top-8 |
+The routed top of release 1.0: the four tiles along the north, and under each
+tile a column with its slice's SRAMs, the two sample banks turned at its sides
+and the coefficient bank at its foot. The picture is drawn by
+`doc/layout_picture.tcl` from the release build's `build/top/final.def`.
 
 ## Status
 
-Both levels give SIGNOFF PASS on route-5: `pea_tile` in run signoff-tile-5
-and `pea_top` in run signoff-top-8, both recorded in `runs/signoff.csv`, and
-`signoff/pending` is empty. The tile is drawn 669.6 um wide, the narrowest
-that a memory column of the top allows, and its final cells fill 67.6% of
-its core (run tile-shape chose the shape, route-5 built it). The top stands
-a column of SRAMs under each tile (run trial-1 routed one column first), so
-the die is 4.59 mm2 where the unturned SRAM row made it 6.34 mm2.
+Release 1.0 is commit `5dbe4e4` (tag `v1.0`), signed off at both levels. A clean
+clone of that commit was rebuilt to GDS and signed off with the release bars
+in run release-1: `pea_tile` gave SIGNOFF PASS (29 items passed) and `pea_top`
+gave SIGNOFF PASS (31 items passed), with nothing open and `signoff/pending`
+empty. The project's own checks and the checks of the hand-off views passed
+on the same build. The record is `runs/release-1.rst`.
 
-The project's own checks (`make own-checks`) cover what the sign-off command
-does not measure: flat timing, clock insertion and skew, tile utilization
-and channels, the power ratios, a four-state check of the control outputs
-after reset, and a scan-shift simulation of every chain. All pass on
-route-5. The clock skew (0.506 ns) meets its limit but not the plan's
-0.3 ns aim.
+Not checked or not met: the clock skew meets its 0.7 ns limit but not the
+plan's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra rules and
+without the density rules, the block carries no fill or decap cells (the
+integration notes say what the chip adds), the SRAMs' power is an estimate
+from their typical-corner Liberty tables, and sign-off's `rtl` check rests on
+random cycles for the multipliers' compare points.
 
-What was not checked: sign-off ran the kit's DRC deck without its extra
-rules and without the density rules; the block carries no fill or decap
-cells, which the chip adds (`doc/integration.rst`); sign-off's `rtl` check
-rests on random cycles for the multipliers' compare points. The RTL is
-frozen at `eb97563`; the outlines were redrawn after it without an RTL
-change.
+## Targets and results
+
+Every figure is from run release-1 at commit `5dbe4e4`, at the slow corner
+(1.08 V, 125 C) with 5% OCV unless the row says otherwise. "sign-off" is the
+sign-off command's run at that level, "own" one of the project's checks.
+
+| target (requirements) | limit | pea_tile | pea_top | from |
+|---|---|---|---|---|
+| core clock 153.6 MHz, setup slack | >= 0 ns | +0.120 ns | +0.426 ns | sign-off |
+| hold slack, slow and fast | >= 0 ns | +0.046 ns | +0.080 ns | sign-off |
+| flat setup / hold across the hierarchy | >= 0 ns | | +0.023 / +0.150 ns (fast +2.062 / +0.073 ns) | own, both modes |
+| ring clock 25 MHz, scan shift 50 MHz | met | met | met | sign-off |
+| clock insertion, every flop and SRAM clock pin | <= 5.1 ns | | 3.19 to 3.66 ns (fast 1.25 to 1.50 ns) | own, flat |
+| clock skew | <= 0.7 ns | | 0.466 ns (fast 0.245 ns) | own, flat |
+| idle power / full load | <= 15% | | 5.4% | own, typical corner |
+| half the PEs masked / full load | <= 70% | | 63.6% | own, typical corner |
+| flops behind clock gates | >= 90% | 98.9% | 97.2% | own |
+| static IR drop (3% split 1.5 + 1.5) | <= 1.5% a level | 0.105% | 0.175% | sign-off |
+| tile utilization, final cells over core | 68% +- 1 | 67.6% | | own |
+| channels between tiles | <= 20 um | | 19.68 um | own |
+| outline | tile <= 0.43 mm2, die < 7 mm2 | 0.377 mm2 | 4.587 mm2 | sign-off |
+| 40-tap FIR, one output every five cycles | 5.0 cycles | | 5.000 | sign-off (bench `workload`) |
+| cells at sign-off (synthesized, the top without its tiles) | | 13,599 | 16,369 | sign-off |
+
+Power at the typical corner (1.20 V, 25 C) from the testbench's activity on
+the routed netlists (own check, run release-1):
+
+| load | standard cells | share of full load | SRAMs (estimate) |
+|---|---|---|---|
+| full (`workload`) | 113.3 mW | 100% | 3.4 mW |
+| half (`half`, four PEs masked) | 72.1 mW | 63.6% | 2.1 mW |
+| idle (`idle`, no traffic) | 6.1 mW | 5.4% | 0.6 mW |
+
+Sign-off's own power run, with the SRAMs, reads 24.5 mW for the tile and
+131.2 mW for the top with its tiles.
 
 ## Using the repository
 
@@ -70,48 +73,45 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesis and the layout flow at full size through
-detailed routing and GDS, the route check (unconstrained endpoints, unmatched
-constraints, illegal macros, unconnected supplies, unrouted nets, router DRC
-markers and negative slack that `signoff/pending` does not list), the
-sign-off command's early checks on each placed level, the floorplan checker
-and the equivalence of the routed netlists with the RTL. Its last line counts
-the steps that passed and failed. `.ci/run` installs GNU make from Debian
-where it is missing and stops on any other missing tool.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, synthesis and the layout flow at full size through detailed
+routing and GDS, the route check, the sign-off command's early checks on each
+placed level, the floorplan checker and the equivalence of the routed
+netlists with the RTL. Its last line counts the steps that passed and failed.
+`.ci/run` installs GNU make from Debian where it is missing and stops on any
+other missing tool.
 
-Other targets: `make cases` (regenerate the vectors), `make bench` (all
-testbench runs), `make synth`, `make place`, `make route`, `make own-checks`,
-`make signoff` (both levels from this checkout to GDS, the sign-off command
-at each level, the tile first, then the project's own checks), `make handoff`
-(the views for chip integration under `build/handoff/`: GDS, LEF, netlists,
-Liberty and parasitics for each corner, and the constraints of each mode) and
+Other targets: `make signoff` (both levels from this checkout to GDS, the
+sign-off command at each level, the tile first, then the project's own
+checks; `SIGNOFF_FLAGS=--release` applies the release bars), `make handoff`
+(the views for chip integration under `build/handoff/`), `make check-handoff`
+(each view against its source), `make own-checks`, `make route` and
 `make help`.
 
 Tools it needs:
 
-- `signoff`, the sign-off command, which judges the design; only its
-  SIGNOFF PASS is a sign-off.
-- The synthesis, place-and-route, simulation and equivalence tools listed
+- `signoff`, the sign-off command, which judges the design. Only its SIGNOFF
+  PASS is a sign-off.
+- The synthesis, place-and-route, simulation and equivalence tools, listed
   with their versions in [tools/README.rst](tools/README.rst), which also says
   which tool runs each step.
-- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout, Verilator,
-  Python 3.11 and GNU make.
+- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout with its Python
+  module, Verilator, Python 3.11 and GNU make.
 - The IHP SG13G2 kit in `$PDK_ROOT`, with its SRAM macros.
 
 `build/` holds every result and is not committed.
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the specification, with the floorplan,
-  clocking, budgets and sizes.
-- [doc/interface.rst](doc/interface.rst): everything visible at the ports and
-  registers, the operation word, the ring map and the flow control.
-- [doc/design_review.rst](doc/design_review.rst): the review's failing cases
-  and what covers them.
-- [doc/integration.rst](doc/integration.rst): the hand-off views, the physical
-  boundary, clocks and budgets, test access and what the chip must add.
+- [Gooding-PEA specification](doc/spec.rst): the floorplan, clocking, budgets,
+  sizes, power and known weaknesses.
+- [Gooding-PEA interface](doc/interface.rst): the ports and registers, the
+  operation word, the ring map and the flow control.
+- [Gooding-PEA integration notes](doc/integration.rst): the hand-off views and
+  their checks, the physical boundary, clocks and budgets, test access and
+  what the chip must add.
+- [Design review](doc/design_review.rst): the reviews' failing
+  cases and what covers them.
 - [runs/](runs/): the run table and the records of runs that decided
-  something.
-- [signoff/](signoff/): the sign-off configurations, the locked limits and the
-  list of open items (`signoff/pending`).
+  something. [signoff/](signoff/): the sign-off configurations, the locked
+  limits and the open items (`signoff/pending`).
