@@ -213,8 +213,11 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, and ``make check-handoff`` checks each of them
-once against its source. The table gives the views of release 1.0 and the
-figures of their checks (run release-1).
+once against its source. The table gives the views and how each is
+checked. In run release-1 every check passed. The parasitics equalled
+sign-off's extraction to the last digit, the Liberty files agreed with flat
+timing within 6 ps at every corner, and the SDC files gave the same slack as
+the project's constraints at every port.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +228,7 @@ figures of their checks (run release-1).
    * - ``pea_top.gds``
      - the layout, with the tiles and the kit's SRAM cells merged in, as the
        flow streams it
-     - the file that sign-off read at both levels' DRC and LVS (byte for
+     - the file that the top's sign-off read for DRC and LVS (byte for
        byte)
    * - ``pea_top.lef``
      - the abstract (outline, 199 pins on their edges and layers,

@@ -692,5 +692,6 @@ the route-5 build (commit 58636f2) and are listed under Floorplan.
 Release 1.0 is commit ``5dbe4e4`` (tag ``v1.0``). It was cloned into an empty
 folder and rebuilt to GDS at both levels, signed off at both levels with the
 release bars and checked by the project's own scripts and the hand-off
-checks (run release-1). Later commits change documents and run records
-only.
+checks (run release-1). Later commits change documents, run records and
+the expected line of one bad-input test of the hand-off checks, none of
+which the build reads.
