@@ -670,7 +670,7 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
-- The clock skew (0.466 ns) meets its 0.7 ns limit but not the plan's 0.3 ns
+- The clock skew (0.466 ns) meets its 0.7 ns limit but not the 0.3 ns
   aim. The spine ECO counts each buffer's routed wire from one measured
   figure (route-6), not from the layout, so a change near the trunk can move
   the tiles' clocks again.

@@ -2,7 +2,7 @@ route-6 and route-7: the tiles' clock spine
 ===========================================
 
 On route-5 the tiles' registers were clocked about 0.15 ns after the top's,
-and the clock skew over every flop was 0.506 ns against the plan's 0.3 ns
+and the clock skew over every flop was 0.506 ns against the specification's 0.3 ns
 aim. The ECO stage holds the tiles' clock spine back with delay buffers
 until the tiles' mean clock pin arrival meets its target (the top's mean
 register arrival less the tile's own insertion delay). It stopped at its

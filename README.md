@@ -25,8 +25,8 @@ empty. The project's own checks and the checks of the hand-off views passed
 on the same build. The record is `runs/release-1.rst`.
 
 Not checked or not met: the clock skew meets its 0.7 ns limit but not the
-plan's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra rules and
-without the density rules, the block carries no fill or decap cells (the
+specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its
+extra rules and without the density rules, the block carries no fill or decap cells (the
 integration notes say what the chip adds), the SRAMs' power is an estimate
 from their typical-corner Liberty tables, and sign-off's `rtl` check rests on
 random cycles for the multipliers' compare points.
