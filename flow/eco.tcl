@@ -36,7 +36,13 @@ proc net_shapes {block} {
     return $shapes
 }
 
-remove_fillers
+# plain fill out, decaps stay
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 extract_corners
 
 # clock tree evening, where the level asks

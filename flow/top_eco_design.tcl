@@ -34,7 +34,13 @@ proc net_shapes {block} {
     return $shapes
 }
 
-remove_fillers
+# plain fill out, decaps stay
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 extract_corners
 report_check_types -max_slew -max_capacitance -violators
 

@@ -20,7 +20,11 @@ export PEA_TILE_WIDTH = 669.6
 export PEA_UTILIZATION = 0.59
 export PRE_FLOORPLAN_TCL = $(PEA_FLOW)/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(PEA_FLOW)/tile_floorplan.tcl
-export PEA_SWITCH_REGION = 120
+# Switch output registers are held in strips at the east and west edges.
+# Other cells stay out of those strips, so they are kept narrow: 50 um holds
+# the 80 registers of each strip at about 40%, and leaves the rest of the
+# core to the PEs.
+export PEA_SWITCH_REGION = 50
 export IO_CONSTRAINTS = $(PEA_FLOW)/tile_pins.tcl
 export MAKE_TRACKS = $(PEA_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PEA_FLOW)/tile_route.tcl
@@ -29,7 +33,9 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
 
 # place
-export PLACE_DENSITY = 0.76
+# With the narrow switch strips the PEs' logic spreads over 85% of the core,
+# which leaves free sites among it for decaps.
+export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PEA_FLOW)/tile_scan.tcl
 export POST_RESIZE_TCL = $(PEA_FLOW)/place_repair.tcl
 export PEA_MAX_WIRE_LENGTH = 300
@@ -48,6 +54,10 @@ export SETUP_SLACK_MARGIN = 0.15
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/tile_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+export PRE_DETAIL_ROUTE_TCL = $(PEA_FLOW)/decaps.tcl
+export PEA_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PEA_DECAP_BIN_UM = 20
+export PEA_DECAP_RESERVE = 0.08
 
 # ECO stage on the routed wires
 export PEA_ECO = 1
@@ -62,5 +72,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # final extraction with LEF via resistance
 export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
 
-# Plain fill cells only, because the kit's decap cells break rule M1.b.
+# Plain fill after routing, because decap cells put in as fill break rule
+# M1.b against wires that the router laid over empty sites.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

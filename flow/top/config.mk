@@ -66,13 +66,18 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/top_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PEA_FLOW)/decaps.tcl
+export PEA_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export PEA_DECAP_BIN_UM = 20
+export PEA_DECAP_RESERVE = 0.08
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # final extraction with LEF via resistance
 export PRE_FINAL_REPORT_TCL = $(PEA_FLOW)/via_resistance.tcl
 
-# Plain fill cells only, because the kit's decap cells break rule M1.b.
+# Plain fill after routing, because decap cells put in as fill break rule
+# M1.b against wires that the router laid over empty sites.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # The routed tree spreads wider than estimated and some long nets come out
