@@ -84,18 +84,30 @@ $(CHECKS)/netlists/pea_top_$(CHECK_TOP_STAGE).v: $(CHECK_TOP_DEF)
 	PEA_LEFS="$(CHECK_TOP_LEFS)" PEA_DEF=$< PEA_NETLIST=$@ $(CHECK_ODB) $(CHECK_ROOT)/scripts/write_netlist.tcl \
 		> $@.log 2>&1 || (tail -20 $@.log; false)
 
+# Parasitics are extracted as sign-off extracts them, with OpenROAD's
+# OpenRCX on a DEF of the routed layout. The router's own extraction, in
+# the flow's final report, reads the tile's nets 7 to 8% heavier with the
+# same rules, and made flat timing 0.1 ns more pessimistic than sign-off.
+$(CHECKS)/parasitics/nominal/pea_tile.spef: $(CHECK_TILE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	PEA_ODB=$< PEA_SPEF=$@ PEA_FLOW=$(CHECK_ROOT)/flow PLATFORM_DIR=$(CHECK_PLATFORM) \
+		$(CHECK_STA) $(CHECK_ROOT)/flow/handoff_extraction.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
+$(CHECKS)/parasitics/nominal/pea_top.spef: $(CHECK_TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	PEA_ODB=$< PEA_SPEF=$@ PEA_FLOW=$(CHECK_ROOT)/flow PLATFORM_DIR=$(CHECK_PLATFORM) \
+		$(CHECK_STA) $(CHECK_ROOT)/flow/handoff_extraction.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
 # The kit has one set of extraction rules, so the slow and fast corners take
 # its capacitance 12% up and down, as sign-off does.
 CHECK_RC_slow := 1.12
 CHECK_RC_fast := 0.88
 CHECK_RC_typ := 1.0
 
-$(CHECKS)/parasitics/pea_tile_%.spef: $(CHECK_TILE_RESULTS)/6_final.spef
-	@mkdir -p $(@D)
+$(CHECKS)/parasitics/pea_tile_%.spef: $(CHECKS)/parasitics/nominal/pea_tile.spef
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_$*) $< $@
 
-$(CHECKS)/parasitics/pea_top_%.spef: $(CHECK_TOP_RESULTS)/6_final.spef
-	@mkdir -p $(@D)
+$(CHECKS)/parasitics/pea_top_%.spef: $(CHECKS)/parasitics/nominal/pea_top.spef
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_$*) $< $@
 
 # $(call check_env,MODE,CORNER): the flat design's settings for a session

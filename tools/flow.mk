@@ -117,7 +117,7 @@ define route_stages
 $$(eval $$(call layout_stage,$(1),grt,cts,do-5_1_grt,5_1_grt,\
 	$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $$($(1)_ROUTE_HOOKS)))
 $$(eval $$(call layout_stage,$(1),route,grt,do-5_2_route,5_2_route,\
-	$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG)))
+	$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG) $(PEA_ROOT)/flow/decaps.tcl))
 $$(eval $$(call layout_stage,$(1),fill,route,do-5_3_fillcell,5_3_fillcell,\
 	$$($(1)_RESULTS)/5_2_route.odb $$($(1)_CONFIG)))
 
@@ -173,16 +173,21 @@ $(eval $(call route_stages,TILE))
 
 # The top is placed and routed against views of the routed tile, one Liberty
 # file a corner, each from its own session and from constraints without
-# drivers.
+# drivers. Their parasitics are extracted as sign-off extracts, not taken
+# from the router's heavier extraction in the final report.
 $(TILE_BUILD)/key/views: $(TILE_BUILD)/stamp/gds FORCE
-	$(call update_key,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
-		$(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl)
+	$(call update_key,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds \
+		$(PEA_ROOT)/flow/pea_tile.sdc $(PEA_ROOT)/flow/tile_views.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl \
+		$(PEA_ROOT)/flow/handoff_extraction.tcl $(PEA_ROOT)/flow/via_resistance.tcl)
 
 $(TILE_BUILD)/stamp/views: $(TILE_BUILD)/key/views
 	@mkdir -p $(TILE_VIEWS)
+	PEA_ODB=$(TILE_RESULTS)/6_final.odb PEA_SPEF=$(TILE_VIEWS)/extraction/pea_tile.spef PEA_FLOW=$(PEA_ROOT)/flow \
+		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
+		> $(TILE_VIEWS)/extraction.log 2>&1 || { tail -20 $(TILE_VIEWS)/extraction.log; exit 1; }
 	for corner in slow fast typ; do \
 		PEA_MODE=func PEA_VIEWS=1 PEA_CORNER=$$corner PEA_ODB=$(TILE_RESULTS)/6_final.odb \
-		PEA_SPEF=$(TILE_RESULTS)/6_final.spef PEA_OUT=$(TILE_VIEWS) PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc \
+		PEA_SPEF=$(TILE_VIEWS)/extraction/pea_tile.spef PEA_OUT=$(TILE_VIEWS) PEA_SDC=$(PEA_ROOT)/flow/pea_tile.sdc \
 		PEA_FLOW=$(PEA_ROOT)/flow \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/tile_views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
 		|| { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
