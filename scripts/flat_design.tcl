@@ -48,12 +48,45 @@ if {[info exists ::env(PEA_TOP_SPEF)] && $::env(PEA_TOP_SPEF) ne ""} {
         puts "FAIL  unreadable parasitics report: $annotation"
         exit 2
     }
-    if {$partial > 0 || $unannotated > 10} {
-        puts "FAIL  parasitics: $unannotated drivers without and $partial with part of their network"
+
+    # Sign-off's extraction writes no network for an input that nothing
+    # reads, so only drivers with loads count.
+    set listed 0
+    set loaded 0
+    set unused {}
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found} $line]} {
+            set listed [regexp {^Found \d+ unannotated drivers} $line]
+            continue
+        }
+        set name [string trim $line]
+        if {!$listed || $name eq ""} continue
+        set driver [get_ports -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_pins -quiet $name]
+        }
+        if {$driver eq ""} {
+            puts "FAIL  unreadable driver in the parasitics report: $name"
+            exit 2
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+        if {[llength $loads]} {
+            incr loaded
+        } else {
+            lappend unused $name
+        }
+    }
+    if {$loaded + [llength $unused] != $unannotated} {
+        puts "FAIL  parasitics report lists [expr {$loaded + [llength $unused]}] of $unannotated drivers"
+        exit 2
+    }
+    if {$partial > 0 || $loaded > 10} {
+        puts "FAIL  parasitics: $loaded drivers with loads without and $partial with part of their network"
         puts $annotation
         exit 2
     }
-    puts "note  parasitics: $unannotated drivers without a network"
+    puts "note  parasitics: $loaded drivers with loads without a network, [llength $unused] without loads ([join $unused {, }])"
 }
 
 # Port budgets count from the tree's mean arrival once it is built, so the

@@ -29,9 +29,9 @@ foreach {delay name} {max setup min hold} {
 }
 
 puts "worst setup path"
-report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3
 puts "worst hold path"
-report_checks -path_delay min -format full_clock_expanded -digits 3
+report_checks -path_delay min -sort_by_slack -format full_clock_expanded -digits 3
 
 set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
 puts [format "%s  flat timing (%s): setup %.3f ns (TNS %.3f, %d endpoints), hold %.3f ns (TNS %.3f, %d endpoints)" \
