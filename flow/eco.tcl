@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+source $::env(PEA_FLOW)/eco_decaps.tcl
+set known_cells [cell_names $block]
 
 extract_corners
 
@@ -119,6 +121,7 @@ foreach bterm [$block getBTerms] {
     incr restored
 }
 utl::info FLW 931 "$restored port buffers put back"
+clear_decaps $block $known_cells
 detailed_placement
 check_placement -verbose
 

@@ -44,10 +44,8 @@ foreach inst [$block getInsts] {
 extract_corners
 report_check_types -max_slew -max_capacitance -violators
 
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] 1
-}
+source $::env(PEA_FLOW)/eco_decaps.tcl
+set cells [cell_names $block]
 set before [net_shapes $block]
 global_route -start_incremental
 
@@ -107,6 +105,7 @@ foreach tile [$block getInsts] {
     }
 }
 utl::info FLW 932 "$diodes antenna diodes at new gates on tile outputs"
+clear_decaps $block $cells
 detailed_placement
 check_placement -verbose
 
