@@ -9,6 +9,39 @@ if {![file readable $::env(PEA_ACTIVITY)]} {
 }
 read_saif -scope $::env(PEA_ACTIVITY_SCOPE) $::env(PEA_ACTIVITY)
 
+# decap leakage
+# The netlists leave the decap cells out, so each one placed is added here
+# as an instance without pins. A tile's count is taken once for each tile.
+if {[info exists ::env(PEA_DECAPS)] && $::env(PEA_DECAPS) ne ""} {
+    set entries {}
+    set level ""
+    set words $::env(PEA_DECAPS)
+    for {set index 0} {$index < [llength $words]} {} {
+        set word [lindex $words $index]
+        if {$word in {pea_tile pea_top}} {
+            set level $word
+            incr index
+            continue
+        }
+        lappend entries $level $word [lindex $words [expr {$index + 1}]]
+        incr index 2
+    }
+    set added 0
+    foreach {level master count} $entries {
+        set cell [get_lib_cells -quiet */$master]
+        if {$cell eq "" || ![string is integer -strict $count] || $level ni {pea_tile pea_top}} {
+            puts "FAIL  unreadable decap count: $level $master $count"
+            exit 2
+        }
+        set copies [expr {$level eq "pea_tile" ? [llength $tiles] : 1}]
+        for {set index 0} {$index < $count * $copies} {incr index} {
+            make_instance ${level}_${master}_$index $cell
+            incr added
+        }
+    }
+    puts "note  $run: leakage of $added decap cells added"
+}
+
 # Every pin must take its activity from the run, clock pins included, or
 # stopped clocks would count as running.
 with_output_to_variable annotation { report_activity_annotation }
