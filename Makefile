@@ -66,3 +66,44 @@ ci-early-top: top-place
 	signoff run signoff/pea_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/ci_top_early
 
 include $(sort $(wildcard tools/*.mk))
+
+# stricter antenna run on the top's GDS, tiles and SRAMs in
+# A copy of the kit's antenna deck counts a diode only from the metal step at
+# which it joins the net, so nets that cross a tile's edge are judged as
+# drawn. Ratios up to 220 may stand against the deck's 200. The run takes
+# about 35 minutes on one core.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT := $(BUILD)/antenna
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+.PHONY: antenna-strict antenna-strict-bad
+
+$(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna_ratios.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+		-e "/^# -* Ant.d\/f -*$$/r scripts/antenna_ratios.drc" $< > $@
+	grep -q 'area(d) > 0.16 ? 0 : area' $@ && grep -q 'cumulative ratio of every' $@ \
+		|| { echo "the kit's antenna deck no longer takes the strict edits"; rm -f $@; false; }
+
+$(ANTENNA_OUT)/gates.txt: $(ANTENNA_OUT)/strict.drc $(BUILD)/top/final.gds
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(BUILD)/top/final.gds -rd topcell=pea_top \
+		-rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd ratios=$@.new -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
+		|| { tail -20 $(ANTENNA_OUT)/klayout.log; false; }
+	mv $@.new $@
+
+ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(BUILD)/top/final.def --tile-def $(BUILD)/tile/final.def \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(BUILD)/tile/views/pea_tile.lef \
+	$(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+antenna-strict: $(ANTENNA_OUT)/gates.txt
+	@echo "markers in the deck's own report: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb)"
+	$(ANTENNA_REPORT) $<
+
+# The report must fail a gate list with a net over 220.
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_OUT)
+	if $(ANTENNA_REPORT) tests/cases/checks/antenna_gate_over.txt > $(ANTENNA_OUT)/bad.log 2>&1; then \
+		cat $(ANTENNA_OUT)/bad.log; echo "the antenna report passed a ratio of 250"; exit 1; fi
+	grep -E '^FAIL +1 nets over an antenna ratio of 220' $(ANTENNA_OUT)/bad.log \
+		|| { cat $(ANTENNA_OUT)/bad.log; echo "the antenna report failed for another reason"; exit 1; }
