@@ -69,7 +69,7 @@ CHECK_FAULT_PATH = $(if $(CHECK_FAULT),$(CHECK_ROOT)/$(CHECK_FAULT))
 CHECK_RUN ?= own
 CHECK_OUT := $(CHECKS)/$(CHECK_RUN)
 
-.PHONY: own-checks own-checks-bad check-flat-timing check-clock-tree check-utilization check-power \
+.PHONY: own-checks own-checks-bad check-flat-timing check-fill-timing check-clock-tree check-utilization check-power \
 	check-x check-scan
 
 # Netlists are written from each level's DEF because the flow's final
@@ -137,6 +137,58 @@ check-flat-timing:
 		$(call check_verdict,$(CHECK_OUT)/flat_timing/$(mode)_$(corner).log) || failed=1;)) \
 	$(call check_routed,flat timing) || failed=1; \
 	test $$failed -eq 0 && echo "PASS  flat timing" || { echo "FAIL  flat timing (logs in $(CHECK_OUT)/flat_timing)"; false; }
+
+# flat timing with the chip's metal fill
+# Each routed level gets the platform's density fill, drawn as grounded
+# wires so that the extraction counts it, which bounds floating fill from
+# above. Both modes must keep non-negative slack with it, and the ten worst
+# setup paths are shown before and after, endpoint by endpoint.
+CHECK_FILL := $(CHECKS)/fill
+CHECK_FILL_SCRIPT := $(CHECK_ROOT)/scripts/fill_parasitics.tcl
+
+$(CHECK_FILL)/pea_tile.spef: $(CHECK_TILE_DEF) $(CHECK_FILL_SCRIPT)
+	@mkdir -p $(@D)
+	PEA_LEFS="$(CHECK_TILE_LEFS)" PEA_DEF=$< PEA_SPEF=$@ PEA_FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5" \
+		PEA_DENSITY_TABLE=$(@D)/pea_tile.density $(CHECK_ODB) $(CHECK_FILL_SCRIPT) > $@.log 2>&1 || (tail -20 $@.log; false)
+
+$(CHECK_FILL)/pea_top.spef: $(CHECK_TOP_DEF) $(CHECK_FILL)/pea_tile.spef $(CHECK_FILL_SCRIPT)
+	PEA_LEFS="$(CHECK_TOP_LEFS)" PEA_DEF=$< PEA_SPEF=$@ PEA_BLOCK_DENSITY=pea_tile=$(@D)/pea_tile.density \
+		PEA_DENSITY_TABLE=$(@D)/pea_top.density $(CHECK_ODB) $(CHECK_FILL_SCRIPT) > $@.log 2>&1 || (tail -20 $@.log; false)
+
+$(CHECK_FILL)/pea_%_slow.spef: $(CHECK_FILL)/pea_%.spef
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_slow) $< $@
+
+$(CHECK_FILL)/pea_%_fast.spef: $(CHECK_FILL)/pea_%.spef
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_corner.py --scale $(CHECK_RC_fast) $< $@
+
+CHECK_FILL_SPEFS = $(foreach level,tile top,$(foreach corner,slow fast,$(CHECK_FILL)/pea_$(level)_$(corner).spef))
+
+# $(call fill_paths,MODE,CORNER,RUN,TILE SPEF,TOP SPEF,ENDPOINTS): ten worst paths of one run
+fill_paths = printf 'source %s\nsource %s\n' $(CHECK_ROOT)/scripts/flat_design.tcl $(CHECK_ROOT)/scripts/worst_paths.tcl \
+		> $(CHECK_OUT)/fill/worst.tcl; \
+	$(call check_env,$(1),$(2)) PEA_TILE_SPEF=$(4) PEA_TOP_SPEF=$(5) PEA_WORST_ENDPOINTS=$(6) \
+		$(CHECK_STA) $(CHECK_OUT)/fill/worst.tcl > $(CHECK_OUT)/fill/$(3).paths 2>&1 || failed=1; \
+	awk '$$1 == "path" { print $$14 }' $(CHECK_OUT)/fill/$(3).paths > $(CHECK_OUT)/fill/$(3).endpoints;
+
+check-fill-timing:
+	@$(CHECK_MAKE) $(CHECK_TIMING_INPUTS) $(CHECK_FILL_SPEFS)
+	@mkdir -p $(CHECK_OUT)/fill
+	@failed=0; \
+	$(foreach run,func-slow shift-slow func-fast, \
+		$(call check_env,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run)))) \
+			PEA_TILE_SPEF=$(CHECK_FILL)/pea_tile_$(word 2,$(subst -, ,$(run))).spef \
+			PEA_TOP_SPEF=$(CHECK_FILL)/pea_top_$(word 2,$(subst -, ,$(run))).spef \
+			$(CHECK_STA) $(CHECK_ROOT)/scripts/flat_timing.tcl > $(CHECK_OUT)/fill/$(run).log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL) ' $(CHECK_OUT)/fill/$(run).log | sed 's/flat timing/flat timing with fill/' || failed=1;) \
+	$(foreach run,func-slow shift-slow, \
+		$(call fill_paths,$(word 1,$(subst -, ,$(run))),slow,$(run)_before,$(call check_spef,tile,slow),$(call check_spef,top,slow),) \
+		$(call fill_paths,$(word 1,$(subst -, ,$(run))),slow,$(run)_after,$(CHECK_FILL)/pea_tile_slow.spef,$(CHECK_FILL)/pea_top_slow.spef,$(CHECK_OUT)/fill/$(run)_before.endpoints) \
+		$(call fill_paths,$(word 1,$(subst -, ,$(run))),slow,$(run)_before,$(call check_spef,tile,slow),$(call check_spef,top,slow),$(CHECK_OUT)/fill/$(run)_after.endpoints) \
+		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/compare_paths.py "$(run), without and with fill" \
+			$(CHECK_OUT)/fill/$(run)_before.paths $(CHECK_OUT)/fill/$(run)_after.paths || failed=1;) \
+	grep -h '^density' $(CHECK_FILL)/pea_top.spef.log || failed=1; \
+	$(call check_routed,fill timing) || failed=1; \
+	test $$failed -eq 0 && echo "PASS  flat timing with fill" || { echo "FAIL  flat timing with fill (logs in $(CHECK_OUT)/fill)"; false; }
 
 # clock insertion and skew, judged slow, shown fast
 CHECK_INSERTION_NS := 5.1
@@ -219,11 +271,16 @@ $(CHECK_POWER_SIM): $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROO
 		-Mdir $(@D) -o $(@F) $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROOT)/scripts/power_dump.sv \
 		> $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
+# $(call check_decaps,DEF): decap cells by master, as "master count" pairs
+check_decaps = grep -oE '^ *- [^ ]+ sg13g2_decap_[0-9]+ ' $(1) | awk '{count[$$3]++} END {for (name in count) printf "%s %d ", name, count[name]}'
+
 check-power:
 	@$(CHECK_MAKE) $(CHECK_NETLISTS) $(call check_spef,tile,typ) $(call check_spef,top,typ) $(CHECK_POWER_SIM)
 	@mkdir -p $(CHECK_OUT)/power
 	@failed=0; \
-	cd $(CHECK_ROOT) && $(call check_env,func,typ) $(CHECK_PYTHON) scripts/power_check.py \
+	cd $(CHECK_ROOT) && $(call check_env,func,typ) \
+		PEA_DECAPS="pea_tile $$($(call check_decaps,$(CHECK_TILE_DEF))) pea_top $$($(call check_decaps,$(CHECK_TOP_DEF)))" \
+		$(CHECK_PYTHON) scripts/power_check.py \
 		--simulation $(CHECK_POWER_SIM) --sta "$(CHECK_STA) $(CHECK_ROOT)/scripts/power.tcl" \
 		--scope pea_power_dump/bench/dut --period-ns $(CHECK_BENCH_PERIOD_NS) --folder $(CHECK_OUT)/power \
 		$(foreach run,$(CHECK_POWER_RUNS),--run $(run)) --idle-limit $(CHECK_IDLE_PCT) \
@@ -420,7 +477,7 @@ check-handoff-bad:
 	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
 	test -z "$$missed"
 
-OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-power check-x check-scan
+OWN_CHECKS := check-flat-timing check-fill-timing check-clock-tree check-utilization check-power check-x check-scan
 
 own-checks:
 	@passed=0; failed=0; failures=""; \
@@ -455,6 +512,8 @@ own-checks-bad:
 	@caught=0; missed=""; \
 	$(call check_bad,flat_timing,check-flat-timing,CHECK_FAULT=tests/cases/checks/late_tile_clock.tcl,\
 		^FAIL +flat timing \(func. slow corner. extracted parasitics. propagated clocks\): setup -) \
+	$(call check_bad,fill_timing,check-fill-timing,CHECK_FAULT=tests/cases/checks/late_tile_clock.tcl,\
+		^FAIL +flat timing with fill \(func. slow corner. extracted parasitics. propagated clocks\): setup -) \
 	$(call check_bad,clock_tree,check-clock-tree,CHECK_FAULT=tests/cases/checks/late_tile_clock.tcl,\
 		^FAIL +clk: .* skew) \
 	$(call check_bad,utilization,check-utilization,CHECK_FAULT=tests/cases/checks/wide_channel.tcl,\

@@ -159,7 +159,7 @@ TILE_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_outline.tcl tile_floo
 TILE_PLACE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_scan.tcl scan_chains.tcl place_repair.tcl via_resistance.tcl)
 TILE_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_clock_tree.tcl post_cts.tcl)
 TILE_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,tile_global_route.tcl antenna_diodes.tcl)
-TILE_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl)
+TILE_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl eco_decaps.tcl corner_parasitics.tcl via_resistance.tcl)
 
 $(eval $(call layout_stage,TILE,odb,synth,do-1_synth,1_synth,\
 	$(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG)))
@@ -206,7 +206,7 @@ TOP_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_clock_tree.tcl post_cts.tcl t
 	$(PEA_ROOT)/tools/trunk_layer.tcl
 TOP_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_global_route.tcl antenna_diodes.tcl)
 TOP_ECO_DESIGN := $(PEA_ROOT)/flow/top_eco_design.tcl
-TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl \
+TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl eco_decaps.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl \
 	antenna_diodes.tcl) $(TOP_ECO_DESIGN) \
 	$(PEA_ROOT)/tools/eco_clock_tree.tcl $(TILE_VIEWS)/pea_tile_latency_slow.txt
 
