@@ -46,7 +46,7 @@ TOP_CTS_OPTIONS := -max_skew 0.20
 
 .PHONY: FORCE synth place route tile-synth tile-grt tile-route tile-gds top-grt top-route top-gds \
 	check-route check-route-tile check-route-top check-route-bad check-route-bad-run check-route-bad-drc-run \
-	tile-route-equiv top-route-equiv route-equiv gate-merge-bad flat-timing tile-synth tile-floorplan tile-place tile-cts tile-views tile-timing \
+	tile-route-equiv top-route-equiv route-equiv gate-merge-bad tile-synth tile-floorplan tile-place tile-cts tile-views tile-timing \
 	top-synth top-floorplan top-place top-cts top-timing flow-place tile-equiv top-equiv \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
 
@@ -356,23 +356,6 @@ top-equiv: $(TOP_BUILD)/stamp/synth
 		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
 		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
 		'clk'$(comma) 'clk_ring',"control_rule: off")
-
-# flat timing of the routed top, one corner a session
-FLAT_TIMING = $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/flat_timing.tcl
-
-flat-timing: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/final
-	@mkdir -p $(TOP_BUILD)/reports
-	PEA_MODE=func PEA_LIBS="$(STD_SLOW_LIB) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
-		PEA_TILE_NETLIST=$(TILE_RESULTS)/6_final.v PEA_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-		PEA_TILE_SPEF=$(TILE_RESULTS)/6_final.spef PEA_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-		PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc $(FLAT_TIMING) > $(TOP_BUILD)/reports/flat_timing_slow.txt 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/reports/flat_timing_slow.txt; false)
-	PEA_MODE=func PEA_LIBS="$(STD_FAST_LIB) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
-		PEA_TILE_NETLIST=$(TILE_RESULTS)/6_final.v PEA_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-		PEA_TILE_SPEF=$(TILE_RESULTS)/6_final.spef PEA_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-		PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc $(FLAT_TIMING) > $(TOP_BUILD)/reports/flat_timing_fast.txt 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/reports/flat_timing_fast.txt; false)
-	grep -hE '^clk|^worst slack|^tns' $(TOP_BUILD)/reports/flat_timing_slow.txt $(TOP_BUILD)/reports/flat_timing_fast.txt
 
 # equivalence of the routed netlists
 # Scan is taken off both sides. scan_en is held at 0, scan_out leaves the
