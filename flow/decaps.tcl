@@ -11,7 +11,7 @@ set decap_masters {}
 foreach name $::env(PEA_DECAP_CELLS) {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
-        utl::error FLW 940 "decap cell $name not found"
+        utl::error FLW 970 "decap cell $name not found"
     }
     lappend decap_masters $master
 }
@@ -126,6 +126,32 @@ foreach gap $gaps {
 }
 set ranked [lsort -real -decreasing -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]]
 
+# keep-outs around named cells
+# The ECO puts the tiles' clock spine buffers beside the spine driver, so
+# decaps stay clear of it there (PEA_DECAP_KEEPOUT: instance and distance).
+set keepouts {}
+if {[info exists ::env(PEA_DECAP_KEEPOUT)]} {
+    foreach {name distance} $::env(PEA_DECAP_KEEPOUT) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 973 "no instance $name for a decap keep-out"
+        }
+        set box [$inst getBBox]
+        set reach [expr {round($distance * $dbu)}]
+        lappend keepouts [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+proc kept_out {keepouts x0 y0 x1 y1} {
+    foreach box $keepouts {
+        lassign $box left bottom right top
+        if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set placed {}
 set count 0
 foreach entry $ranked {
@@ -137,6 +163,10 @@ foreach entry $ranked {
         while {$x + $width <= $stop} {
             set key [bin_key [expr {$x + $width / 2}] $y $bin_size]
             if {[dict get $budget $key] < $sites} break
+            if {[kept_out $keepouts $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
+                incr x $site_width
+                continue
+            }
             set inst [odb::dbInst_create $block $master DECAP_[incr count]]
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
@@ -160,9 +190,9 @@ dict for {key free} $bin_free {
 set decap_sites 0
 dict for {name number} $placed {
     incr decap_sites [expr {$number * [[[ord::get_db] findMaster $name] getWidth] / $site_width}]
-    utl::info FLW 941 "$number $name placed"
+    utl::info FLW 971 "$number $name placed"
 }
-utl::info FLW 942 [format "decaps take %d of %d free sites; %d sites (%.1f%% of %d) stay free for ECOs" \
+utl::info FLW 972 [format "decaps take %d of %d free sites; %d sites (%.1f%% of %d) stay free for ECOs" \
     $decap_sites $total_free [expr {$total_free - $decap_sites}] \
     [expr {100.0 * ($total_free - $decap_sites) / $total_sites}] $total_sites]
 check_placement

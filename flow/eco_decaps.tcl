@@ -40,7 +40,7 @@ proc clear_decaps {block known} {
             }
         }
     }
-    utl::info FLW 943 "$removed decaps taken out under $cleared new cells"
+    utl::info FLW 974 "$removed decaps taken out under $cleared new cells"
 }
 
 # names of the cells before an ECO round

@@ -70,6 +70,7 @@ export PRE_DETAIL_ROUTE_TCL = $(PEA_FLOW)/decaps.tcl
 export PEA_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PEA_DECAP_BIN_UM = 20
 export PEA_DECAP_RESERVE = 0.08
+export PEA_DECAP_KEEPOUT = clk_trunk_tiles 40
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
