@@ -36,3 +36,9 @@ release-check-1,cf92cd1,pea_top,whole sign-off --release,0.444,0.000,0.082,0,0,4
 route-7,64a399c,pea_top,detailed route + ECO,0.476,0.000,0.205,,0,4586673,spine ECO counts routed wire: 6 buffers; flat skew 0.466 ns; route check figures (working copy)
 release-1,5dbe4e4,pea_tile,whole sign-off --release (clean checkout),0.120,0.000,0.046,0,0,377132,SIGNOFF PASS with the release bars (29 passed); own checks 6 of 6; hand-off checks pass
 release-1,5dbe4e4,pea_top,whole sign-off --release (clean checkout),0.426,0.000,0.080,0,0,4586673,SIGNOFF PASS with the release bars (31 passed); flat skew 0.466 ns; 113.3 mW full load
+decap-1,25a4f46,pea_tile,whole sign-off,0.310,0.000,0.074,,0,377132,"6,692 decaps (40,541 sites) after the switch strips went to 50 um; 28 passed, record failed on the moved setup slack"
+decap-1,25a4f46,pea_top,whole sign-off,0.449,0.000,0.085,,0,4586673,"35,817 decaps; drc and lvs pass; failed levels (tile record); flat skew 0.623 ns (spine buffers pushed away)"
+decap-3,5be6b93,pea_tile,whole sign-off --record,0.310,0.000,0.074,,0,377132,"SIGNOFF PASS (28 passed); 6,684 decaps, 200 pF; IR 0.106%; 24.73 mW"
+decap-3,5be6b93,pea_top,whole sign-off --record,0.320,0.000,0.100,,0,4586673,"SIGNOFF PASS (30 passed); 35,909 decaps, 1,188 pF; flat skew 0.539 ns; own checks 7 of 7"
+fill-1,5dbe4e4,pea_top,flat timing with grounded fill (release-1 build),0.117,0.000,0.200,,,4586673,"func slow +0.120 without fill on sign-off's extraction (+0.023 on the router's); shift +0.426 to +0.386"
+fill-1,5be6b93,pea_top,flat timing with grounded fill (decap-3 build),0.289,0.000,0.223,,,4586673,"func slow +0.310 without fill; shift +0.320 to +0.246; fast hold +0.100 to +0.095"

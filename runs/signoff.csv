@@ -2,31 +2,31 @@ name,figure,value
 pea_tile,bench_cycles_per_output,5
 pea_tile,bench_power_from_ns,10370
 pea_tile,bench_power_to_ns,57308
-pea_tile,cell_area_um2,247856
+pea_tile,cell_area_um2,247070
 pea_tile,core_area_um2,366736
 pea_tile,die_area_um2,377132
 pea_tile,excepted_endpoints,0
 pea_tile,exceptions,4
-pea_tile,hold_slack_ns,0.04553
+pea_tile,hold_slack_ns,0.074476
 pea_tile,period_ns,6.51
-pea_tile,power_mw,24.539
-pea_tile,setup_slack_ns,0.120038
+pea_tile,power_mw,24.7278
+pea_tile,setup_slack_ns,0.310346
 pea_tile,synth_cells,13599
 pea_tile,timed_endpoints,7637
-pea_tile,wire_length_um,907696
+pea_tile,wire_length_um,937387
 pea_top,bench_cycles_per_output,5
 pea_top,bench_power_from_ns,10370
 pea_top,bench_power_to_ns,57308
-pea_top,cell_area_um2,743166
+pea_top,cell_area_um2,748578
 pea_top,core_area_um2,4.54988e+06
 pea_top,die_area_um2,4.58667e+06
 pea_top,excepted_endpoints,204
 pea_top,exceptions,10
-pea_top,hold_slack_ns,0.07971
+pea_top,hold_slack_ns,0.100073
 pea_top,max_delays_ns,26.51
 pea_top,period_ns,6.51
-pea_top,power_mw,131.188
-pea_top,setup_slack_ns,0.426153
+pea_top,power_mw,132.186
+pea_top,setup_slack_ns,0.319931
 pea_top,synth_cells,16369
 pea_top,timed_endpoints,38174
-pea_top,wire_length_um,3.09003e+06
+pea_top,wire_length_um,3.13107e+06
