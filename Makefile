@@ -86,10 +86,15 @@ $(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna_ratios.d
 	grep -q 'area(d) > 0.16 ? 0 : area' $@ && grep -q 'cumulative ratio of every' $@ \
 		|| { echo "the kit's antenna deck no longer takes the strict edits"; rm -f $@; false; }
 
+# KLayout reads a relative report path from the layout's folder and exits 0
+# when it can't write there, so the paths are absolute and the log is read.
 $(ANTENNA_OUT)/gates.txt: $(ANTENNA_OUT)/strict.drc $(BUILD)/top/final.gds
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(BUILD)/top/final.gds -rd topcell=pea_top \
-		-rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd ratios=$@.new -rd threads=4 > $(ANTENNA_OUT)/klayout.log 2>&1 \
-		|| { tail -20 $(ANTENNA_OUT)/klayout.log; false; }
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(BUILD)/top/final.gds) -rd topcell=pea_top \
+		-rd report=$(abspath $(ANTENNA_OUT)/antenna.lyrdb) -rd ratios=$(abspath $@.new) -rd threads=4 \
+		> $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; false; }
+	! grep -n '^ERROR' $(ANTENNA_OUT)/klayout.log
+	test -s $(ANTENNA_OUT)/antenna.lyrdb && test -s $@.new
 	mv $@.new $@
 
 ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(BUILD)/top/final.def --tile-def $(BUILD)/tile/final.def \
@@ -97,7 +102,7 @@ ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(BUILD)/top/final.
 	$(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 antenna-strict: $(ANTENNA_OUT)/gates.txt
-	@echo "markers in the deck's own report: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb)"
+	@echo "markers in the deck's own report: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb || true)"
 	$(ANTENNA_REPORT) $<
 
 # The report must fail a gate list with a net over 220.

@@ -42,6 +42,7 @@ def read_def(path):
     units = 1000.0
     components = []
     pins = {}
+    port_nets = set()
     section = None
     net = None
     with open(path) as handle:
@@ -65,14 +66,16 @@ def read_def(path):
                     net = words[1]
                 for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line):
                     pins[(instance, pin)] = net
-    return components, pins
+                    if instance == "PIN":
+                        port_nets.add(net)
+    return components, pins, port_nets
 
 
 class Layout:
     """Cells of one level, found by location."""
 
     def __init__(self, def_path, sizes, inputs):
-        self.components, self.pins = read_def(def_path)
+        self.components, self.pins, self.port_nets = read_def(def_path)
         self.sizes = sizes
         self.inputs = inputs
         self.rows = {}
@@ -140,8 +143,14 @@ def main():
     top = Layout(arguments.top_def, sizes, inputs)
     tile = Layout(arguments.tile_def, sizes, inputs)
 
+    # nets that cross a tile's edge: a tile's ports, and the top's nets on a
+    # tile's pins
+    tile_pins = {name for name, master, *_ in top.components if master == "pea_tile"}
+    top_edge_nets = {net for (instance, pin), net in top.pins.items() if instance in tile_pins}
+
     # one line for each net, at its worst gate
     nets = {}
+    edge = {}
     for x, y, ratio in gates:
         found = top.find(x, y)
         if found is None:
@@ -152,12 +161,20 @@ def main():
                 place, net_names = f"{found[0]} ({found[2]:.2f}, {found[3]:.2f})", ["?"]
             else:
                 place = f"{found[0]}/{inner[0]} ({inner[1]})"
-                net_names = [f"{found[0]}/{net}" for net in tile.input_nets(inner[0], inner[1])] or ["?"]
+                inputs = tile.input_nets(inner[0], inner[1])
+                net_names = [f"{found[0]}/{net}" for net in inputs] or ["?"]
+                crossing = [f"{found[0]}/{net}" for net in inputs if net in tile.port_nets]
+                for net in crossing:
+                    if net not in edge or ratio > edge[net][0]:
+                        edge[net] = (ratio, place)
         elif found[1] in [block[1] for block in top.blocks]:
             place, net_names = f"{found[0]} ({found[1]})", [f"inside {found[0]}"]
         else:
             place = f"{found[0]} ({found[1]})"
             net_names = top.input_nets(found[0], found[1]) or ["?"]
+            for net in net_names:
+                if net in top_edge_nets and (net not in edge or ratio > edge[net][0]):
+                    edge[net] = (ratio, place)
         key = " ".join(net_names)
         if key not in nets or ratio > nets[key][0]:
             nets[key] = (ratio, place)
@@ -169,6 +186,10 @@ def main():
           f"{len(over_allowed)} over {arguments.allowed:g}")
     for rank, (key, (ratio, place)) in enumerate(ranked[:arguments.worst], 1):
         print(f"worst {rank:2d}  ratio {ratio:8.2f}  net {key}  gate in {place}")
+    edge_ranked = sorted(edge.items(), key=lambda item: -item[1][0])
+    print(f"info  {len(edge)} nets cross a tile's edge to a gate")
+    for rank, (net, (ratio, place)) in enumerate(edge_ranked[:arguments.worst], 1):
+        print(f"edge  {rank:2d}  ratio {ratio:8.2f}  net {net}  gate in {place}")
     if over_allowed:
         print(f"FAIL  {len(over_allowed)} nets over an antenna ratio of {arguments.allowed:g}")
         return 1
