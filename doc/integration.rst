@@ -4,8 +4,8 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,783.04 x 1,648.08 um
 (4.59 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 1.0
-(commit ``5dbe4e4``, run release-1) unless a run is named.
+two supplies and two clocks. The figures below are those of release 1.1
+(commit ``a13589f``, run release-2) unless a run is named.
 
 Outline and pins
 ----------------
@@ -57,29 +57,67 @@ Metal4 supply pins; both ``VDD!`` and ``VDDARRAY!`` of each SRAM are tied to
 
 The 3% static IR-drop budget is split as 1.5% in the tile and 1.5% at the
 top, since the drops add. With ideal supplies at the TopMetal2 stripes the
-top drops 0.175% and the tile 0.105% in sign-off's analysis, so the chip's
+top drops 0.116% and the tile 0.106% in sign-off's analysis, so the chip's
 own grid may take up to 1.5% on its way to the stripes.
 
-The block carries no decap cells, because the kit's decap cells break rule
-M1.b next to the other cells. The chip's supply must therefore bring the
-decoupling that the block's switching needs, in its own decap cells or
-capacitors next to the block. The block draws about 131 mW in sign-off's
-power run (SRAMs included), about 110 mA at 1.2 V.
+The block carries decap cells, placed before detailed routing where its
+cells switch: 200 pF in each tile and 1,188 pF in the top outside the
+tiles, 1,989 pF in all at the typical corner (``sg13g2_decap_8`` at
+35.5 fF and ``sg13g2_decap_4`` at 17.9 fF). With the capacitance that its
+idle cells, wires, n-well and grid bring (about 1,850 pF, an estimate), the
+block holds about 3,840 pF between ``VDD`` and ``VSS``. At full load it
+draws 132.2 mW in sign-off's power run (SRAMs included), 110 mA at 1.2 V,
+and switches 717 pC in each cycle. If half of that is drawn in the first
+nanosecond after the clock edge, the block's own capacitance holds the droop
+to about 93 mV (7.8%). For 5% the chip must bring about 128 pC within that
+nanosecond, from its own decap or capacitors next to the block, besides the
+mean current. The derivation is in the specification (Decoupling, under
+Power). No dynamic IR-drop analysis was run.
 
 Fill
 ----
 
-The block is delivered without metal or Activ fill. The requirements don't
-ask it to carry fill, and the chip's fill must be drawn over the whole die
-anyway. Fill must bring every layer to the kit's density rules over the
-block as over the rest of the chip: Activ and GatPoly, Metal1 to Metal5 and
-TopMetal1 and TopMetal2. Without fill, the kit's global density rules fail
-on the block (run density-tile, on the earlier tile): Activ, Metal1 to Metal5
-under 35% and TopMetal1 and TopMetal2 under 25%. The block's sign-off
-timing was extracted without fill, so fill capacitance is not in its
-figures. The setup slack at the slow corner is what the chip has to cover
-it with: +0.120 ns in the tile, +0.426 ns at the top, and +0.023 ns on the
-worst flat path across the hierarchy.
+The block is delivered without metal or Activ fill, and the chip fills it
+with the rest of the die. Fill must bring every layer to the kit's density
+rules over the block as over the rest of the chip: Activ and GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2. Without fill the kit's global
+density rules fail on the block: Activ, Metal1 to Metal5 under 35%, and
+TopMetal1 and TopMetal2 under 25% (run density-tile, on an earlier tile).
+Sign-off's timing is extracted without fill.
+
+We measured what fill does to the timing (run fill-1). Both routed levels
+were filled with the flow's density fill and the platform's fill rules, and
+the fill was drawn as grounded wires so that the extraction counts it.
+Grounded fill loads a net more than the chip's floating fill, so the figures
+below bound the effect from above. With those rules the fill reaches 23% to
+37% per layer over the block, short of the kit's 35% minimum on Metal1 to
+Metal4 and of 25% on TopMetal1, so the chip's fill has to be denser than
+this. Scaled by three, the largest shortfall, the effect still leaves
+positive slack in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, slow corner
+     - without fill
+     - with grounded fill
+     - fill effect scaled by three
+   * - ``func`` setup
+     - +0.310 ns
+     - +0.289 ns
+     - +0.247 ns
+   * - ``shift`` setup
+     - +0.320 ns
+     - +0.246 ns
+     - +0.098 ns
+   * - hold, fast corner
+     - +0.100 ns
+     - +0.095 ns
+     - +0.085 ns
+
+We chose to deliver the block unfilled and to leave the fill to the chip,
+because the chip's fill must follow the whole die's density windows anyway.
+The figures above are what the fill may take from the block's margins.
 
 Clocks
 ------
@@ -102,11 +140,11 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 3.19 to 3.66 ns
-     - 1.25 to 1.50 ns
+     - 2.85 to 3.39 ns
+     - 1.13 to 1.40 ns
    * - ``clk_ring``
-     - 1.04 to 1.16 ns
-     - 0.44 to 0.52 ns
+     - 1.01 to 1.30 ns
+     - 0.42 to 0.55 ns
 
 The block's port budgets are given against the mean clock arrival at its
 port registers, so the chip's tree should deliver ``clk`` to the pin early
@@ -183,16 +221,16 @@ clocked by ``clk_ring``. The order of the flops is in the netlist.
      - flops
    * - 0, 1
      - ``u_tile0`` chains 0 and 1
-     - 1,385 and 1,385
+     - 1,395 and 1,395
    * - 2, 3
      - ``u_tile1`` chains 0 and 1
-     - 1,865 and 1,865
+     - 1,936 and 1,937
    * - 4, 5
      - ``u_tile2`` chains 0 and 1
-     - 2,022 and 2,022
+     - 1,995 and 1,995
    * - 6, 7
      - ``u_tile3`` chains 0 and 1
-     - 1,909 and 1,909
+     - 1,854 and 1,855
    * - 8
      - none
      - 95
@@ -201,7 +239,8 @@ What the chip must add
 ----------------------
 
 - The chip's supply grid down to the TopMetal2 stripes, within 1.5% of
-  static drop, and the decoupling that the block does not carry.
+  static drop, and the part of the supply burst that the block's own
+  capacitance does not hold (Supplies).
 - Metal and Activ fill over the block to the kit's density rules.
 - ``clk`` delivered early by the block's mean insertion delay, and
   ``clk_ring`` from any source at 25 MHz.
@@ -214,7 +253,7 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, and ``make check-handoff`` checks each of them
 once against its source. The table gives the views and how each is
-checked. In run release-1 every check passed. The parasitics equalled
+checked. In run release-2 every check passed. The parasitics equalled
 sign-off's extraction to the last digit, the Liberty files agreed with flat
 timing within 6 ps at every corner, and the SDC files gave the same slack as
 the project's constraints at every port.
@@ -239,7 +278,7 @@ the project's constraints at every port.
        metal of the flattened layout lies under the obstructions and pins
    * - ``pea_top.v``, ``pea_tile.v``
      - the netlists written from each level's routed layout (scan, clock
-       trees and antenna diodes included, fill left out); ``pea_top.v``
+       trees and antenna diodes included, fill and decap cells left out); ``pea_top.v``
        instantiates ``pea_tile`` four times
      - the routed netlists that the equivalence check proved against the
        RTL: the same instances, cells and nets, with only antenna diodes more
@@ -284,11 +323,14 @@ Known weaknesses
 The specification (Known weaknesses) lists the mutants that survive and what
 the testbench does not reach. For integration these matter most:
 
-- The clock skew inside the block is 0.466 ns at the slow corner, within its
+- The clock skew inside the block is 0.539 ns at the slow corner, within its
   0.7 ns limit but above the 0.3 ns aim.
-- Flat ``func`` setup at the slow corner is +0.023 ns, so fill capacitance
-  or a slower ``clk`` edge at the pin than the SDC's driver gives can use it
-  up.
+- The thinnest flat margin is ``shift`` setup at the slow corner, +0.320 ns
+  without fill and about +0.10 ns with the fill's effect bounded as above. A
+  slower ``clk`` or ``clk_ring`` edge at the pin than the SDC's driver gives
+  can use it up.
+- The block's own capacitance holds the typical supply burst to about 7.8%
+  droop. No dynamic IR-drop analysis was run.
 - Sign-off ran the kit's DRC deck without its extra rules and without the
   density rules, and its ``rtl`` check rests on random cycles for the
   multipliers' compare points.

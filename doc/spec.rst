@@ -280,8 +280,8 @@ The outline is a rectangle. The four tiles stand in a row along the north, and
 under each tile stands a column with its slice's three SRAMs and feeders. The
 stream input enters on the west edge, the stream output leaves on the east
 edge, and the operation port, ring, scan, clocks and resets sit in a gap at
-the centre of the south edge. The outlines below are those of release 1.0
-(run release-1), unchanged since route-5.
+the centre of the south edge. The outlines below are those of releases 1.0
+and 1.1, unchanged since route-5.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +305,8 @@ the centre of the south edge. The outlines below are those of release 1.0
 Tile
 ~~~~
 
-Utilization is the standard-cell area of the final tile, fill cells excluded,
-over its core area, read from the final database. It must be 68% within one
+Utilization is the standard-cell area of the final tile, fill and decap
+cells excluded, over its core area, read from the final database. It must be 68% within one
 point. The outline is fixed at the floorplan, before scan, the tree and the
 repairs, so it is derived from the synthesized area and the growth that the
 layout adds:
@@ -346,6 +346,17 @@ All other pins are on Metal2 on the south edge, facing the slice below. The
 tile routes on Metal1 to Metal4 with its supply pins on Metal5 (Metal1
 followpins, Metal4 straps, Metal5 stripes), and Metal3 and Metal4 keep a tenth
 of their tracks in reserve at global routing.
+
+Each PE's 80 switch output registers of one side are held in a strip 50 um
+wide at the edge that they drive, so that the output budget is not spent
+crossing the tile. Other cells stay out of the strips, so they are kept
+narrow. Until release 1.0 they were 120 um wide: cells stood in only 710 of
+the tile's 952 bins of 20 um, which had 12.4% of their sites free, and 71%
+of the free sites lay in empty strips at the sides. At 50 um and a placement
+density of 0.72 (0.76 before) the logic spreads over 904 bins with 31.2% of
+their sites free, so the decap cells can stand among the PEs (Decoupling,
+under Power). The figures are read from the globally routed tile before the
+decaps go in.
 
 Top
 ~~~
@@ -415,23 +426,24 @@ has the gate's clock, enable and test inputs. The four tiles' clock
 pins hang off one spine of their own, a single net along the tile row driven
 beside the root from the clock pin's net, so that neighbouring tiles share all of their insertion but
 the spine's wire, and the switch links between tiles see only that
-difference. The tile's own tree then adds 1.34 ns (slow corner) from its pin
+difference. The tile's own tree then adds 1.28 ns (slow corner) from its pin
 to its registers, and the routed top delays the spine as a whole until the
 tiles' registers meet the mean arrival of the top's. ``clk_ring`` has its own
 small tree at the centre.
 
 The targets at the slow corner are an insertion delay of about 3.5 ns (limit
 5.1 ns) to every flop and SRAM clock pin, and a skew under 0.3 ns (limit 0.7
-ns). Release 1.0 meets the limits but not the aim. The project's flat check
-reads 3.19 to 3.66 ns and a skew of 0.466 ns over 14,362 flops and 12 SRAM
-clock pins, and 1.25 to 1.50 ns and 0.245 ns at the fast corner (run
-release-1). The routed top's ECO delays the spine with six buffers, which
-brings the tiles' registers to 3.30 to 3.47 ns among the SRAM clock pins
-(3.27 to 3.43 ns). What is left is the top's own spread, from a slice's lane
-register at 3.19 ns to an output FIFO entry at 3.66 ns, which was not worked
-on. Each spine buffer is counted at its routed delay (0.10 ns), because at
-insertion its wires are not yet routed and it times at half of that (run
-route-7).
+ns). Release 1.1 meets the limits but not the aim. The project's flat check
+reads 2.85 to 3.39 ns and a skew of 0.539 ns over 14,362 flops and 12 SRAM
+clock pins, and 1.13 to 1.40 ns and 0.267 ns at the fast corner (run
+release-2). The routed top's ECO delays the spine with five buffers, which
+brings the tiles' registers to 3.10 to 3.30 ns among the SRAM clock pins
+(3.01 to 3.19 ns). What is left is the top's own spread, from a slice's
+window register at 2.85 ns to an output FIFO entry at 3.39 ns, which was not
+worked on. Each spine buffer is counted at its routed delay (0.10 ns),
+because at insertion its wires are not yet routed and it times at half of
+that (run route-7). Decaps keep 40 um from the spine driver, because the
+ECO puts its buffers there (run decap-1).
 
 Timing budgets
 --------------
@@ -480,7 +492,7 @@ directions, with 0 ns as the minimum delay.
 The tile's own port budgets split the flat paths that cross its edge, each
 within the 6.31 ns that a register-to-register path has at the slow corner.
 They too count from the mean clock arrival at the tile's registers, not from
-its clock pin, so the tile's own tree (1.34 ns) is not charged to them.
+its clock pin, so the tile's own tree (1.28 ns) is not charged to them.
 
 .. list-table::
    :header-rows: 1
@@ -515,9 +527,9 @@ neighbouring tiles' registers. The tiles are copies, so that skew is the
 spine's difference at their clock pins (0.03 ns) and their trees' own
 spread. The flat timing check reads the links with clock reconvergence
 pessimism removed, so the shared trunk and spine cost nothing, and it is
-what holds the links. In release 1.0 the worst path across a tile edge has
-+0.665 ns of setup and +0.675 ns of hold slack at the slow corner, and
-+0.181 ns of hold slack at the fast corner (run release-1).
+what holds the links. In release 1.1 the worst path across a tile edge has
++1.095 ns of setup and +0.475 ns of hold slack at the slow corner, and
++0.125 ns of hold slack at the fast corner (run release-2).
 
 Sizes
 -----
@@ -557,10 +569,12 @@ Power
 -----
 
 Standard-cell power comes from the testbench's activity on the routed
-netlists of release 1.0, with extracted parasitics at the typical corner
-(1.20 V, 25 C), over the steady part of each run (run release-1). Half load
-is the ``half`` run, with four of the eight PEs masked. Idle is the
-configured array with the clock running and no traffic.
+netlists of release 1.1, with extracted parasitics at the typical corner
+(1.20 V, 25 C), over the steady part of each run (run release-2). The
+netlists leave the decap cells out, so their leakage (0.044 mW for the
+62,645 cells) is added to each run. Half load is the ``half`` run, with four
+of the eight PEs masked. Idle is the configured array with the clock running
+and no traffic.
 
 .. list-table::
    :header-rows: 1
@@ -570,24 +584,143 @@ configured array with the clock running and no traffic.
      - share of full load
      - SRAMs (estimate)
    * - full (``workload``)
-     - 113.3 mW
+     - 113.0 mW
      - 100%
      - 3.4 mW
    * - half (``half``)
-     - 72.1 mW
-     - 63.6% (limit 70%)
+     - 72.3 mW
+     - 64.0% (limit 70%)
      - 2.1 mW
    * - idle (``idle``)
-     - 6.1 mW
-     - 5.4% (limit 15%)
+     - 5.6 mW
+     - 4.9% (limit 15%)
      - 0.6 mW
 
 Of the flops, 98.9% in the tile (1,558 of 1,576) and 97.2% in the top
 (7,924 of 8,153) sit behind a clock gate, against the 90% asked for. The
 SRAM figures rest on the kit's Liberty power tables of the SRAM macros at
 the typical corner, an abstract model of their arrays, so they are
-estimates. At idle most of the standard-cell power (4.7 mW) is the clock
+estimates. At idle most of the standard-cell power (4.1 mW) is the clock
 network, which keeps running up to the clock gates while the array waits.
+
+Decoupling
+~~~~~~~~~~
+
+The cells draw most of each cycle's charge in a burst after the clock edge.
+For about the first nanosecond, before the package and the chip's grid can
+respond, that charge comes from the capacitance between ``VDD`` and ``VSS``
+on the die: the cells that are not switching, the n-well, the held signal
+wires, the grid and the decap cells. We size against two cases, the whole
+cycle's charge in the burst (worst case) and half of it (typical, since the
+clock network and the registers take half of the standard-cell power and
+switch at the edge), and against a droop of 5% (60 mV) and 10% (120 mV) of
+1.2 V.
+
+At full load a level switches Q = P / (V f) in every cycle. With sign-off's
+power run of release 1.1 this is 134.2 pC for a tile (24.73 mW, 20.6 mA) and
+717.2 pC for the block with its tiles and SRAMs (132.19 mW, 110.2 mA).
+
+The kit's decap cells are pairs of long-channel gates across the rails.
+``scripts/decap_capacitance.py`` measures each cell's capacitance with
+ngspice from its subcircuit in the kit's standard-cell CDL and the kit's MOS
+corner models (AC analysis at 10 MHz, 1 V on ``VDD``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - sites
+     - typical (1.20 V, 25 C)
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - ``sg13g2_decap_8``
+     - 7
+     - 35.5 fF
+     - 33.8 fF
+     - 36.9 fF
+   * - ``sg13g2_decap_4``
+     - 4
+     - 17.9 fF
+     - 17.1 fF
+     - 18.6 fF
+
+Without decap a tile already holds about 256 pF and the top outside its
+tiles about 823 pF. These are estimates from the same measurement on the 25
+cell types that make up 93% of the tile's cell area and 98% of the top's
+(141 and 393 pF), half the extracted wire capacitance of the 80% of nets
+that hold their value (72 and 181 pF), the n-well junction (42 and 225 pF,
+from the kit's nearest junction model, uncertain by a factor of about five)
+and the grid's straps (2 and 25 pF).
+
+The layout places decap cells in free sites before detailed routing, where
+the switching is. ``flow/decaps.tcl`` ranks 20 um bins by the cells'
+switching power (clock buffers, registers and the multipliers and
+accumulators weigh most) and fills their gaps with ``sg13g2_decap_8``, then
+``sg13g2_decap_4``, keeping 8% of every bin's sites free for later ECOs.
+Bins without cells get none, and decaps keep 40 um from the tiles' clock
+spine driver, where the ECO puts its delay buffers. An ECO removes the
+decaps under each new cell. Utilization keeps its definition, so decap
+counts with fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells placed
+     - decap (typical)
+     - sites left free after routing
+   * - ``pea_tile``
+     - 4,587 ``decap_8`` and 2,097 ``decap_4``
+     - 200 pF
+     - 25,456 of 202,125 (12.6%)
+   * - ``pea_top`` outside the tiles
+     - 31,011 ``decap_8`` and 4,898 ``decap_4``
+     - 1,188 pF
+     - 438,282 of 1,087,527 (40.3%)
+
+The block then holds about 4 x 256 + 823 + 4 x 200 + 1,188 = 3,836 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and burst
+     - charge
+     - droop without decap
+     - droop with decap
+     - decap needed for 5% / 10%
+     - charge that the supply must bring within the burst, at 5% / 10%
+   * - tile alone, whole cycle
+     - 134.2 pC
+     - 524 mV
+     - 294 mV
+     - 1,980 / 862 pF
+     - 107 / 79 pC
+   * - tile alone, half cycle
+     - 67.1 pC
+     - 262 mV
+     - 147 mV
+     - 862 / 303 pF
+     - 40 / 12 pC
+   * - block, whole cycle
+     - 717.2 pC
+     - 388 mV
+     - 187 mV
+     - 10,106 / 4,129 pF
+     - 487 / 257 pC
+   * - block, half cycle
+     - 358.6 pC
+     - 194 mV
+     - 93 mV
+     - 4,129 / 1,141 pF
+     - 128 / 0 pC
+
+A tile cannot hold its own burst within either limit from its free sites.
+In the block the tiles share the top's decap through the TopMetal1 and
+TopMetal2 straps, and the block holds the typical burst to 93 mV (7.8%),
+within 10% but not 5%. The chip must bring the rest, about 128 pC within the
+first nanosecond for 5%, from decap or capacitors next to the block, on top
+of the mean current of 110 mA. These are static estimates: no transient
+simulation of the grid was run, and the package is not modelled.
 
 Verification
 ------------
@@ -670,12 +803,17 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
-- The clock skew (0.466 ns) meets its 0.7 ns limit but not the 0.3 ns
-  aim. The spine ECO counts each buffer's routed wire from one measured
-  figure (route-6), not from the layout, so a change near the trunk can move
-  the tiles' clocks again.
-- Flat ``func`` setup at the slow corner is +0.023 ns, the thinnest margin of
-  the design (run release-1).
+- The clock skew (0.539 ns) meets its 0.7 ns limit but not the 0.3 ns
+  aim. What is left is the top's own tree, from the slices' window registers
+  to the output FIFO. The spine ECO counts each buffer's routed wire from one
+  measured figure (route-6), not from the layout; decaps next to the spine
+  driver moved the tiles' clocks by 0.19 ns once (run decap-1), and the
+  decaps now keep clear of it.
+- The thinnest flat margin is ``shift`` setup at the slow corner, +0.320 ns
+  from the ring port to its clock gates, or about +0.10 ns with the chip's
+  fill bounded as run fill-1 does.
+- The block's own capacitance holds the typical supply burst to about 7.8%
+  droop, not 5%; the chip's supply must bring the rest (Decoupling).
 - In one build the top's ECO stage left two nets routed in two pieces, which
   only sign-off's extraction showed. The cause was not traced; the route
   check now fails on any net extracted in pieces.
@@ -689,9 +827,29 @@ test, and coverage runs in CI. The outlines were redrawn after the freeze,
 without an RTL change, to meet the tile's 68% utilization; they are those of
 the route-5 build (commit 58636f2) and are listed under Floorplan.
 
-Release 1.0 is commit ``5dbe4e4`` (tag ``v1.0``). It was cloned into an empty
-folder and rebuilt to GDS at both levels, signed off at both levels with the
-release bars and checked by the project's own scripts and the hand-off
-checks (run release-1). Later commits change documents, run records and
-the expected line of one bad-input test of the hand-off checks, none of
-which the build reads.
+Releases
+~~~~~~~~
+
+Each release is named by its commit. It was cloned into an empty folder,
+rebuilt to GDS at both levels, signed off at both levels with the release
+bars and checked by the project's own scripts and the hand-off checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed
+     - run
+   * - 1.0
+     - ``5dbe4e4``
+     - first release
+     - release-1
+   * - 1.1
+     - ``a13589f``
+     - decap cells at both levels, the tile's switch strips narrowed to
+       50 um so that its logic spreads over the core, flat timing and the
+       tile's views read with sign-off's extraction, the timing with the
+       chip's metal fill bounded and checked, and a stricter antenna run.
+       The function is unchanged.
+     - release-2

@@ -10,62 +10,70 @@ feeders between them.
 
 ![pea_top layout](doc/pictures/pea_top.png)
 
-The routed top of release 1.0: the four tiles along the north, and under each
+The routed top of release 1.1: the four tiles along the north, and under each
 tile a column with its slice's SRAMs, the two sample banks turned at its sides
 and the coefficient bank at its foot. The picture is drawn by
 `doc/layout_picture.tcl` from the release build's `build/top/final.def`.
 
 ## Status
 
-Release 1.0 is commit `5dbe4e4` (tag `v1.0`), signed off at both levels. A clean
-clone of that commit was rebuilt to GDS and signed off with the release bars
-in run release-1: `pea_tile` gave SIGNOFF PASS (29 items passed) and `pea_top`
-gave SIGNOFF PASS (31 items passed), with nothing open and `signoff/pending`
-empty. The project's own checks and the checks of the hand-off views passed
-on the same build. The record is `runs/release-1.rst`.
+Release 1.1 is commit `a13589f`, signed off at both levels. A clean clone of
+that commit was rebuilt to GDS and signed off with the release bars in run
+release-2: `pea_tile` gave SIGNOFF PASS (29 items passed) and `pea_top`
+gave SIGNOFF PASS (31 items passed), with nothing open and
+`signoff/pending` empty. The project's own checks, the checks of the hand-off
+views and the stricter antenna run passed on the same build. The record is
+`runs/release-2.rst`. Release 1.1 adds decap cells at both levels, reads flat
+timing with sign-off's extraction, bounds the timing that the chip's metal
+fill takes, and spreads the tile's logic (specification, Releases).
 
 Not checked or not met: the clock skew meets its 0.7 ns limit but not the
-specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its
-extra rules and without the density rules, the block carries no fill or decap cells (the
-integration notes say what the chip adds), the SRAMs' power is an estimate
-from their typical-corner Liberty tables, and sign-off's `rtl` check rests on
-random cycles for the multipliers' compare points.
+specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra
+rules and without the density rules, the block carries no metal fill (the
+integration notes give its measured effect on timing), the decaps hold the
+typical supply burst to about 7.8% droop and the chip must bring the rest, no
+dynamic IR-drop analysis was run, the SRAMs' power is an estimate from their
+typical-corner Liberty tables, and sign-off's `rtl` check rests on random
+cycles for the multipliers' compare points.
 
 ## Targets and results
 
-Every figure is from run release-1 at commit `5dbe4e4`, at the slow corner
+Every figure is from run release-2 at commit `a13589f`, at the slow corner
 (1.08 V, 125 C) with 5% OCV unless the row says otherwise. "sign-off" is the
 sign-off command's run at that level, "own" one of the project's checks.
 
 | target (requirements) | limit | pea_tile | pea_top | from |
 |---|---|---|---|---|
-| core clock 153.6 MHz, setup slack | >= 0 ns | +0.120 ns | +0.426 ns | sign-off |
-| hold slack, slow and fast | >= 0 ns | +0.046 ns | +0.080 ns | sign-off |
-| flat setup / hold across the hierarchy | >= 0 ns | | +0.023 / +0.150 ns (fast +2.062 / +0.073 ns) | own, both modes |
+| core clock 153.6 MHz, setup slack | >= 0 ns | +0.310 ns | +0.320 ns (shift; func +0.462 ns) | sign-off |
+| hold slack, slow and fast | >= 0 ns | +0.074 ns | +0.100 ns | sign-off |
+| flat setup / hold across the hierarchy | >= 0 ns | | +0.310 / +0.280 ns (fast +1.975 / +0.100 ns) | own, both modes |
+| flat setup with the chip's metal fill (grounded, an upper bound) | >= 0 ns | | func +0.289 ns, shift +0.246 ns | own |
 | ring clock 25 MHz, scan shift 50 MHz | met | met | met | sign-off |
-| clock insertion, every flop and SRAM clock pin | <= 5.1 ns | | 3.19 to 3.66 ns (fast 1.25 to 1.50 ns) | own, flat |
-| clock skew | <= 0.7 ns | | 0.466 ns (fast 0.245 ns) | own, flat |
-| idle power / full load | <= 15% | | 5.4% | own, typical corner |
-| half the PEs masked / full load | <= 70% | | 63.6% | own, typical corner |
+| clock insertion, every flop and SRAM clock pin | <= 5.1 ns | | 2.85 to 3.39 ns (fast 1.13 to 1.40 ns) | own, flat |
+| clock skew | <= 0.7 ns | | 0.539 ns (fast 0.267 ns) | own, flat |
+| idle power / full load | <= 15% | | 4.9% | own, typical corner |
+| half the PEs masked / full load | <= 70% | | 64.0% | own, typical corner |
 | flops behind clock gates | >= 90% | 98.9% | 97.2% | own |
-| static IR drop (3% split 1.5 + 1.5) | <= 1.5% a level | 0.105% | 0.175% | sign-off |
-| tile utilization, final cells over core | 68% +- 1 | 67.6% | | own |
+| static IR drop (3% split 1.5 + 1.5) | <= 1.5% a level | 0.106% | 0.116% | sign-off |
+| tile utilization, final cells over core (fill and decap excluded) | 68% +- 1 | 67.4% | | own |
 | channels between tiles | <= 20 um | | 19.68 um | own |
 | outline | tile <= 0.43 mm2, die < 7 mm2 | 0.377 mm2 | 4.587 mm2 | sign-off |
 | 40-tap FIR, one output every five cycles | 5.0 cycles | | 5.000 | sign-off (bench `workload`) |
 | cells at sign-off (synthesized, the top without its tiles) | | 13,599 | 16,369 | sign-off |
+| decap, typical corner (derivation in the specification) | | 200 pF | 1,188 pF outside the tiles | own |
 
 Power at the typical corner (1.20 V, 25 C) from the testbench's activity on
-the routed netlists (own check, run release-1):
+the routed netlists, the decap cells' leakage included (own check, run
+release-2):
 
 | load | standard cells | share of full load | SRAMs (estimate) |
 |---|---|---|---|
-| full (`workload`) | 113.3 mW | 100% | 3.4 mW |
-| half (`half`, four PEs masked) | 72.1 mW | 63.6% | 2.1 mW |
-| idle (`idle`, no traffic) | 6.1 mW | 5.4% | 0.6 mW |
+| full (`workload`) | 113.0 mW | 100% | 3.4 mW |
+| half (`half`, four PEs masked) | 72.3 mW | 64.0% | 2.1 mW |
+| idle (`idle`, no traffic) | 5.6 mW | 4.9% | 0.6 mW |
 
-Sign-off's own power run, with the SRAMs, reads 24.5 mW for the tile and
-131.2 mW for the top with its tiles.
+Sign-off's own power run, with the SRAMs, reads 24.7 mW for the tile and
+132.2 mW for the top with its tiles.
 
 ## Using the repository
 
@@ -85,7 +93,8 @@ Other targets: `make signoff` (both levels from this checkout to GDS, the
 sign-off command at each level, the tile first, then the project's own
 checks; `SIGNOFF_FLAGS=--release` applies the release bars), `make handoff`
 (the views for chip integration under `build/handoff/`), `make check-handoff`
-(each view against its source), `make own-checks`, `make route` and
+(each view against its source), `make antenna-strict` (the stricter antenna
+run on the top's GDS, about 35 minutes), `make own-checks`, `make route` and
 `make help`.
 
 Tools it needs:
