@@ -232,6 +232,12 @@ traced. The flat check now prints the worst path of all groups first. With sign-
 extraction the same path reads +0.204 ns on release-1 and +0.280 ns on
 decap-3.
 
+``make check-fill-timing`` runs this as one of the own checks. With the
+late tile clock of the flat check's own bad input
+(``tests/cases/checks/late_tile_clock.tcl``) it failed, as it must::
+
+    FAIL  flat timing with fill (func, slow corner, extracted parasitics, propagated clocks): setup -0.862 ns (TNS -180.049, 473 endpoints), hold -1.413 ns (TNS -211.873, 504 endpoints)
+
 Not checked
 -----------
 

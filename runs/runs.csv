@@ -42,3 +42,7 @@ decap-3,5be6b93,pea_tile,whole sign-off --record,0.310,0.000,0.074,,0,377132,"SI
 decap-3,5be6b93,pea_top,whole sign-off --record,0.320,0.000,0.100,,0,4586673,"SIGNOFF PASS (30 passed); 35,909 decaps, 1,188 pF; flat skew 0.539 ns; own checks 7 of 7"
 fill-1,5dbe4e4,pea_top,flat timing with grounded fill (release-1 build),0.117,0.000,0.200,,,4586673,"func slow +0.120 without fill on sign-off's extraction (+0.023 on the router's); shift +0.426 to +0.386"
 fill-1,5be6b93,pea_top,flat timing with grounded fill (decap-3 build),0.289,0.000,0.223,,,4586673,"func slow +0.310 without fill; shift +0.320 to +0.246; fast hold +0.100 to +0.095"
+antenna-1,5dbe4e4,pea_top,stricter antenna deck on the GDS (release-1 build),,,,,0,4586673,"no marker of any rule; 33 min"
+antenna-1,1b2acba,pea_top,stricter antenna deck on the GDS (decap-3 build),,,,,0,4586673,"no marker; worst net ratio 199.01, worst across a tile edge 195.73, limit 200 (220 may stand)"
+release-2,a13589f,pea_tile,whole sign-off --release (clean checkout),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); own checks 7 of 7; hand-off checks pass"
+release-2,a13589f,pea_top,whole sign-off --release (clean checkout),0.320,0.000,0.100,0,0,4586673,"SIGNOFF PASS with the release bars (31 passed); flat skew 0.539 ns; 113.0 mW full load; 1,989 pF of decap"
