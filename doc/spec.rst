@@ -833,6 +833,8 @@ Releases
 Each release is named by its commit. It was cloned into an empty folder,
 rebuilt to GDS at both levels, signed off at both levels with the release
 bars and checked by the project's own scripts and the hand-off checks.
+Commits after a release that change only documents, run records or targets
+that the build does not read leave the release as it is.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,11 @@ tile and crossing no level. Their time goes to cells: about 29 levels and
 5.5 to 5.8 ns of cell delay, 0.03 to 0.04 ns of wire, and the capture clock
 0.06 to 0.11 ns earlier than the launch clock after pessimism removal.
 
+Each path starts at a PE's sample register ``sample_x`` and ends at one of
+its product registers. On release-1 all ten start at
+``g_row[0].u_pe.sample_x[1]``; on decap-3 at ``sample_x[18]`` (ranks 1 to 4),
+``sample_x[2]`` (5 to 8) and ``g_row[1].u_pe.sample_x[17]`` (9, 10).
+
 .. list-table:: release-1, slow corner, ``func`` (sign-off's extraction)
    :header-rows: 1
 

@@ -23,7 +23,9 @@ release-2: `pea_tile` gave SIGNOFF PASS (29 items passed) and `pea_top`
 gave SIGNOFF PASS (31 items passed), with nothing open and
 `signoff/pending` empty. The project's own checks, the checks of the hand-off
 views and the stricter antenna run passed on the same build. The record is
-`runs/release-2.rst`. Release 1.1 adds decap cells at both levels, reads flat
+`runs/release-2.rst`. Later commits change the stricter antenna run's make
+target and report script, documents and run records, none of which the build
+reads. Release 1.1 adds decap cells at both levels, reads flat
 timing with sign-off's extraction, bounds the timing that the chip's metal
 fill takes, and spreads the tile's logic (specification, Releases).
 
