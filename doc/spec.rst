@@ -806,9 +806,11 @@ These are listed so that nobody takes them as covered.
 - The clock skew (0.539 ns) meets its 0.7 ns limit but not the 0.3 ns
   aim. What is left is the top's own tree, from the slices' window registers
   to the output FIFO. The spine ECO counts each buffer's routed wire from one
-  measured figure (route-6), not from the layout; decaps next to the spine
-  driver moved the tiles' clocks by 0.19 ns once (run decap-1), and the
-  decaps now keep clear of it.
+  measured figure (route-6), not from the layout. In one build with decaps
+  the tiles' clocks came out 0.19 ns late (run decap-1); the ECO now clears
+  decaps under its new cells and keeps them 40 um from the spine driver, and
+  the tiles sit among the SRAM clock pins again, but the whole cause of that
+  move was not traced.
 - The thinnest flat margin is ``shift`` setup at the slow corner, +0.320 ns
   from the ring port to its clock gates, or about +0.10 ns with the chip's
   fill bounded as run fill-1 does.

@@ -46,15 +46,23 @@ The project's clock check on decap-1 read a skew of 0.623 ns (0.466 ns in
 release-1). The tiles' flops stood at 3.35 to 3.54 ns, 0.19 ns after the
 top's mean, although the spine ECO had met its target within 0.034 ns. The
 ECO's five spine buffers had been legalized 40 to 60 um from the spine
-driver, because the decaps filled the sites nearby, and their routed wires
-came out slower than the 0.05 ns a stage that the ECO counts. This is the
+driver (about 230 um of wire along the chain), where release-1's six stood
+within 35 um, because the decaps filled the sites nearby. This is the
 weakness that the specification listed for the spine ECO.
 
 Two changes followed. Each ECO round takes out the decaps that a new cell
 overlaps, with one decap width to each side (``flow/eco_decaps.tcl``; 721
 decaps under 1,970 new cells at the top, 8 under 28 in the tile). That alone
-left the spine buffers where they were (decap-2), so the top also keeps
-decaps 40 um from the spine driver (``PEA_DECAP_KEEPOUT``).
+left the spine buffers where they were (decap-2, not timed flat), so the top
+also keeps decaps 40 um from the spine driver (``PEA_DECAP_KEEPOUT``).
+
+On decap-3 the spine buffers still stand 40 to 57 um from the driver, since
+the logic around it is dense, but closer to each other (about 180 um of wire
+along the chain). The tiles' flops came back among the SRAM clock pins. The
+shorter chain accounts for a few hundredths of a nanosecond of the 0.17 ns
+by which the tiles moved against the SRAM pins; the rest was not traced. The
+ECO's other new cells, among them the buffers that even out the top's tree,
+no longer had to give way to decaps either.
 
 decap-3: result
 ---------------
