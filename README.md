@@ -21,8 +21,10 @@ Release 1.1 is commit `a13589f`, signed off at both levels. A clean clone of
 that commit was rebuilt to GDS and signed off with the release bars in run
 release-2: `pea_tile` gave SIGNOFF PASS (29 items passed) and `pea_top`
 gave SIGNOFF PASS (31 items passed), with nothing open and
-`signoff/pending` empty. The project's own checks, the checks of the hand-off
-views and the stricter antenna run passed on the same build. The record is
+`signoff/pending` empty. The project's own checks and the checks of the
+hand-off views passed on the same build, and the stricter antenna run passed
+on the working-copy layout, whose DEFs equal the release build's (run
+antenna-1). The record is
 `runs/release-2.rst`. Later commits change the stricter antenna run's make
 target and report script, documents and run records, none of which the build
 reads. Release 1.1 adds decap cells at both levels, reads flat
