@@ -733,7 +733,8 @@ RTL. Its runs are listed in the README.
 
 The project's own scripts cover what the sign-off command does not measure:
 scan shift through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across the hierarchy, clock
+output is unknown after reset, flat timing across the hierarchy with and
+without the chip's metal fill (grounded, as a bound), clock
 insertion and skew over all flops and SRAM clock pins, tile utilization and
 channel width, and the three power ratios.
 
