@@ -112,3 +112,26 @@ antenna-strict-bad:
 		cat $(ANTENNA_OUT)/bad.log; echo "the antenna report passed a ratio of 250"; exit 1; fi
 	grep -E '^FAIL +1 nets over an antenna ratio of 220' $(ANTENNA_OUT)/bad.log \
 		|| { cat $(ANTENNA_OUT)/bad.log; echo "the antenna report failed for another reason"; exit 1; }
+
+# ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
+# release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
+# tb/, model/ and tests/ stay as release 1.1 built them.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/stamp
+
+$(ECO_BUILD)/key/sources: FORCE
+	$(call update_key,$(ECO_INPUTS))
+
+$(ECO_SRC)/stamp: $(ECO_BUILD)/key/sources
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	@touch $@
