@@ -652,12 +652,13 @@ that hold their value (72 and 181 pF), the n-well junction (42 and 225 pF,
 from the kit's nearest junction model, uncertain by a factor of about five)
 and the grid's straps (2 and 25 pF).
 
-The layout places decap cells in free sites before detailed routing, where
-the switching is. ``flow/decaps.tcl`` ranks 20 um bins by the cells'
-switching power (clock buffers, registers and the multipliers and
-accumulators weigh most) and fills their gaps with ``sg13g2_decap_8``, then
-``sg13g2_decap_4``, keeping 8% of every bin's sites free for later ECOs.
-Bins without cells get none, and decaps keep 40 um from the tiles' clock
+The layout places decap cells in free sites before detailed routing.
+``flow/decaps.tcl`` takes 20 um bins in order of their cells' switching
+power and fills the gaps of every bin that has any switching power with
+``sg13g2_decap_8``, then ``sg13g2_decap_4``, up to 8% of the bin's sites,
+which stay free for later ECOs. Since every such bin is filled to the same
+reserve, the order decides nothing: the amount of decap in a bin follows its
+free sites, not its power. Bins without cells get none, and decaps keep 40 um from the tiles' clock
 spine driver, where the ECO puts its delay buffers. An ECO removes the
 decaps under each new cell. Utilization keeps its definition, so decap
 counts with fill.

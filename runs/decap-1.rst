@@ -116,3 +116,12 @@ on the tile's new views and spreads 0.54 ns where release-1's spread
 
 Not checked: the decaps' effect on dynamic IR drop (no such analysis was
 run), and whether the 8% kept free in each bin is enough for a large ECO.
+
+What the script does with the power order
+-----------------------------------------
+
+``flow/decaps.tcl`` takes the bins in order of their cells' switching power,
+but fills every bin that has any switching power up to the same 8% reserve
+of free sites. The order therefore decides nothing: the amount of decap in
+each bin follows its free sites, not its power. The specification's decap
+section says so; the script is left as release 1.1 built it.
