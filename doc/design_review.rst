@@ -303,3 +303,51 @@ floorplan, clocking and budgets through.
      - The specification now says that a bank blocks Metal1 to Metal4 and
        that the straps take half of Metal5 above it.
      - sign-off's drc on the top
+
+Review of ECO 1 (reading back the configuration)
+------------------------------------------------
+
+The plan's section on ECO 1 was reviewed from the requirements, the plan
+and the interface document's ring and reset sections. The cases that held
+were a capture then a shift-out, a capture after an update, ``rst_ring_n``
+at every phase of a capture, a capture and an update on nearby edges, and
+the 16-cycle bound. The patch in ``eco/`` carries the fixes below. The new
+testbench runs that the "covered by" column names are not written yet: only
+the release's bench runs have been run on the patched RTL (all passed), so
+every row's cover is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - A capture that meets ``rst_n`` waited for the end of the reset, so a
+       reset longer than about 440 ns pushed the load past the 16 cycles and
+       the host read its own last write.
+     - serious
+     - The ``clk`` side of the capture handshake has no ``rst_n`` and
+       follows the ring side's request within three ``clk`` cycles;
+       ``config_word`` is zero during the reset, so the capture returns the
+       reset word within the bound.
+     - open: a bench run with ``rst_n`` at each phase of a capture, checking
+       the word shifted out and the bound
+   * - ECO-2
+     - ``rst_n`` during the acknowledge cleared it and restarted the
+       handshake, so the read-back register could change while the ring
+       side sampled it.
+     - minor
+     - As ECO-1: ``rst_n`` no longer clears the acknowledge.
+     - open: the same bench run; the crossings check (qualified crossing
+       from the read-back register to the shift register) once the ECO'd
+       top exists
+   * - ECO-3
+     - On a ring shared with blocks without the capture, the capture edge
+       shifts those blocks.
+     - minor
+     - The integration notes give the behaviour and the host's procedure.
+     - the integration notes; no run

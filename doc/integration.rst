@@ -204,6 +204,30 @@ one domain leaves the other running:
 
 The interface document (Resets) is the full statement.
 
+Reading back the configuration (from release 1.2)
+--------------------------------------------------
+
+Release 1.2 adds a capture of the active configuration through the ring
+(interface document, configuration ring). The host's procedure:
+
+1. Wait until the ring is idle: 16 ``clk_ring`` cycles after the last update
+   or capture.
+2. On one ``clk_ring`` edge drive ``ring_shift`` = 1 and ``ring_update`` = 1.
+3. Hold ``ring_shift`` = 0 for the next 16 cycles.
+4. Shift 45 times and read ``ring_out`` before each edge; the first bit is
+   bit 44. Shift in the word the ring should hold afterwards, normally the
+   same word, so that a later update does not change the configuration.
+
+``rst_n`` does not hold up a capture; ``rst_ring_n`` cancels it, and the
+host starts again once the ring reset has ended.
+
+On a ring shared with blocks that have no capture (release 1.1 of this
+block among them), the capture edge is a shift in those blocks but not in
+this one. The host then either keeps such blocks on a ring of their own, or
+counts the extra shift: on the capture edge every block without a capture
+moves by one bit and takes ``ring_in`` from its neighbour, so the host must
+rewrite those blocks' words after a capture before it next updates them.
+
 Scan
 ----
 

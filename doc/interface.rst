@@ -233,6 +233,66 @@ A neighbour that does not exist (north of row 0, south of row 1, west of
 column 0, east of column 3) reads zero. The south input of PE(0,0) is
 PE(1,0), which closes the serpentine chain into a ring inside tile 0.
 
+Reading back the configuration (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a capture, made as ECO 1 on the routed top of release 1.1
+(the RTL change is the patch in ``eco/``; release 1.1 has no capture). No
+port is added or removed. At a rising ``clk_ring`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_shift``, ``ring_update``
+     - ring idle
+     - transfer or capture in flight
+   * - 1, 0
+     - shift
+     - shift
+   * - 0, 1
+     - update: copy to the shadow, transfer to ``clk``
+     - ignored
+   * - 1, 1
+     - capture: no shift; the shift register is loaded with the active
+       configuration within 16 ``clk_ring`` cycles
+     - shift (the update is ignored)
+
+The captured word is ``config_word`` as it stood on one ``clk`` edge between
+the capture's request and its acknowledge. With ``clk`` at 153.6 MHz the
+shift register is loaded on the third or fourth ``clk_ring`` edge after the
+capture edge and the ring is idle again by the eighth; a host waits 16
+cycles. A capture never stalls the array: ``op_ready`` and the operations
+are not affected.
+
+The host then shifts the word out through ``ring_out`` in 45 shifts, most
+significant bit first, shifting in what the ring should hold next (normally
+the same word). A host must not shift during the 16 cycles after a capture.
+If it does, the shifts before the load move the register's earlier contents
+out, the load replaces the whole register with the captured word (the load
+wins over a shift on the same edge), and the shifts after the load move the
+captured word out; the host cannot tell which of its shifts fell before the
+load. A second capture inside the 16 cycles is such a shift, and an update
+inside them is ignored.
+
+Resets during a capture:
+
+- ``rst_ring_n`` at any phase cancels the capture and clears the shift
+  register, as for a transfer. The ``clk`` side follows the cleared request
+  within three ``clk`` cycles, inside the ring reset's own two cycles, so the
+  first capture after the ring reset ends (see `Resets`_) runs in full.
+- ``rst_n`` neither delays nor restarts a capture. The ``clk`` side of the
+  capture (its request synchronizer, the flop that marks the request as
+  seen, the read-back register and the acknowledge) has no ``rst_n``, and
+  ``config_word`` is all zeros during ``rst_n``, so a capture that meets
+  ``rst_n`` returns the reset word, or the word before it, within the same 16
+  cycles. This differs from a transfer, which waits for the end of
+  ``rst_n``. A reset asserted within a flop's setup window of the read-back
+  register's load edge is the one case not held to a whole word; it is
+  listed among the known weaknesses.
+
+On a ring shared with blocks that have no capture, the capture edge is a
+shift in those blocks (see the integration notes, configuration ring).
+
 The ``clk`` side applies a transferred word only between operations. Once it
 sees a transfer, ``op_ready`` falls and the port waits until every accepted
 operation has left the array (no operation accepted for 16 cycles). The whole
