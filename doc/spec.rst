@@ -779,6 +779,16 @@ Known weaknesses
 
 These are listed so that nobody takes them as covered.
 
+- Release 1.2's capture (ECO 1, interface document, configuration ring):
+  a ``rst_n`` asserted within a flop's setup window of the read-back
+  register's load edge can leave some bits of the old word and some zeros,
+  since the reset clears ``config_word`` without a clock. Every register
+  that reads ``config_word`` shares this. No run covers it.
+- ECO 1 stands as an RTL patch only: the patched RTL passes the release's
+  bench runs, but its own bench runs, mutants, coverage, the ECO on the
+  routed top and its sign-off have not been made, so release 1.2 does not
+  exist yet.
+
 - Six mutants of the default draw survive at both levels together and change
   nothing at the ports: the coefficient wrapper's read enable during a write
   (no write falls between a ``CLOAD``'s read and its execution), the missing

@@ -31,6 +31,14 @@ reads. Release 1.1 adds decap cells at both levels, reads flat
 timing with sign-off's extraction, bounds the timing that the chip's metal
 fill takes, and spreads the tile's logic (specification, Releases).
 
+Release 1.2 (ECO 1, the capture of the active configuration through the
+ring) is in progress and not released: the RTL patch is in `eco/`, made
+into a copy under `build/eco1/src` by `make eco-sources`, and its sign-off
+configuration is `signoff/pea_top_eco1.toml`. Its one run so far (lock,
+design and bench only, the release's bench on the patched RTL) passed; its
+own bench runs, the ECO on the routed top and its sign-off are still to be
+made.
+
 Not checked or not met: the clock skew meets its 0.7 ns limit but not the
 specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra
 rules and without the density rules, the block carries no metal fill (the
