@@ -46,3 +46,4 @@ antenna-1,5dbe4e4,pea_top,stricter antenna deck on the GDS (release-1 build),,,,
 antenna-1,1b2acba,pea_top,stricter antenna deck on the GDS (decap-3 build),,,,,0,4586673,"no marker; worst net ratio 199.01, worst across a tile edge 195.73, limit 200 (220 may stand)"
 release-2,a13589f,pea_tile,whole sign-off --release (clean checkout),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); own checks 7 of 7; hand-off checks pass"
 release-2,a13589f,pea_top,whole sign-off --release (clean checkout),0.320,0.000,0.100,0,0,4586673,"SIGNOFF PASS with the release bars (31 passed); flat skew 0.539 ns; 113.0 mW full load; 1,989 pF of decap"
+eco1-bench-1,442b35e,pea_top_eco1,"sign-off lock, design and bench on the patched RTL",,,,,,,"SIGNOFF PARTIAL: lock, design and bench passed (3 of 3); the release bench runs unchanged on the capture patch; workload 5.000 cycles per output"

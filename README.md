@@ -34,7 +34,7 @@ fill takes, and spreads the tile's logic (specification, Releases).
 Release 1.2 (ECO 1, the capture of the active configuration through the
 ring) is in progress and not released: the RTL patch is in `eco/`, made
 into a copy under `build/eco1/src` by `make eco-sources`, and its sign-off
-configuration is `signoff/pea_top_eco1.toml`. Its one run so far (lock,
+configuration is `signoff/pea_top_eco1.toml`. Its one run so far (eco1-bench-1 in `runs/runs.csv`: lock,
 design and bench only, the release's bench on the patched RTL) passed; its
 own bench runs, the ECO on the routed top and its sign-off are still to be
 made.
