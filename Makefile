@@ -23,13 +23,13 @@ help:
 # CI steps
 # Every step runs, and the last line counts them.
 CI_STEPS := \
-  ci-function-tile ci-function-top \
+  ci-function-tile ci-function-top ci-function-eco \
   synth place route \
   check-floorplan check-route \
   ci-early-tile ci-early-top \
   route-equiv
 
-.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top
+.PHONY: ci ci-function-tile ci-function-top ci-function-eco ci-early-tile ci-early-top
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -48,6 +48,9 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/pea_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
+ci-function-eco: eco-sources
+	signoff run signoff/pea_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_eco_function
+
 # full rebuild, then sign-off at each level, tile first
 # SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
@@ -64,6 +67,14 @@ ci-early-tile: tile-place
 
 ci-early-top: top-place
 	signoff run signoff/pea_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/ci_top_early
+
+# ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
+# release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
+# tb/, model/ and tests/ stay as release 1.1 built them.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -113,14 +124,6 @@ antenna-strict-bad:
 	grep -E '^FAIL +1 nets over an antenna ratio of 220' $(ANTENNA_OUT)/bad.log \
 		|| { cat $(ANTENNA_OUT)/bad.log; echo "the antenna report failed for another reason"; exit 1; }
 
-# ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
-# release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
-# tb/, model/ and tests/ stay as release 1.1 built them.
-ECO_BUILD := $(BUILD)/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
-
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/stamp
 
@@ -134,4 +137,6 @@ $(ECO_SRC)/stamp: $(ECO_BUILD)/key/sources
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
 	done
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py $(ECO_SRC)/tests/cases
+	for case in tests/cases/*.hex; do cmp $$case $(ECO_SRC)/$$case || exit 1; done
 	@touch $@

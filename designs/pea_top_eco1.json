@@ -44,9 +44,13 @@
   "bench": {
     "top": "pea_tb",
     "files": [
+      "build/eco1/src/tb/pea_tb_ring_stage.sv",
       "build/eco1/src/tb/pea_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "PEA_CASES": "\"build/eco1/src/tests/cases\""
+    },
     "data": [
       "build/eco1/src/tests/cases"
     ],
@@ -61,7 +65,9 @@
       "+test=backpressure +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=coef"
+      "+test=coef",
+      "+test=capture",
+      "+test=capture_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -311,10 +311,9 @@ The plan's section on ECO 1 was reviewed from the requirements, the plan
 and the interface document's ring and reset sections. The cases that held
 were a capture then a shift-out, a capture after an update, ``rst_ring_n``
 at every phase of a capture, a capture and an update on nearby edges, and
-the 16-cycle bound. The patch in ``eco/`` carries the fixes below. The new
-testbench runs that the "covered by" column names are not written yet: only
-the release's bench runs have been run on the patched RTL (all passed), so
-every row's cover is open.
+the 16-cycle bound. The patch in ``eco/`` carries the fixes below. The
+testbench runs that the "covered by" column names are in the bench's patch
+and pass on the patched RTL. The crossings check waits for the ECO'd top.
 
 .. list-table::
    :header-rows: 1
@@ -334,20 +333,25 @@ every row's cover is open.
        follows the ring side's request within three ``clk`` cycles;
        ``config_word`` is zero during the reset, so the capture returns the
        reset word within the bound.
-     - open: a bench run with ``rst_n`` at each phase of a capture, checking
-       the word shifted out and the bound
+     - ``capture_reset``: ``rst_n`` at each phase of a capture, held
+       through the read-back or released within it, checking the word
+       shifted out, the load edge and a capture on the 17th edge. The run
+       fails on the handshake before the fix (the ``clk`` side with
+       ``rst_n``).
    * - ECO-2
      - ``rst_n`` during the acknowledge cleared it and restarted the
        handshake, so the read-back register could change while the ring
        side sampled it.
      - minor
      - As ECO-1: ``rst_n`` no longer clears the acknowledge.
-     - open: the same bench run; the crossings check (qualified crossing
-       from the read-back register to the shift register) once the ECO'd
-       top exists
+     - ``capture_reset``, with ``rst_n`` asserted while the acknowledge
+       crosses and released within the 16 cycles; open: the crossings check
+       (qualified crossing from the read-back register to the shift
+       register) once the ECO'd top exists
    * - ECO-3
      - On a ring shared with blocks without the capture, the capture edge
        shifts those blocks.
      - minor
      - The integration notes give the behaviour and the host's procedure.
-     - the integration notes; no run
+     - ``capture``: a release-1.1 ring stage in the chain, read and written
+       back by that procedure

@@ -271,21 +271,26 @@ If it does, the shifts before the load move the register's earlier contents
 out, the load replaces the whole register with the captured word (the load
 wins over a shift on the same edge), and the shifts after the load move the
 captured word out; the host cannot tell which of its shifts fell before the
-load. A second capture inside the 16 cycles is such a shift, and an update
-inside them is ignored.
+load. While the capture is in flight, a second capture is such a shift and
+an update is ignored. The ring is idle again between the sixth and the
+eighth edge after the capture edge, and from then on both act as on an idle
+ring.
 
 Resets during a capture:
 
 - ``rst_ring_n`` at any phase cancels the capture and clears the shift
   register, as for a transfer. The ``clk`` side follows the cleared request
   within three ``clk`` cycles, inside the ring reset's own two cycles, so the
-  first capture after the ring reset ends (see `Resets`_) runs in full.
+  first capture that the ring takes after the reset (see `Resets`_) runs in
+  full.
 - ``rst_n`` neither delays nor restarts a capture. The ``clk`` side of the
   capture (its request synchronizer, the flop that marks the request as
   seen, the read-back register and the acknowledge) has no ``rst_n``, and
   ``config_word`` is all zeros during ``rst_n``, so a capture that meets
   ``rst_n`` returns the reset word, or the word before it, within the same 16
-  cycles. This differs from a transfer, which waits for the end of
+  cycles. The read-back register loads on the third ``clk`` edge after the
+  capture edge, so a ``rst_n`` asserted after that edge returns the word
+  before it. This differs from a transfer, which waits for the end of
   ``rst_n``. A reset asserted within a flop's setup window of the read-back
   register's load edge is the one case not held to a whole word; it is
   listed among the known weaknesses.

@@ -774,6 +774,44 @@ Testbench runs
        ``CLOAD`` waiting for its block, blocks against loads in flight, a
        ``CSTREAM`` after reset with both banks empty, the drain of a burst
 
+Release 1.2 adds two runs to the patched copy of the bench, and the patched
+model generates their vectors in that copy. The make rule that builds the
+copy checks that the release's vectors come out the same, byte for byte.
+Each read-back shifts the word out through ``ring_out`` and compares it with
+the model's word, or with the model's list of allowed words where the
+interface leaves the outcome open. Where a run times the load, the word held
+before the capture differs from the captured word in bit 44, so the load
+shows on ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``capture``
+     - the 40-tap FIR over two 512-sample blocks, bit-exact, with
+       ``cycles_per_output`` exactly 5 while captures are read back inside
+       the measured window; an update in traffic and a capture on the second
+       edge after it, which is a shift while the transfer waits for the
+       drain, then a read-back of the updated word; the load on the third or
+       fourth ``clk_ring`` edge after the capture edge; updates and second
+       captures inside a capture on edges 1, 2, 4 and 5; host shifts on edges
+       1 to 6, read back as one of the outcomes that the load-wins rule
+       allows; a release-1.1 ring stage (a plain shift register with a
+       shadow) between the host and the block, whose word the capture edge
+       moves by one bit, read and written back by the integration notes'
+       procedure, twice
+   * - ``capture_reset``
+     - ``rst_n`` asserted from 1 ns to 19 ``clk`` edges after the capture
+       edge, held through the read-back or released within the 16 cycles:
+       the reset word or the word before it, and only the word before it
+       once three ``clk`` edges have passed, loaded on the third or fourth
+       edge; a capture on the 17th edge, which loads the reset word; a
+       capture inside ``rst_n``; ``rst_ring_n`` on each of the eight edges
+       from the capture edge on, with operations running, then a capture on
+       the fifth edge after ``rst_ring_n`` rises, which runs in full, or on
+       the third or fourth, which is ignored
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -784,10 +822,23 @@ These are listed so that nobody takes them as covered.
   register's load edge can leave some bits of the old word and some zeros,
   since the reset clears ``config_word`` without a clock. Every register
   that reads ``config_word`` shares this. No run covers it.
-- ECO 1 stands as an RTL patch only: the patched RTL passes the release's
-  bench runs, but its own bench runs, mutants, coverage, the ECO on the
-  routed top and its sign-off have not been made, so release 1.2 does not
-  exist yet.
+- ECO 1 stands as an RTL patch with its bench. Sign-off's lock, design,
+  bench, coverage and mutants checks passed on the patched RTL with the
+  release's runs and the two capture runs. The ECO on the routed top and its
+  sign-off have not been made, so release 1.2 does not exist yet.
+- The capture runs place updates and second captures inside a capture only
+  up to the fifth edge after the capture edge. Those on the sixth to
+  sixteenth edge, which the interface document lets act as on an idle ring,
+  are not run.
+- In the ECO configuration's default draw three mutants survive, none in
+  the capture: the coefficient wrapper's read enable and the missing reset
+  of ``decoded_read``, both listed below, and the missing reset of slice
+  2's copy of ``taps``. Only systolic mode reads ``taps``, and after
+  ``rst_n`` that mode needs a configuration transfer, which loads it.
+  With ``--seed 3`` the missing reset of the second flop of the transfer's
+  acknowledge synchronizer survives. It changes nothing at the ports,
+  because the ring's own reset lasts at least two ``clk_ring`` edges, and
+  on the first of them that flop takes the first flop's reset value.
 
 - Six mutants of the default draw survive at both levels together and change
   nothing at the ports: the coefficient wrapper's read enable during a write
