@@ -263,12 +263,16 @@ CHECK_GATING_FAULT ?=
 CHECK_GATING_EDIT = $(if $(CHECK_GATING_FAULT),sed -f $(CHECK_ROOT)/$(CHECK_GATING_FAULT),cat)
 CHECK_POWER_SIM := $(CHECKS)/$(CHECK_LAYOUT)/power_sim/pea_power_dump
 
-$(CHECK_POWER_SIM): $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROOT)/scripts/power_dump.sv
+# testbench files, and defines of the reset run, as an ECO's copy may set them
+CHECK_TB_FILES ?= $(CHECK_ROOT)/tb/pea_tb.sv
+CHECK_X_DEFINES ?=
+
+$(CHECK_POWER_SIM): $(CHECK_GATE_SOURCES) $(CHECK_TB_FILES) $(CHECK_ROOT)/scripts/power_dump.sv
 	@mkdir -p $(@D)
 	@echo "building the bench on the netlists ($(CHECK_LAYOUT)) with activity dumps (several minutes)"
 	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
 		+define+FUNCTIONAL --top-module pea_power_dump -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
-		-Mdir $(@D) -o $(@F) $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/tb/pea_tb.sv $(CHECK_ROOT)/scripts/power_dump.sv \
+		-Mdir $(@D) -o $(@F) $(CHECK_GATE_SOURCES) $(CHECK_TB_FILES) $(CHECK_ROOT)/scripts/power_dump.sv \
 		> $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
 # $(call check_decaps,DEF): decap cells by master, as "master count" pairs
@@ -308,10 +312,10 @@ check-x:
 	@mkdir -p $(CHECK_OUT)/x
 	@failed=0; \
 	echo "RTL"; \
-	$(call check_poppy,x/rtl,$(CHECK_RTL) $(CHECK_SRAM_MODELS) $(CHECK_ROOT)/tb/cells/sg13g2_slgcp_1.sv \
+	$(call check_poppy,x/rtl,$(CHECK_X_DEFINES) $(CHECK_RTL) $(CHECK_SRAM_MODELS) $(CHECK_ROOT)/tb/cells/sg13g2_slgcp_1.sv \
 		$(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
 	echo "netlists ($(CHECK_LAYOUT))"; \
-	$(call check_poppy,x/netlist,$(CHECK_GATE_SOURCES) $(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
+	$(call check_poppy,x/netlist,$(CHECK_X_DEFINES) $(CHECK_GATE_SOURCES) $(CHECK_ROOT)/scripts/reset_x_tb.sv,pea_reset_x_tb,,$(CHECK_FAULT_PATH)) \
 	test $$failed -eq 0 && echo "PASS  four-state reset" || { echo "FAIL  four-state reset (logs in $(CHECK_OUT)/x)"; false; }
 
 # scan shift through every chain
@@ -401,6 +405,11 @@ CHECK_HANDOFF_LAYOUT_TABLES := $(foreach corner,slow typ fast,$(CHECK_HANDOFF_TA
 
 .PHONY: check-handoff check-handoff-files check-handoff-timing check-handoff-bad
 
+# From release 1.2 the hand-off is the top after ECO 1.
+CHECK_HANDOFF_TOP_RESULTS ?= $(CHECK_ROOT)/build/top/orfs/results/ihp-sg13g2/pea_top/eco1
+CHECK_HANDOFF_TOP_GDS ?= build/eco1/final.gds
+CHECK_HANDOFF_TOP_SIGNOFF ?= pea_top_eco1
+
 check-handoff-files:
 	@mkdir -p $(CHECK_OUT)/handoff
 	@failed=0; \
@@ -410,18 +419,18 @@ check-handoff-files:
 	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top.v,$(CHECK_HANDOFF_NETLIST_EDIT)) \
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/netlist_match.py \
 		$(call handoff_file,$(CHECK_HANDOFF)/pea_top.v,$(CHECK_HANDOFF_NETLIST_EDIT)) \
-		$(CHECK_TOP_RESULTS)/6_final.v pea_top || failed=1; \
+		$(CHECK_HANDOFF_TOP_RESULTS)/6_final.v pea_top || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/netlist_match.py $(CHECK_HANDOFF)/pea_tile.v \
 		$(CHECK_TILE_RESULTS)/6_final.v pea_tile || failed=1; \
 	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)) \
 	$(foreach level,top tile,$(foreach corner,slow typ fast, \
 		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_match.py \
 			$(if $(filter top-slow,$(level)-$(corner)),$(call handoff_file,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)),$(CHECK_HANDOFF)/pea_$(level)_$(corner).spef) \
-			$(CHECK_SIGNOFF_OUT)/pea_$(level)/parasitics/$(CHECK_SIGNOFF_SPEF_$(corner)) \
+			$(CHECK_SIGNOFF_OUT)/$(if $(filter top,$(level)),$(CHECK_HANDOFF_TOP_SIGNOFF),pea_tile)/parasitics/$(CHECK_SIGNOFF_SPEF_$(corner)) \
 			$(CHECK_SPEF_FF) $(CHECK_SPEF_PCT) "parasitics pea_$(level) $(corner)" || failed=1;)) \
-	cmp -s $(CHECK_HANDOFF)/pea_top.gds $(CHECK_ROOT)/build/top/final.gds \
-		&& echo "PASS  GDS: the file that sign-off read (build/top/final.gds)" \
-		|| { echo "FAIL  GDS: not the file that sign-off read (build/top/final.gds)"; failed=1; }; \
+	cmp -s $(CHECK_HANDOFF)/pea_top.gds $(CHECK_ROOT)/$(CHECK_HANDOFF_TOP_GDS) \
+		&& echo "PASS  GDS: the file that sign-off read ($(CHECK_HANDOFF_TOP_GDS))" \
+		|| { echo "FAIL  GDS: not the file that sign-off read ($(CHECK_HANDOFF_TOP_GDS))"; failed=1; }; \
 	test $$failed -eq 0 && echo "PASS  hand-off files" || { echo "FAIL  hand-off files"; false; }
 
 check-handoff-timing:

@@ -433,17 +433,19 @@ check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
 
 # hand-off views under build/handoff
 # Files that only the checks read go to build/top/handoff_work.
+# From release 1.2 the hand-off is the top after ECO 1.
 HANDOFF := $(PEA_ROOT)/build/handoff
 HANDOFF_WORK := $(TOP_BUILD)/handoff_work
-HANDOFF_ENV = PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \
+HANDOFF_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/pea_top/eco1
+HANDOFF_ENV = PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \
 	PEA_TILE_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_FLOW=$(PEA_ROOT)/flow \
 	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
 
 .PHONY: handoff
 handoff: $(TOP_BUILD)/stamp/handoff
 
-$(TOP_BUILD)/key/handoff: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/views FORCE
-	$(call update_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds \
+$(TOP_BUILD)/key/handoff: $(ECO_BUILD)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
+	$(call update_key,$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds \
 		$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/pea_tile_slow.lib \
 		$(TILE_VIEWS)/pea_tile_typ.lib $(TILE_VIEWS)/pea_tile_fast.lib $(TILE_VIEWS)/pea_tile.lef \
 		$(PEA_ROOT)/flow/pea_top.sdc $(PEA_ROOT)/flow/handoff_views.tcl $(PEA_ROOT)/flow/handoff_sdc.tcl \
@@ -452,7 +454,7 @@ $(TOP_BUILD)/key/handoff: $(TOP_BUILD)/stamp/final $(TILE_BUILD)/stamp/views FOR
 
 $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
-	PEA_ODB=$(TOP_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef PEA_FLOW=$(PEA_ROOT)/flow \
+	PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef PEA_FLOW=$(PEA_ROOT)/flow \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
 		> $(HANDOFF)/logs/extraction_top.log 2>&1 || { tail -20 $(HANDOFF)/logs/extraction_top.log; exit 1; }
 	PEA_ODB=$(TILE_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_FLOW=$(PEA_ROOT)/flow \
@@ -474,8 +476,8 @@ $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
 	PEA_LEFS="$(TILE_LEFS)" PEA_DEF=$(TILE_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_tile.v \
 		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_tile.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/netlist_tile.log; exit 1; }
-	PEA_LEFS="$(TOP_LEFS)" PEA_DEF=$(TOP_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_top.v \
+	PEA_LEFS="$(TOP_LEFS)" PEA_DEF=$(HANDOFF_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_top.v \
 		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_top.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/netlist_top.log; exit 1; }
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
 	@touch $@

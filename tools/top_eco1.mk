@@ -65,3 +65,23 @@ $(ECO_BUILD)/stamp/gds: $(ECO_BUILD)/stamp/route
 	@touch $@
 
 eco-gds: $(ECO_BUILD)/stamp/gds
+
+# own checks on the ECO'd top, with the patched RTL and testbench, in a
+# folder of their own
+ECO_CHECK_SETTINGS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECKS=$(PEA_ROOT)/build/checks_eco1 \
+	CHECK_RTL="$(abspath $(ECO_RTL))" \
+	CHECK_TB_FILES="$(abspath $(ECO_SRC)/tb/pea_tb_ring_stage.sv $(ECO_SRC)/tb/pea_tb.sv)" \
+	CHECK_X_DEFINES=+define+PEA_X_CAPTURE
+
+.PHONY: eco-own-checks eco-check-x-bad
+eco-own-checks: $(ECO_BUILD)/stamp/gds
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+# The read-back part of the reset run must fail on the release's layout,
+# which has no capture.
+eco-check-x-bad:
+	if $(MAKE) --no-print-directory check-x CHECKS=$(PEA_ROOT)/build/checks_eco1_bad \
+		CHECK_X_DEFINES=+define+PEA_X_CAPTURE > $(PEA_ROOT)/build/checks_eco1_bad.log 2>&1; then \
+		echo "the reset run passed a read-back on the release's layout"; exit 1; fi
+	grep -E '^ +FAIL +read-back differs' $(PEA_ROOT)/build/checks_eco1_bad.log \
+		|| { tail -20 $(PEA_ROOT)/build/checks_eco1_bad.log; echo "the reset run failed for another reason"; exit 1; }
