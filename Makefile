@@ -17,7 +17,8 @@ help:
 	@echo "make route          both levels through detailed routing and GDS"
 	@echo "make own-checks     the project's checks beside sign-off"
 	@echo "make handoff        views for chip integration in build/handoff"
-	@echo "make signoff        everything from a clean checkout, then sign-off"
+	@echo "make signoff        everything from a clean checkout with ECO 1, then sign-off"
+	@echo "make eco-gds        ECO 1 on the routed top, to build/eco1/final.gds"
 	@echo "make ci             what CI runs"
 
 # CI steps
@@ -55,7 +56,18 @@ ci-function-eco: eco-sources
 # SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
 
-signoff: route
+# Release 1.2 is release 1.1's tile and routed top with ECO 1 applied: the
+# tile and the ECO'd top are signed off, with the ECO's own checks.
+.PHONY: signoff-release-1.1
+signoff: route eco-gds
+	@status=0; \
+	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pea_top_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# release 1.1's top as it was signed off, before the ECO
+signoff-release-1.1: route
 	@status=0; \
 	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pea_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \

@@ -1,5 +1,6 @@
 # Draws the top level's layout for the README.
-# Usage: openroad -exit doc/layout_picture.tcl   (with DEF, OUT and LEFS set in the environment)
+# Usage: openroad -exit doc/layout_picture.tcl   (with DEF, OUT and LEFS set in the environment,
+# and AREA as "x0 y0 x1 y1" in microns for a part of it)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -16,4 +17,10 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 5.0 {*}$options $::env(OUT)
+# A part is drawn without signal and clock wires.
+if {[info exists ::env(AREA)]} {
+    lappend options -area $::env(AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+    save_image -resolution 0.25 {*}$options $::env(OUT)
+} else {
+    save_image -resolution 5.0 {*}$options $::env(OUT)
+}

@@ -63,6 +63,16 @@ proc input_loads {net} {
 
 extract_corners 5_3_start
 set start_cells [cell_names $block]
+
+# The release's cells are locked for the whole stage, because the repairs
+# shift neighbours of the cells that they insert.
+set start_placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend start_placed [$inst getName]
+    }
+}
 set before [net_shapes $block]
 
 # fill out, put back on the same sites at the end
@@ -708,6 +718,12 @@ foreach name $held_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         $net setDoNotTouch 0
+    }
+}
+foreach name $start_placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
     }
 }
 extract_corners 5_4_eco1

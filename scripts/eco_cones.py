@@ -227,7 +227,7 @@ def main():
         if signature in realized:
             return realized[signature]
         if signature in (0, MASK):
-            net = new_net("tie")
+            net = new_net("tie_net")
             high = signature == MASK
             cells_out.append({"name": f"{PREFIX}tie_{counter[0]}", "master": "sg13g2_tiehi" if high else "sg13g2_tielo",
                               "pins": {"L_HI" if high else "L_LO": ("new", net)}})

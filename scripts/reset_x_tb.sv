@@ -104,6 +104,33 @@ module pea_reset_x_tb;
     ring_done = 1'b1;
   end
 
+`ifdef PEA_X_CAPTURE
+  // capture and read-back of the active configuration
+  // The clk side of the capture has no rst_n, so this shows that it is
+  // known once rst_ring_n has been applied with both clocks running.
+  logic [44:0] read_back = 'x;
+  bit capture_done = 1'b0;
+
+  initial begin
+    wait (ring_done);
+    repeat (20) @(negedge clk_ring);
+    ring_shift = 1'b1;
+    ring_update = 1'b1;
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    repeat (16) @(negedge clk_ring);
+    for (int bit_index = 44; bit_index >= 0; bit_index--) begin
+      read_back[bit_index] = ring_out;
+      ring_in = CONFIG[bit_index];
+      ring_shift = 1'b1;
+      @(negedge clk_ring);
+    end
+    ring_shift = 1'b0;
+    capture_done = 1'b1;
+  end
+`endif
+
   // Transfers are counted on the rising edge and the next word is driven on
   // the falling one.
   bit op_taken;
@@ -215,6 +242,14 @@ module pea_reset_x_tb;
     end
     $display("%0d output beats, ring configuration %s", beats_out,
              (beats_out > 0) ? "taken" : "not seen at the output");
+`ifdef PEA_X_CAPTURE
+    if (!capture_done || read_back !== CONFIG) begin
+      $display("FAIL  read-back %s: %h, written %h", capture_done ? "differs" : "not finished", read_back, CONFIG);
+      failed = 1'b1;
+    end else begin
+      $display("pass  read-back %h equals the word written", read_back);
+    end
+`endif
     if (failed) begin
       $error("X FAIL");
     end else begin

@@ -139,13 +139,19 @@ from = ["u_ring.readback"]
 to = ["u_ring.shift_reg"]
 reason = "the read-back register loads when the capture request is first seen and holds until the next capture; the shift register loads it only once the synchronized acknowledge is seen"
 
-# The release's routed top is the start. New cells, the cells of the
-# replaced cones and the decaps under new cells are the only exceptions.
+# The release's routed top is the start. The exceptions name only what the
+# ECO adds or takes away, so that every unchanged cell of the ring, its
+# shift, shadow and active-configuration registers included, is held.
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring.*", "eco1_*", "DECAP*"]
-reason = "u_ring.*: the ring's changed cones are brought in from the patched RTL, and its new flops join the clock tree; eco1_*: hold and clock buffers that the ECO adds; DECAP*: decap cells removed from the free sites that the new cells take"
+except = [
+  "u_ring.readback*", "u_ring.capture_request*", "u_ring.capture_taken*", "u_ring.u_sync_capture*",
+  "u_ring.u_gate_readback*", "eco1_*",
+  "_11695_", "_11696_", "_11700_", "_11907_", "_18522_", "input10538", "input10539", "load_slew18528",
+  "load_slew22483", "max_length19014", "rebuffer20929",
+]
+reason = "u_ring.readback*, u_ring.capture_*, u_ring.u_sync_capture* and u_ring.u_gate_readback*: the capture's new registers and clock gates, which join the clock tree; eco1_*: the gates of the changed cones, their ties, leaf clock buffers and the repair's buffers; the eleven named cells: the gates and buffers of the release's shift, shadow-load and request cones that the new cones leave without loads, removed by the ECO stage"
 
 # Goals from the plan's estimate (about 50 flops and 100 gates near u_ring),
 # set before the first ECO run: up to 250 cells added with hold buffers,
