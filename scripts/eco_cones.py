@@ -265,7 +265,9 @@ def main():
     for name, instance in sorted(new_registers.items()):
         pins = {pin: register_output(name, pin) for pin, bits in instance.pins.items()
                 if cells.directions[instance.master][pin] != "input"}
-        entries[name] = {"name": instance.name, "master": instance.master, "pins": pins,
+        # the database keeps a flattened register's brackets escaped
+        escaped = instance.name.replace("[", "\\[").replace("]", "\\]")
+        entries[name] = {"name": escaped, "master": instance.master, "pins": pins,
                          "register": instance.master in cells.flops, "clock_gate": instance.master in cells.gates}
         cells_out.append(entries[name])
 
