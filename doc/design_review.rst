@@ -313,7 +313,8 @@ were a capture then a shift-out, a capture after an update, ``rst_ring_n``
 at every phase of a capture, a capture and an update on nearby edges, and
 the 16-cycle bound. The patch in ``eco/`` carries the fixes below. The
 testbench runs that the "covered by" column names are in the bench's patch
-and pass on the patched RTL. The crossings check waits for the ECO'd top.
+and pass on the patched RTL. Sign-off's crossings check passed on the
+ECO'd top (run eco1-layout-1).
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +346,9 @@ and pass on the patched RTL. The crossings check waits for the ECO'd top.
      - minor
      - As ECO-1: ``rst_n`` no longer clears the acknowledge.
      - ``capture_reset``, with ``rst_n`` asserted while the acknowledge
-       crosses and released within the 16 cycles; open: the crossings check
-       (qualified crossing from the read-back register to the shift
-       register) once the ECO'd top exists
+       crosses and released within the 16 cycles; sign-off's crossings check
+       on the ECO'd top (qualified crossing from the read-back register to
+       the shift register, run eco1-layout-1)
    * - ECO-3
      - On a ring shared with blocks without the capture, the capture edge
        shifts those blocks.
@@ -355,3 +356,20 @@ and pass on the patched RTL. The crossings check waits for the ECO'd top.
      - The integration notes give the behaviour and the host's procedure.
      - ``capture``: a release-1.1 ring stage in the chain, read and written
        back by that procedure
+   * - 13
+     - The ECO configuration's ``[frozen]`` exception ``u_ring.*`` freed
+       every cell of the ring, so ``cells_moved = 0`` could not see an
+       unchanged shift, shadow or active-configuration register move.
+     - minor
+     - Before the first layout run the exceptions were narrowed to the
+       capture's new registers and clock gates, the ECO's ``eco1_`` prefix
+       and, once the first run had named them, the eleven cells that the
+       ECO removes.
+     - sign-off's frozen check (placement and clock tree) on the ECO'd top,
+       run eco1-layout-1: no start cell moved
+
+The review also noted that the read-back register's clock gate joins the
+routed tree without rebalancing and may need hold buffers from
+``config_word``. It does: before repair, 13 of the 23 hold misses within the
+ECO's 0.03 ns margin were read-back register inputs, and the repair added 24
+hold buffers (run eco1-layout-1).

@@ -892,6 +892,43 @@ test, and coverage runs in CI. The outlines were redrawn after the freeze,
 without an RTL change, to meet the tile's 68% utilization; they are those of
 the route-5 build (commit 58636f2) and are listed under Floorplan.
 
+ECO 1
+-----
+
+Release 1.2 reads back the active configuration through the ring (interface
+document, configuration ring). The change was made as an ECO on release
+1.1's routed top, so the tile, the macros, the pins, the outline, the power
+grid and every placed cell of release 1.1 stay where they were. The RTL
+change is the patch ``eco/rtl.patch``, which make applies to a copy of
+``rtl/`` under ``build/eco1/src``; ``rtl/`` itself still builds release 1.1.
+
+The ECO runs in four steps, each a make target.
+
+#. The patched RTL is synthesized with the release's script
+   (``eco-synth``).
+#. ``scripts/eco_cones.py`` compares that netlist with the release's
+   synthesized netlist (``eco-plan``). Every net gets a signature from 4,096
+   random patterns on the registers and ports, so restructured logic of the
+   same function matches. Only endpoints in ``u_ring`` differ. For each one
+   it writes the cone to bring in, reusing a routed net wherever one carries
+   the same function and preferring the branch that a ring register already
+   reads (a reset or scan enable tree).
+#. ``flow/top_eco1.tcl`` runs on the release's ``5_route.odb`` as the flow's
+   ``eco1`` variant (``eco-route``). It adds the cone's cells under the
+   ``eco1_`` prefix and the new registers under their RTL names, removes the
+   gates that are left without loads, places the new cells in the ring's
+   region with every cell of release 1.1 locked, and takes out only the
+   decaps that a new cell covers. The read-back register gets one gate copy
+   and one leaf buffer for each group of eight, and the new gates and
+   registers hang on free leaves of the tree of their own kind. The new
+   flops join the scan chains of their clock, repairs buffer and size only
+   the new nets, and the router rewires what changed.
+#. The flow's fill, final report and GDS merge finish it (``eco-gds``).
+
+``signoff/pea_top_eco1.toml`` signs it off against the same locked limits as
+the top, with a ``[frozen]`` table against release 1.1's routed top and the
+ECO's goals, which were set before the first ECO run.
+
 Releases
 ~~~~~~~~
 

@@ -322,8 +322,11 @@ proc clock_source {net {through_gates 1}} {
     }
 }
 
-# free leaves of a clock: nets into registers' or gates' clock pins, ungated
-proc clock_leaves {block clock} {
+# free leaves of a clock, ungated
+# A register goes on a leaf that clocks registers and a gate on one that
+# clocks gates, so that each lands in the latency class of its kind. On a
+# leaf that feeds gates, a register would arrive a gate's delay early.
+proc clock_leaves {block clock kind} {
     set leaves {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -331,7 +334,9 @@ proc clock_leaves {block clock} {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
         set sinks 0
         foreach pin [$net getITerms] {
-            if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
+            if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "CLK"} continue
+            set gate [expr {[[$pin getInst] findITerm GCLK] ne "NULL"}]
+            if {$gate == ($kind eq "gate")} {
                 incr sinks
             }
         }
@@ -341,13 +346,21 @@ proc clock_leaves {block clock} {
     }
     return $leaves
 }
-set leaves [dict create clk [clock_leaves $block clk] clk_ring [clock_leaves $block clk_ring]]
-utl::info FLW 965 "[llength [dict get $leaves clk]] clk leaves, [llength [dict get $leaves clk_ring]] clk_ring leaves"
+set leaves {}
+foreach clock {clk clk_ring} {
+    foreach kind {register gate} {
+        dict set leaves $clock $kind [clock_leaves $block $clock $kind]
+    }
+}
+utl::info FLW 965 "free leaves: clk [llength [dict get $leaves clk register]] for registers,\
+    [llength [dict get $leaves clk gate]] for gates; clk_ring [llength [dict get $leaves clk_ring register]]\
+    for registers"
 
 # read-back clock
-# The read-back register spans the ring like the active configuration, so
-# its gate gets a copy for each half, as the floorplan's gate copies do, and
-# each copy drives leaf buffers of up to eight registers.
+# Each group of up to eight read-back registers, in order along the ring,
+# gets a copy of the gate and a leaf buffer beside it, as the tree gives the
+# active configuration a gate and inverting leaves. One gate driving leaf
+# buffers along half the ring came 0.8 ns late.
 set gate_entries {}
 foreach entry $eco_clocks {
     lassign $entry name pin type source
@@ -357,14 +370,16 @@ foreach entry $eco_clocks {
 }
 set gate_entries [lsort -integer -index 0 $gate_entries]
 set gate [$block findInst u_ring.u_gate_readback.u_cell]
-set halves [list [lrange $gate_entries 0 [expr {[llength $gate_entries] / 2 - 1}]] \
-    [lrange $gate_entries [expr {[llength $gate_entries] / 2}] end]]
-set clock_buffers 0
-foreach half $halves part {0 1} {
+set old [[$gate findITerm GCLK] getNet]
+[$gate findITerm GCLK] disconnect
+set gates {}
+for {set first 0} {$first < [llength $gate_entries]} {incr first 8} {
+    set part [expr {$first / 8}]
+    set group [lrange $gate_entries $first [expr {$first + 7}]]
     if {$part == 0} {
         set this_gate $gate
     } else {
-        set this_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy1]
+        set this_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$part]
         foreach input {GATE SCE} {
             [$this_gate findITerm $input] connect [[$gate findITerm $input] getNet]
         }
@@ -372,43 +387,27 @@ foreach half $halves part {0 1} {
     }
     set gated [odb::dbNet_create $block eco1_readback_clock_$part]
     $gated setSigType CLOCK
-    set old [[$this_gate findITerm GCLK] getNet]
-    if {$old ne "NULL"} {
-        [$this_gate findITerm GCLK] disconnect
-    }
     [$this_gate findITerm GCLK] connect $gated
-    set gate_xs {}
-    set gate_ys {}
-    for {set first 0} {$first < [llength $half]} {incr first 8} {
-        set group [lrange $half $first [expr {$first + 7}]]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco1_readback_clkbuf_${part}_[expr {$first / 8}]]
-        dict set new_cells [$buffer getName] clock_buffer
-        set leaf [odb::dbNet_create $block eco1_readback_clock_${part}_[expr {$first / 8}]]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $gated
-        [$buffer findITerm X] connect $leaf
-        set xs [lmap load $group {lindex $load 0}]
-        set ys [lmap load $group {lindex $load 1}]
-        foreach load $group {
-            [[$block findInst [lindex $load 2]] findITerm CLK] connect $leaf
-        }
-        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        dict set places [$buffer getName] $place
-        lappend gate_xs [lindex $place 0]
-        lappend gate_ys [lindex $place 1]
-        incr clock_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco1_readback_clkbuf_$part]
+    dict set new_cells [$buffer getName] clock_buffer
+    set leaf [odb::dbNet_create $block eco1_readback_leaf_$part]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+    foreach load $group {
+        [[$block findInst [lindex $load 2]] findITerm CLK] connect $leaf
     }
-    dict set places [$this_gate getName] [list [expr {[tcl::mathop::+ {*}$gate_xs] / [llength $gate_xs]}] \
-        [expr {[tcl::mathop::+ {*}$gate_ys] / [llength $gate_ys]}]]
+    set xs [lmap load $group {lindex $load 0}]
+    set ys [lmap load $group {lindex $load 1}]
+    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set places [$buffer getName] $place
+    dict set places [$this_gate getName] $place
+    lappend gates $this_gate
 }
-foreach entry $eco_clocks {
-    lassign $entry name pin type source
-    set net [$block findNet $source]
-    if {$type eq "gate" && $net ne "NULL" && ![llength [$net getITerms]]} {
-        odb::dbNet_destroy $net
-    }
+if {$old ne "NULL" && ![llength [$old getITerms]]} {
+    odb::dbNet_destroy $old
 }
-utl::info FLW 966 "read-back clock: 2 gates, $clock_buffers leaf buffers"
+utl::info FLW 966 "read-back clock: [llength $gates] gates, each with a leaf buffer"
 
 # registers and gates on free leaves of their clock
 set hung 0
@@ -416,13 +415,15 @@ foreach entry $eco_clocks {
     lassign $entry name pin type source
     if {$type ne "port"} continue
     set inst [$block findInst $name]
-    set net [nearest_net [dict get $leaves $source] [dict get $places $name]]
-    [$inst findITerm $pin] connect $net
+    set kind [expr {[$inst findITerm GCLK] ne "NULL" ? "gate" : "register"}]
+    [$inst findITerm $pin] connect [nearest_net [dict get $leaves $source $kind] [dict get $places $name]]
     incr hung
 }
-set gate_copy [$block findInst u_ring.u_gate_readback.u_cell_copy1]
-[$gate_copy findITerm CLK] connect [nearest_net [dict get $leaves clk] [dict get $places [$gate_copy getName]]]
-utl::info FLW 967 "[expr {$hung + 1}] clock pins on free leaves"
+foreach this_gate [lrange $gates 1 end] {
+    [$this_gate findITerm CLK] connect [nearest_net [dict get $leaves clk gate] [dict get $places [$this_gate getName]]]
+    incr hung
+}
+utl::info FLW 967 "$hung clock pins on free leaves"
 
 # scan
 # The new registers join a chain of their own clock next to their mean
