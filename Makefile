@@ -97,6 +97,8 @@ include $(sort $(wildcard tools/*.mk))
 # about 35 minutes on one core.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_OUT := $(BUILD)/antenna
+# From release 1.2 the top is the one after ECO 1.
+ANTENNA_TOP := $(ECO_BUILD)/final
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 .PHONY: antenna-strict antenna-strict-bad
@@ -111,16 +113,16 @@ $(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna_ratios.d
 
 # KLayout reads a relative report path from the layout's folder and exits 0
 # when it can't write there, so the paths are absolute and the log is read.
-$(ANTENNA_OUT)/gates.txt: $(ANTENNA_OUT)/strict.drc $(BUILD)/top/final.gds
+$(ANTENNA_OUT)/gates.txt: $(ANTENNA_OUT)/strict.drc $(ANTENNA_TOP).gds
 	rm -f $(ANTENNA_OUT)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(BUILD)/top/final.gds) -rd topcell=pea_top \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_TOP).gds) -rd topcell=pea_top \
 		-rd report=$(abspath $(ANTENNA_OUT)/antenna.lyrdb) -rd ratios=$(abspath $@.new) -rd threads=4 \
 		> $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; false; }
 	! grep -n '^ERROR' $(ANTENNA_OUT)/klayout.log
 	test -s $(ANTENNA_OUT)/antenna.lyrdb && test -s $@.new
 	mv $@.new $@
 
-ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(BUILD)/top/final.def --tile-def $(BUILD)/tile/final.def \
+ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(ANTENNA_TOP).def --tile-def $(BUILD)/tile/final.def \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(BUILD)/tile/views/pea_tile.lef \
 	$(foreach lef,$(SRAM_LEFS),--lef $(lef))
 

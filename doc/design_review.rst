@@ -370,6 +370,10 @@ ECO'd top (run eco1-layout-1).
 
 The review also noted that the read-back register's clock gate joins the
 routed tree without rebalancing and may need hold buffers from
-``config_word``. It does: before repair, 13 of the 23 hold misses within the
-ECO's 0.03 ns margin were read-back register inputs, and the repair added 24
-hold buffers (run eco1-layout-1).
+``config_word``. In a first trial, one gate for each half of the ring drove
+leaf buffers along it, the read-back clock came about 0.9 ns after
+``config_word``'s, and 13 of the 23 hold misses within the ECO's 0.03 ns
+margin were read-back register inputs. The ECO now gives each group of
+eight a gate copy and a leaf buffer on a leaf that clocks gates, as the
+active configuration's gate is clocked, and run eco1-layout-1 needed no hold
+buffer at all.

@@ -235,7 +235,10 @@ The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 mux-D scan flops and clock gates that are open while ``scan_en`` is 1.
 Chains 0 to 7 are clocked by ``clk`` and each passes through one of its
 tile's two chains (788 flops each); chain 8 holds the ring's flops and is
-clocked by ``clk_ring``. The order of the flops is in the netlist.
+clocked by ``clk_ring``. The order of the flops is in the netlist. From
+release 1.2, ECO 1's 48 new ``clk`` flops (the read-back register and the
+capture's synchronizer and seen flop) are in chain 3, and its three new
+``clk_ring`` flops in chain 8.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +251,7 @@ clocked by ``clk_ring``. The order of the flops is in the netlist.
      - 1,395 and 1,395
    * - 2, 3
      - ``u_tile1`` chains 0 and 1
-     - 1,936 and 1,937
+     - 1,936 and 1,985
    * - 4, 5
      - ``u_tile2`` chains 0 and 1
      - 1,995 and 1,995
@@ -257,7 +260,7 @@ clocked by ``clk_ring``. The order of the flops is in the netlist.
      - 1,854 and 1,855
    * - 8
      - none
-     - 95
+     - 98
 
 What the chip must add
 ----------------------

@@ -822,10 +822,11 @@ These are listed so that nobody takes them as covered.
   register's load edge can leave some bits of the old word and some zeros,
   since the reset clears ``config_word`` without a clock. Every register
   that reads ``config_word`` shares this. No run covers it.
-- ECO 1 stands as an RTL patch with its bench. Sign-off's lock, design,
-  bench, coverage and mutants checks passed on the patched RTL with the
-  release's runs and the two capture runs. The ECO on the routed top and its
-  sign-off have not been made, so release 1.2 does not exist yet.
+- The capture's ``clk``-side flops have no reset (ECO 1). If ``clk`` runs
+  and the ring is never reset, they follow whatever the ring side's request
+  flop powered up with, so the read-back register and the shift register
+  can each take one unwanted load before the ring is idle. The shift
+  register's word is unknown in that case anyway until the host writes one.
 - The capture runs place updates and second captures inside a capture only
   up to the fifth edge after the capture edge. Those on the sixth to
   sixteenth edge, which the interface document lets act as on an idle ring,
@@ -928,6 +929,16 @@ The ECO runs in four steps, each a make target.
 ``signoff/pea_top_eco1.toml`` signs it off against the same locked limits as
 the top, with a ``[frozen]`` table against release 1.1's routed top and the
 ECO's goals, which were set before the first ECO run.
+
+The capture's ``clk``-side flops (the request's synchronizer, the flop that
+marks the request as seen and the read-back register) have no reset. Once
+``rst_ring_n`` has been applied with both clocks running, the ring side's
+request is 0 and the synchronizer and the seen flop hold 0 within three
+``clk`` cycles. The read-back register holds an unknown word until the
+first capture, and nothing reads it before then. The project's four-state
+reset run shows this on the RTL and on the routed netlists: after the
+resets and a configuration update it makes a capture and shifts the word
+out, and every bit comes back known and equal to the word written.
 
 Releases
 ~~~~~~~~

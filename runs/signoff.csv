@@ -30,3 +30,19 @@ pea_top,setup_slack_ns,0.319931
 pea_top,synth_cells,16369
 pea_top,timed_endpoints,38174
 pea_top,wire_length_um,3.13107e+06
+pea_top_eco1,bench_cycles_per_output,5
+pea_top_eco1,bench_power_from_ns,10370
+pea_top_eco1,bench_power_to_ns,57308
+pea_top_eco1,cell_area_um2,753170
+pea_top_eco1,core_area_um2,4.54988e+06
+pea_top_eco1,die_area_um2,4.58667e+06
+pea_top_eco1,excepted_endpoints,392
+pea_top_eco1,exceptions,10
+pea_top_eco1,hold_slack_ns,0.077396
+pea_top_eco1,max_delays_ns,26.51
+pea_top_eco1,period_ns,6.51
+pea_top_eco1,power_mw,132.261
+pea_top_eco1,setup_slack_ns,0.343436
+pea_top_eco1,synth_cells,16539
+pea_top_eco1,timed_endpoints,38393
+pea_top_eco1,wire_length_um,3.15195e+06
