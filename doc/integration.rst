@@ -4,8 +4,9 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,783.04 x 1,648.08 um
 (4.59 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 1.1
-(commit ``a13589f``, run release-2) unless a run is named.
+two supplies and two clocks. The figures below are those of release 1.2
+(commit ``bd45dd9``, run release-3), release 1.1's tile and routed top with
+ECO 1 applied, unless a run is named.
 
 Outline and pins
 ----------------
@@ -85,7 +86,8 @@ density rules fail on the block: Activ, Metal1 to Metal5 under 35%, and
 TopMetal1 and TopMetal2 under 25% (run density-tile, on an earlier tile).
 Sign-off's timing is extracted without fill.
 
-We measured what fill does to the timing (run fill-1). Both routed levels
+We measured what fill does to the timing (run fill-1, and again on release
+1.2's top in run release-3). Both routed levels
 were filled with the flow's density fill and the platform's fill rules, and
 the fill was drawn as grounded wires so that the extraction counts it.
 Grounded fill loads a net more than the chip's floating fill, so the figures
@@ -107,13 +109,13 @@ positive slack in both modes.
      - +0.289 ns
      - +0.247 ns
    * - ``shift`` setup
-     - +0.320 ns
-     - +0.246 ns
-     - +0.098 ns
+     - +0.344 ns
+     - +0.286 ns
+     - +0.170 ns
    * - hold, fast corner
-     - +0.100 ns
-     - +0.095 ns
-     - +0.085 ns
+     - +0.077 ns
+     - +0.072 ns
+     - +0.062 ns
 
 We chose to deliver the block unfilled and to leave the fill to the chip,
 because the chip's fill must follow the whole die's density windows anyway.
@@ -140,11 +142,11 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 2.85 to 3.39 ns
-     - 1.13 to 1.40 ns
+     - 2.87 to 3.42 ns
+     - 1.14 to 1.41 ns
    * - ``clk_ring``
-     - 1.01 to 1.30 ns
-     - 0.42 to 0.55 ns
+     - 1.02 to 1.31 ns
+     - 0.43 to 0.55 ns
 
 The block's port budgets are given against the mean clock arrival at its
 port registers, so the chip's tree should deliver ``clk`` to the pin early
@@ -280,7 +282,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, and ``make check-handoff`` checks each of them
 once against its source. The table gives the views and how each is
-checked. In run release-2 every check passed. The parasitics equalled
+checked. From release 1.2 the views are those of the top after ECO 1. In
+run release-3 every check passed. The parasitics equalled
 sign-off's extraction to the last digit, the Liberty files agreed with flat
 timing within 6 ps at every corner, and the SDC files gave the same slack as
 the project's constraints at every port.

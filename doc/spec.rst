@@ -945,7 +945,9 @@ Releases
 
 Each release is named by its commit. It was cloned into an empty folder,
 rebuilt to GDS at both levels, signed off at both levels with the release
-bars and checked by the project's own scripts and the hand-off checks.
+bars and checked by the project's own scripts and the hand-off checks. From
+release 1.2 the top that is signed off and handed over is the one after
+ECO 1.
 Commits after a release that change only documents, run records or targets
 that the build does not read leave the release as it is.
 
@@ -968,3 +970,10 @@ that the build does not read leave the release as it is.
        chip's metal fill bounded and checked, and a stricter antenna run.
        The function is unchanged.
      - release-2
+   * - 1.2
+     - ``bd45dd9``
+     - ECO 1 on release 1.1's routed top: the capture of the active
+       configuration through the ring. 203 cells added, 11 removed, none
+       moved, 463 nets rerouted; no port, pin, macro or tile changed. The
+       tile and every other cell are release 1.1's.
+     - release-3

@@ -48,3 +48,6 @@ release-2,a13589f,pea_tile,whole sign-off --release (clean checkout),0.310,0.000
 release-2,a13589f,pea_top,whole sign-off --release (clean checkout),0.320,0.000,0.100,0,0,4586673,"SIGNOFF PASS with the release bars (31 passed); flat skew 0.539 ns; 113.0 mW full load; 1,989 pF of decap"
 eco1-bench-1,442b35e,pea_top_eco1,"sign-off lock, design and bench on the patched RTL",,,,,,,"SIGNOFF PARTIAL: lock, design and bench passed (3 of 3); the release bench runs unchanged on the capture patch; workload 5.000 cycles per output"
 eco1-layout-1,fcb43a5,pea_top_eco1,"ECO 1 on release 1.1's routed top; whole sign-off with --record, own checks",0.343,0.000,0.077,0,0,4586673,"SIGNOFF PASS (31 passed); cells added 203 (goal 250), moved 0, removed 11, nets rerouted 463 (goal 600); own checks 7 of 7; flat skew 0.547 ns; 113.06 mW full load"
+antenna-2,bd45dd9,pea_top_eco1,stricter antenna deck on the ECO'd GDS (eco1-layout-1 build),,,,,0,4586673,"no marker of any rule; worst net ratio 199.01 (the release's net), 0 over 200, limit 200 (220 may stand)"
+release-3,bd45dd9,pea_tile,whole sign-off --release (clean checkout),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); the tile as released in 1.1"
+release-3,bd45dd9,pea_top_eco1,whole sign-off --release (clean checkout),0.343,0.000,0.077,0,0,4586673,"SIGNOFF PASS with the release bars (32 passed); ECO: 203 cells added, 0 moved, 11 removed, 463 nets rerouted; own checks 7 of 7; hand-off checks pass; 61 min"
