@@ -680,6 +680,9 @@ counts with fill.
      - 438,282 of 1,087,527 (40.3%)
 
 The block then holds about 4 x 256 + 823 + 4 x 200 + 1,188 = 3,836 pF.
+ECO 1 took out the 147 decaps under its new cells (138 ``decap_8`` and 9
+``decap_4``), about 5 pF, so release 1.2's top holds about 1,183 pF outside
+the tiles.
 
 .. list-table::
    :header-rows: 1
