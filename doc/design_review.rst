@@ -377,3 +377,96 @@ margin were read-back register inputs. The ECO now gives each group of
 eight a gate copy and a leaf buffer on a leaf that clocks gates, as the
 active configuration's gate is clocked, and run eco1-layout-1 needed no hold
 buffer at all.
+
+Review of the compact outline
+-----------------------------
+
+The plan's section on the compact outline of release 2.0 was reviewed from
+the requirements and the plan, against the kit's SRAM views, the
+specification's budgets and release 1.2's build. The specification's
+Compact outline section carries the fixes, and the outline goal of 3.9 mm2
+in the level's limits follows the corrected estimate of CR-1. None of the
+runs below has been made yet. The shape study is run compact-shape, the
+layout runs are compact-route-1 and on, and the release run is release-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Three rows cannot hold the twelve SRAMs. Three sample banks and a
+       coefficient bank need 2,780.16 um with the 3.36 um spacing, more
+       than even release 1.2's 2,773.44 um core. With four rows (475 um of
+       macros) and channels for the read registers, the SRAM band is about
+       0.55 mm high, and a 3.8 mm2 die would need the top's 0.73 mm2 of
+       cells at more than 62% of its rows, with no passage reserved.
+     - serious
+     - Four rows facing in pairs across channels of ten cell rows, sized
+       from their cells, and the core no wider than the tile row. The goal
+       is 3.9 mm2, which allows 57 to 62% of the top's rows. The
+       specification derives 3.821 mm2 at about 59.5%.
+     - run compact-shape (die area, utilization of the top's rows), then
+       sign-off's ``die_area_um2`` goal in the compact-route runs and
+       release-4
+   * - CR-2
+     - Only TopMetal1 crosses a SRAM row. A slice's two 64-bit read words,
+       its 32-bit coefficient read and about 14 address and enable bits
+       (174 wires) must cross one to three rows within a 689.28 um tile
+       pitch. Between the supply straps TopMetal1 gives about 131 tracks
+       at its own 3.28 um pitch, but only about 94 usable on the 2.28 um
+       tracks of the platform's default. With a single passage at one end
+       of the rows, slice 1's read word runs 3 to 4 mm, and edge 4 to 5
+       misses the 3.0 ns that the tile's feed budget leaves the top by up
+       to 0.9 ns.
+     - serious
+     - TopMetal1 tracks at 3.28 um. Passages at the centre, through all
+       four rows, and at the free ends of rows 3 and 4. Slices 1 and 2 in
+       rows 1 and 2 against the centre passage, slices 0 and 3 in rows 3
+       and 4 one row below the feeder band, so every read register is
+       within about 0.8 mm of a passage or of one row crossing, and the
+       longest read route is about 1.6 mm.
+     - run compact-shape (global route: TopMetal1 and Metal5 use over the
+       rows, overflow, and read register to PE operand timing), then
+       sign-off's router DRC count on TopMetal1 in the compact-route runs
+       and release-4
+   * - CR-3
+     - A centre passage through a row of three sample banks needs two of
+       them (1,572.32 um) on one side of the centre, which has about
+       1.37 mm. The south pins would then stand about 1.18 mm from the
+       centre, where the ring and the operation port stay. ``ring_update``
+       into the ring's clock gate in ``shift`` (+0.343 ns in release 1.2
+       over about 1 mm) gains about 0.83 mm and falls to about -0.1 to
+       -0.3 ns, and ``op_data`` to ``op_ready`` fails in the same way
+       (route-1 read -0.248 ns with the first cell 450 um from the pin).
+     - serious
+     - No row holds three sample banks. A passage with 320 um of cell rows
+       runs through all four rows at the centre, with the south pins at its
+       foot, the operation port in its lowest twelve cell rows (region
+       ``operation``) and the ring in the twelve rows above them (region
+       ``centre``).
+     - sign-off's setup and hold slack in ``shift`` and ``func`` at both
+       corners, and the port budgets of ``ring_*`` and ``op_*``, in the
+       compact-route runs and release-4
+   * - CR-4
+     - The kit's slow Liberty gives ``A_DIN`` a hold of 1.05 ns at small
+       slews (up to 1.22 ns), not the 0.85 ns of ``A_ADDR`` that was used
+       for every input, so hold buffers on the 640 data pins would come
+       out about 0.2 ns short.
+     - minor
+     - The specification gives 1.05 ns at the slow corner and 0.41 ns at
+       the fast corner for ``A_DIN``, and each channel keeps four cell rows
+       for the write stages, the address drivers and the hold buffers.
+     - sign-off's hold slack at the slow and fast corners on the SRAM
+       inputs, in the compact-route runs and release-4
+
+The review did not work through the clock trunk's route to four SRAM rows
+and the tile spine, the top's grid over the rows (IR drop within its 1.5%),
+the decap lost against release 1.2 or the stream-in write path from the west
+to the far banks. The clock trunk and the write path are timing items of
+the specification's Compact outline section, and IR drop and decap are read
+on the routed build.

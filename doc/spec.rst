@@ -223,8 +223,9 @@ about 0.5 ns of the 6.31 ns budget (period less setup uncertainty) for setup
 and wire. So every SRAM output goes straight into a read register placed at
 its pins. The SRAM clock pins are balanced with the read registers, and an
 early SRAM clock is a reserve of at most 0.1 ns. DIN, ADDR and the enables
-need hold buffers, since the SRAM's hold time is about 0.85 ns at the slow
-corner.
+need hold buffers. The SRAM's hold time on DIN is about 1.05 ns at the slow
+corner (up to 1.22 ns at large slews) and 0.41 ns at the fast corner, and on
+ADDR about 0.85 ns at the slow corner.
 
 Clocks, resets and modes
 ------------------------
@@ -943,8 +944,356 @@ reset run shows this on the RTL and on the routed netlists: after the
 resets and a configuration update it makes a capture and shifts the word
 out, and every bit comes back known and equal to the word written.
 
+Compact outline
+---------------
+
+Release 2.0 is release 1.2's top on a smaller outline, hardened as the level
+``pea_top_compact``. Its function is that of release 1.2: ``rtl/`` with
+``eco/rtl.patch`` applied, synthesized afresh, so the capture's cells are
+ordinary cells and its flops are stitched into the chains by the flow. The
+tile is release 1.1's, with its layout and views unchanged. Clocks, modes,
+ports, port edges, budgets and the IR split stay as described above. The
+top's floorplan, macro and pin positions, power grid, clock trunk, decap and
+layout are new. Release 1.2 still builds from the same checkout.
+
+Release 1.2's height is set by the turned banks that stand in each slice's
+column. Outside the tiles and SRAMs its top has about 1.97 mm2 of cell rows
+(the 1,087,527 sites under Decoupling), and its cells, about 0.73 mm2 after
+global routing, fill about a third of them. The compact outline lays the
+SRAMs upright in four rows along the south, which takes out most of that
+empty height. The level's locked limits add the outline goal
+``die_area_um2`` of at most 3,900,000 um2, 15% under release 1.2. The
+figures below are derived from the data flow before any layout run. The
+shape study's run record (compact-shape) gives what placement and global
+routing make of them.
+
+SRAM rows
+~~~~~~~~~
+
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` is 784.48 x 118.78 um upright and
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` is 416.64 x 118.78 um. Each has all its
+signal pins on one long edge, 346 of them on a sample bank. Neighbouring
+macros stand 3.36 um apart (the kit's 3.2 um of p-well between buried
+n-layers, rounded up to the 0.48 um site grid), and cells keep a 4 um halo
+from every macro, as in release 1.2. A row can hold two sample banks and two
+coefficient banks (2,412.32 um). It cannot hold three sample banks, because
+they would leave no passage at the centre, so the twelve SRAMs need four
+rows.
+
+The rows face each other in pairs, so that one channel of cells serves the
+pins of two rows. Row 1 (MX, pins north) faces row 2 (R0, pins south) across
+channel 1, and row 3 faces row 4 across channel 2 in the same way. Rows 2
+and 3 stand back to back. Each half of a row is packed against the centre
+passage. The table lists the rows from the south, each half from the west,
+as ``PEA_MEMORY_ROWS`` in the level's settings does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - orientation
+     - west half
+     - east half
+   * - 1
+     - 3.78
+     - MX, pins north
+     - ``u_slice1.u_coef``, ``u_slice1.u_bank1``
+     - ``u_slice2.u_bank1``, ``u_slice2.u_coef``
+   * - 2
+     - 170.32
+     - R0, pins south
+     - ``u_slice0.u_coef``, ``u_slice1.u_bank0``
+     - ``u_slice2.u_bank0``, ``u_slice3.u_coef``
+   * - 3
+     - 297.10
+     - MX, pins north
+     - ``u_slice0.u_bank1``
+     - ``u_slice3.u_bank1``
+   * - 4
+     - 465.16
+     - R0, pins south
+     - ``u_slice0.u_bank0``
+     - ``u_slice3.u_bank0``
+
+Rows 1 and 2 are full. Each half is 416.64 + 3.36 + 784.48 = 1,204.48 um,
+which leaves 2,737.44 - 2 x 1,204.48 = 328.48 um at the centre. The east
+halves are placed from the core's east edge with their origins rounded down
+to the site grid, so the centre passage is 328.16 um between macros and
+320.16 um of cell rows inside the halos. Rows 3 and 4 hold one sample bank a
+half, against the passage, and leave 420 um free at each end (420.32 um at
+the east end). Channel 2 therefore opens at both ends into the feeder band.
+
+The order follows the read words. Slices 1 and 2 feed the two middle tiles,
+so their banks stand in rows 1 and 2 next to the centre passage. Their read
+words run along channel 1 into the passage and climb its vertical tracks.
+Slices 0 and 3 feed the end tiles. Their banks stand in rows 3 and 4, whose
+channel lies only one row (118.78 um) below the feeder band, and their read
+words cross row 4 on TopMetal1 or leave by the free row ends towards tiles 0
+and 3. The coefficient banks read only 32 bits, so they take the ends of rows
+1 and 2. Their words cross row 2 on TopMetal1 and rise through the free ends
+of rows 3 and 4. Every read register is then within about 0.8 mm of a
+passage or of a single row crossing. The longest read route is from slice
+1's bank at the west end of channel 1: about 0.8 mm along the channel to the
+passage, 0.5 mm up and 0.3 mm to tile 1's feed pins, so we expect 1.5 to
+2 mm from read register to tile pin.
+
+Channels and passages
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel holds ten cell rows (37.8 um), sized from the cells that must
+stand there. Against each of its two banks are three rows of read registers,
+and the four rows in the middle take the sample bus stages, the address
+drivers and the hold buffers on DIN and ADDR. A sample bank's 64 read
+registers are scan flops of about 16.8 um, 1,075 um of row for a 784.48 um
+bank, so they need two rows, and the third leaves room for their clock gates
+and buffers. The flow fixes each read register in one of the three rows
+next to its bank's pin edge. Both sample banks and the coefficient bank of a
+slice take DIN from the same sample bus stage (``u_sliceN.bus_out_data``),
+and the bit masks are tied, so hold buffers go on 640 data pins (8 x 64 +
+4 x 32) and 96 address pins. With the halos and the row grid, channel 1 is
+47.76 um between macro edges and channel 2 is 49.28 um.
+
+The centre passage runs through all four rows. The south pins (``clk``,
+``rst_n``, ``clk_ring``, ``rst_ring_n``, the operation port, the ring and
+scan) sit at its foot, and the clock trunk climbs it from the ``clk`` pin.
+The operation port's cells are held in the
+passage's lowest twelve cell rows (region ``operation``), because its inputs
+keep only about 3.0 ns inside the die, and the ring's in the twelve rows
+above them (region ``centre``). The legalizer keeps every other cell out of a
+region, so each is sized to its cells (about 150 and 300). The free ends of
+rows 3 and 4 are the other passages, 416 um of cell rows wide at each end.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+The core is exactly as wide as the tile row, 4 x 669.6 + 3 x 19.68 =
+2,737.44 um, with the tiles in R0 flush with the core top. The side margins
+are ten sites (4.8 um) and the top and bottom margins one row (3.78 um), so
+the die is 2,747.04 um wide. The height is the stack below, from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - y at its top (um)
+   * - margin
+     - 3.78
+     - 3.78
+   * - row 1
+     - 118.78
+     - 122.56
+   * - halo and row grid
+     - 5.96
+     - 128.52
+   * - channel 1, 10 cell rows
+     - 37.80
+     - 166.32
+   * - halo
+     - 4.00
+     - 170.32
+   * - row 2
+     - 118.78
+     - 289.10
+   * - two halos, no cells
+     - 8.00
+     - 297.10
+   * - row 3
+     - 118.78
+     - 415.88
+   * - halo and row grid
+     - 7.48
+     - 423.36
+   * - channel 2, 10 cell rows
+     - 37.80
+     - 461.16
+   * - halo
+     - 4.00
+     - 465.16
+   * - row 4
+     - 118.78
+     - 583.94
+   * - halo and row grid
+     - 5.74
+     - 589.68
+   * - feeder band, 62 cell rows
+     - 234.36
+     - 824.04
+   * - tile row
+     - 563.22
+     - 1,387.26
+   * - margin
+     - 3.78
+     - 1,391.04
+
+Every cell row and the tile row lie on the 3.78 um grid from the core
+bottom. Rows 2 to 4 stand exactly a halo above the cell row or macro below
+them, so their origins are off that grid. The core is 366 rows (1,383.48 um)
+high, and the die is 2,747.04 x 1,391.04 um = 3.821 mm2, 16.7% under
+release 1.2's 4.587 mm2.
+
+Row utilization
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell rows outside the tiles and SRAMs
+     - size (um)
+     - area (mm2)
+   * - feeder band
+     - 2,737.44 x 234.36
+     - 0.642
+   * - channels
+     - 2 x 2,737.44 x 37.8
+     - 0.207
+   * - centre passage, outside the channels
+     - 320.16 x 510.30
+     - 0.163
+   * - free ends of rows 3 and 4, outside channel 2
+     - (416 + 416.32) x 257.04
+     - 0.214
+   * - total
+     -
+     - 1.226
+
+Release 1.2's top cells took about 0.73 mm2 after global routing, about
+59.5% of these rows. If the new layout needs more, every 3.78 um row added
+to the feeder band adds 0.0104 mm2 of rows and 0.0104 mm2 of die. Seven rows
+(56.2%) give 3.894 mm2, and eight (55.8%) give 3.904 mm2, over the goal. So
+below about 56% the goal is missed, and the shape study reads the
+utilization of the top's rows as well as congestion.
+
+Routing over the rows
+~~~~~~~~~~~~~~~~~~~~~
+
+Only TopMetal1 crosses a SRAM row. A bank blocks Metal1 to Metal4, and
+Metal5 runs along the rows. Over the SRAMs, Metal5 straps 2.6 um wide at a
+12.6 um pitch join the banks' Metal4 supply pins. The supply straps on
+TopMetal1 and TopMetal2 are 2.2 um wide at a 37.8 um pitch, and every bus
+from a channel to the logic above either climbs on TopMetal1 between them or
+runs along the channel to a passage. TopMetal1's signal tracks are laid at
+the layer's own pitch of 3.28 um (1.64 um width and spacing). The
+platform's default of 2.28 um puts the tracks so close that a wire on one
+blocks its neighbours.
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk`` enters at the south centre, and the designed trunk climbs the centre
+passage to its root in the feeder band. From there it runs to the two
+quarter points and on to four slice taps. The taps now stand under the
+tiles' centres, 344.64 um and 1,033.92 um either side of the die's centre
+line, because a slice's SRAMs lie in two rows and no longer in a column
+under its tile. Each tap's leaf tree serves its slice's flops and SRAM clock
+pins. The tile spine, the operation port's tap in the passage and the small
+``clk_ring`` tree are as in release 1.2. The limits are unchanged, an
+insertion delay of at most 5.1 ns and a skew of at most 0.7 ns over every
+flop and SRAM clock pin, with the aims of 3.5 ns and 0.3 ns.
+
+Timing that moves
+~~~~~~~~~~~~~~~~~
+
+Seven items of timing change with the compact outline. The table gives what
+this arrangement makes of each at the slow corner, and its budget. The shape
+study's run record (compact-shape) gives their timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - this arrangement
+     - budget
+   * - read register to the PE operand registers (edge 4 to 5)
+     - crosses a channel, a passage and the feeder band. Longest route about
+       1.6 mm (slice 1's bank at the west end of channel 1), outer slices
+       about 1 mm
+     - 2.85 ns from the read register's clock to the tile's feed pin (tile
+       input delay 3.00 ns). At about 0.7 ns a mm a 2 mm route fits with
+       clock-to-Q and the window mux, and 3 to 4 mm would fail by up to
+       0.9 ns
+   * - decoder to the slice address register and on to the far bank's
+       ADDR (edge 2)
+     - slices 0 and 3 have banks in both channels. Their coefficient banks,
+       at the west and east ends of channel 1, are about 1.3 mm from the
+       decoder
+     - a full cycle for each step, the second less the SRAM's address
+       setup, with the hold buffers of the last line
+   * - stream-in write data to every bank
+     - the first register stands at the west pins. The sample bus is
+       registered once in each slice, in the order 0 to 3, and both
+       channels reach the west core edge. The longest step, slice 1 to
+       slice 2 across the passage, is about 1.1 mm
+     - 2.6 ns outside the die at the pins, then a full cycle for each step
+   * - SRAM clock to DOUT into the read register
+     - 5.55 ns with the late derate. The read registers stand in the three
+       cell rows next to the pin edge, within about 20 um of their pins,
+       and the SRAM clock pins are balanced with them
+     - about 0.5 ns of the 6.31 ns left for setup and wire
+   * - ``ring_update`` into the ring's clock gate in ``shift``, and
+       ``op_data`` to ``op_ready``
+     - the port stands within 0.05 mm of its pins and the ring within
+       0.1 mm, against about 1 mm for the ring in release 1.2 (+0.343 ns,
+       run release-3)
+     - ring 16 ns outside in the 20 ns shift period, operation port 3.3 ns
+       outside in 6.51 ns
+   * - clock trunk and leaf trees
+     - about 0.7 mm from the pin up to the root, 1.03 mm from the root to
+       an outer tap, and up to about 1.4 mm from slice 1's tap to its
+       coefficient bank at the west end of row 1
+     - insertion at most 5.1 ns and skew at most 0.7 ns over every flop and
+       SRAM clock pin
+   * - hold on the SRAM inputs
+     - 640 data pins and 96 address pins, with their buffers in the
+       channels' middle rows next to the pins
+     - ``A_DIN`` holds 1.05 ns at the slow corner (up to 1.22 ns at large
+       slews) and 0.41 ns at the fast corner, ``A_ADDR`` about 0.85 ns at
+       the slow corner
+
+Decap
+~~~~~
+
+The compact top has much less free row area than release 1.2. About
+1.23 - 0.73 = 0.50 mm2 of its rows are left to decap, against about 1.24 mm2
+in release 1.2, whose top held 1,183 pF outside the tiles. The decap cells go
+in by the same rule as before. The figure comes from the routed build, and
+the integration notes give it with the charge that the chip must then bring.
+
+Arrangement B
+~~~~~~~~~~~~~
+
+The shape study also takes a second arrangement through placement and global
+routing. Arrangement B swaps the pairs and puts the outer slices in rows 1
+and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west half
+     - east half
+   * - 1
+     - ``u_slice0.u_coef``, ``u_slice0.u_bank1``
+     - ``u_slice3.u_bank1``, ``u_slice3.u_coef``
+   * - 2
+     - ``u_slice1.u_coef``, ``u_slice0.u_bank0``
+     - ``u_slice3.u_bank0``, ``u_slice2.u_coef``
+   * - 3
+     - ``u_slice1.u_bank1``
+     - ``u_slice2.u_bank1``
+   * - 4
+     - ``u_slice1.u_bank0``
+     - ``u_slice2.u_bank0``
+
+Under B, the read words of slices 0 and 3 start three rows below the feeder
+band, at the far side of the centre passage from their end tiles. We expect
+them to cross three rows on TopMetal1 or to run more than 2 mm. The
+arrangement in the tables above (arrangement A) is the one planned, and the
+shape study's run record (compact-shape) makes the choice.
+
 Releases
-~~~~~~~~
+--------
 
 Each release is named by its commit. It was cloned into an empty folder,
 rebuilt to GDS at both levels, signed off at both levels with the release
