@@ -27,10 +27,21 @@ foreach inst [$block getInsts] {
 set trunk_y [expr {([$core yMin] + (($band_low + $band_high) / 2 - [$core yMin]) / $row_height * $row_height)}]
 
 # slice taps, quarter points and root
+# Taps stand at the middle of each slice's memories, or under the tiles'
+# centres where PEA_TRUNK_TAPS is tiles.
 set tap_x {}
-foreach slice [lsort -integer [dict keys $slices]] {
-    set edges [dict get $slices $slice]
-    lappend tap_x [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2}]
+if {[info exists ::env(PEA_TRUNK_TAPS)] && $::env(PEA_TRUNK_TAPS) eq "tiles"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "pea_tile"} {
+            lappend tap_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+        }
+    }
+    set tap_x [lsort -integer $tap_x]
+} else {
+    foreach slice [lsort -integer [dict keys $slices]] {
+        set edges [dict get $slices $slice]
+        lappend tap_x [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2}]
+    }
 }
 if {[llength $tap_x] != 4} {
     utl::error FLW 940 "expected four slices of memories, found [llength $tap_x]"

@@ -148,10 +148,10 @@ proc clock_port {inst} {
     utl::error FLW 914 "no clock port found for [$inst getName]"
 }
 
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+set tiles [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pea_tile"} continue
-    set inst
-}]]
+    $inst getName
+}]] {$block findInst $name}]
 set tile_centres [lmap tile $tiles {
     set box [$tile getBBox]
     expr {([$box xMin] + [$box xMax]) / 2}
