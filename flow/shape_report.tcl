@@ -115,6 +115,7 @@ foreach name {Metal5 TopMetal1} {
 }
 
 # timing of the moved paths, slow corner, wires estimated from placement
+set ::clock_tree_built 1
 read_sdc $::env(PEA_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -89,7 +89,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(PEA_FLOW)/compact_global_route.tcl
-export PEA_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05
+export PEA_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0
 export PRE_DETAIL_ROUTE_TCL = $(PEA_FLOW)/decaps.tcl
 export PEA_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PEA_DECAP_BIN_UM = 20
