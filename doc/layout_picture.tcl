@@ -1,6 +1,7 @@
 # Draws the top level's layout for the README.
 # Usage: openroad -exit doc/layout_picture.tcl   (with DEF, OUT and LEFS set in the environment,
-# and AREA as "x0 y0 x1 y1" in microns for a part of it)
+# AREA as "x0 y0 x1 y1" in microns for a part of it, and RESOLUTION in
+# microns a pixel for the whole)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -22,5 +23,6 @@ if {[info exists ::env(AREA)]} {
     lappend options -area $::env(AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}
     save_image -resolution 0.25 {*}$options $::env(OUT)
 } else {
-    save_image -resolution 5.0 {*}$options $::env(OUT)
+    set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 5.0}]
+    save_image -resolution $resolution {*}$options $::env(OUT)
 }

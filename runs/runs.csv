@@ -51,3 +51,8 @@ eco1-layout-1,fcb43a5,pea_top_eco1,"ECO 1 on release 1.1's routed top; whole sig
 antenna-2,bd45dd9,pea_top_eco1,stricter antenna deck on the ECO'd GDS (eco1-layout-1 build),,,,,0,4586673,"no marker of any rule; worst net ratio 199.01 (the release's net), 0 over 200, limit 200 (220 may stand)"
 release-3,bd45dd9,pea_tile,whole sign-off --release (clean checkout),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); the tile as released in 1.1"
 release-3,bd45dd9,pea_top_eco1,whole sign-off --release (clean checkout),0.343,0.000,0.077,0,0,4586673,"SIGNOFF PASS with the release bars (32 passed); ECO: 203 cells added, 0 moved, 11 removed, 463 nets rerouted; own checks 7 of 7; hand-off checks pass; 61 min"
+compact-shape-a1,903b531,pea_top_compact,global route (arrangement A; release 1.2 layer budgets),0.377,0.000,0.157,8831,,3821243,"scripts of 903b531 without its channel blockages and layer budgets; rows 60.4%; channels filled by slice logic; TopMetal1 overflow 2395"
+compact-shape-b1,903b531,pea_top_compact,global route (arrangement B; release 1.2 layer budgets),0.430,0.000,0.152,5652,,3821243,"scripts of 903b531 without its channel blockages and layer budgets; rows 60.8%; TopMetal1 overflow 1866"
+compact-shape-a2,903b531,pea_top_compact,global route (arrangement A; soft channel blockages; lighter budgets),0.159,0.000,-0.035,1781,,3821243,"rows 60.3%; TopMetal1 overflow 1146"
+compact-shape-b2,903b531,pea_top_compact,global route (arrangement B; soft channel blockages; lighter budgets),0.151,0.000,-0.197,1905,,3821243,"rows 60.1%; TopMetal1 overflow 1173"
+compact-shape-a3,bb34eca,pea_top_compact,global route (arrangement A; TopMetal1 at no budget cut),0.159,0.000,0.040,305,,3821243,"rows 60.3%; no TopMetal1 overflow; chosen"
