@@ -405,10 +405,10 @@ CHECK_HANDOFF_LAYOUT_TABLES := $(foreach corner,slow typ fast,$(CHECK_HANDOFF_TA
 
 .PHONY: check-handoff check-handoff-files check-handoff-timing check-handoff-bad
 
-# From release 1.2 the hand-off is the top after ECO 1.
-CHECK_HANDOFF_TOP_RESULTS ?= $(CHECK_ROOT)/build/top/orfs/results/ihp-sg13g2/pea_top/eco1
-CHECK_HANDOFF_TOP_GDS ?= build/eco1/final.gds
-CHECK_HANDOFF_TOP_SIGNOFF ?= pea_top_eco1
+# From release 2.0 the hand-off is the compact top.
+CHECK_HANDOFF_TOP_RESULTS ?= $(CHECK_ROOT)/build/compact/orfs/results/ihp-sg13g2/pea_top/base
+CHECK_HANDOFF_TOP_GDS ?= build/compact/final.gds
+CHECK_HANDOFF_TOP_SIGNOFF ?= pea_top_compact
 
 check-handoff-files:
 	@mkdir -p $(CHECK_OUT)/handoff

@@ -246,10 +246,11 @@ top-cts: $(TOP_BUILD)/stamp/cts
 top-grt: $(TOP_BUILD)/stamp/grt
 top-route: $(TOP_BUILD)/stamp/final
 top-gds: $(TOP_BUILD)/stamp/gds
-flow-place: tile-place top-place
-synth: tile-synth top-synth
+flow-place: tile-place compact-place
+# the current release's levels: the tile and the compact top
+synth: tile-synth compact-synth
 place: flow-place
-route: tile-gds top-gds
+route: tile-gds compact-gds
 
 # placement timing, slow corner, func mode
 TIMING_REPORT = PEA_MODE=func $(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/report_timing.tcl
@@ -279,7 +280,7 @@ define route_check
 	@mkdir -p $(2)/reports
 	@status=0; for mode in func shift; do \
 		PEA_NAME=pea_$(1) PEA_MODE=$$mode PEA_LAYOUT=$$([ $$mode = func ] && echo 1 || echo 0) \
-		PEA_ODB=$(3) PEA_SPEF=$(4) PEA_SDC=$(PEA_ROOT)/flow/pea_$(1).sdc \
+		PEA_ODB=$(3) PEA_SPEF=$(4) PEA_SDC=$(PEA_ROOT)/flow/$(or $(ROUTE_CHECK_SDC_$(1)),pea_$(1).sdc) \
 		PEA_LIBS_slow="$(5)" PEA_LIBS_fast="$(6)" PEA_DRC_REPORT=$(2)/reports/$(7)_drc.rpt \
 		PEA_PENDING=$(PEA_ROOT)/signoff/pending PEA_FLOW=$(PEA_ROOT)/flow \
 		$(ROUTE_CHECK) > $(2)/reports/$(7)_$$mode.txt 2>&1 || status=1; \
@@ -361,11 +362,11 @@ top-equiv: $(TOP_BUILD)/stamp/synth
 # Scan is taken off both sides. scan_en is held at 0, scan_out leaves the
 # reference and a netlist copy, and that copy ties the tiles' scan inputs
 # low and has the gate copies merged back (scan_off.py).
-# $(call route_equiv,LEVEL,BUILD,RESULTS,REFERENCE OPTIONS,LIBERTY,CLOCKS,BLOCKS,EXTRA JOB LINES)
+# $(call route_equiv,LEVEL,BUILD,RESULTS,REFERENCE OPTIONS,LIBERTY,CLOCKS,BLOCKS,EXTRA JOB LINES[,RTL])
 define route_equiv
 	rm -rf $(2)/equiv_route && mkdir -p $(2)/equiv_route/in
 	cd $(PEA_ROOT) && $(SYNTH) ref --top pea_$(1) --lib $(STD_SLOW_LIB) $(4) --remove-port scan_out \
-		-o $(2)/equiv_route/in/reference.v $(RTL_FILES) > $(2)/equiv_route/reference.log 2>&1 \
+		-o $(2)/equiv_route/in/reference.v $(or $(9),$(RTL_FILES)) > $(2)/equiv_route/reference.log 2>&1 \
 		|| (tail -20 $(2)/equiv_route/reference.log; false)
 	python3 $(PEA_ROOT)/tools/scan_off.py $(3)/6_final.v $(2)/equiv_route/in/netlist.v pea_$(1) $(7)
 	cp -r $(2)/synth/stages $(2)/equiv_route/in/stages
@@ -391,17 +392,20 @@ top-route-equiv: $(TOP_BUILD)/stamp/final
 		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off")
 
 # The merge must refuse a copy of a clock gate whose enable differs from its
-# gate's.
-gate-merge-bad: $(TOP_BUILD)/stamp/final
-	@mkdir -p $(TOP_BUILD)/equiv_bad
-	sed -f $(PEA_ROOT)/tests/cases/checks/gate_copy_wrong_enable.sed $(TOP_RESULTS)/6_final.v \
-		> $(TOP_BUILD)/equiv_bad/netlist.v
-	if python3 $(PEA_ROOT)/tools/scan_off.py $(TOP_BUILD)/equiv_bad/netlist.v $(TOP_BUILD)/equiv_bad/merged.v \
-		pea_top pea_tile > $(TOP_BUILD)/equiv_bad/merge.log 2>&1; then \
+# gate's. $(call gate_merge_bad,BUILD,RESULTS)
+define gate_merge_bad
+	@mkdir -p $(1)/equiv_bad
+	sed -f $(PEA_ROOT)/tests/cases/checks/gate_copy_wrong_enable.sed $(2)/6_final.v > $(1)/equiv_bad/netlist.v
+	if python3 $(PEA_ROOT)/tools/scan_off.py $(1)/equiv_bad/netlist.v $(1)/equiv_bad/merged.v \
+		pea_top pea_tile > $(1)/equiv_bad/merge.log 2>&1; then \
 		echo "the gate merge took a copy with another enable"; exit 1; fi
-	grep -q 'takes GATE from' $(TOP_BUILD)/equiv_bad/merge.log \
-		|| { cat $(TOP_BUILD)/equiv_bad/merge.log; echo "the gate merge failed for another reason"; exit 1; }
+	grep -q 'takes GATE from' $(1)/equiv_bad/merge.log \
+		|| { cat $(1)/equiv_bad/merge.log; echo "the gate merge failed for another reason"; exit 1; }
 	@echo "the gate merge refuses a copy with another enable, as it must"
+endef
+
+gate-merge-bad: $(TOP_BUILD)/stamp/final
+	$(call gate_merge_bad,$(TOP_BUILD),$(TOP_RESULTS))
 
 route-equiv: tile-route-equiv top-route-equiv gate-merge-bad
 
@@ -433,10 +437,11 @@ check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
 
 # hand-off views under build/handoff
 # Files that only the checks read go to build/top/handoff_work.
-# From release 1.2 the hand-off is the top after ECO 1.
+# From release 2.0 the hand-off is the compact top.
 HANDOFF := $(PEA_ROOT)/build/handoff
 HANDOFF_WORK := $(TOP_BUILD)/handoff_work
-HANDOFF_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/pea_top/eco1
+HANDOFF_LAYOUT := $(PEA_ROOT)/build/compact
+HANDOFF_RESULTS := $(HANDOFF_LAYOUT)/orfs/results/ihp-sg13g2/pea_top/base
 HANDOFF_ENV = PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \
 	PEA_TILE_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_FLOW=$(PEA_ROOT)/flow \
 	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
@@ -444,7 +449,7 @@ HANDOFF_ENV = PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pe
 .PHONY: handoff
 handoff: $(TOP_BUILD)/stamp/handoff
 
-$(TOP_BUILD)/key/handoff: $(ECO_BUILD)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
+$(TOP_BUILD)/key/handoff: $(HANDOFF_LAYOUT)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
 	$(call update_key,$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds \
 		$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/pea_tile_slow.lib \
 		$(TILE_VIEWS)/pea_tile_typ.lib $(TILE_VIEWS)/pea_tile_fast.lib $(TILE_VIEWS)/pea_tile.lef \

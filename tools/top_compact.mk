@@ -92,3 +92,30 @@ compact-shape-report: $(COMPACT_BUILD)/stamp/grt
 	  sed -n '/Final congestion report/,/Total wirelength/p' $(COMPACT_LOGS)/5_1_grt.log; \
 	  grep -h 'GRT-1288\|GRT-0752' $(COMPACT_LOGS)/5_1_grt.log || true; } | tee $(COMPACT_BUILD)/reports/shape.txt
 	! grep -q '^FAIL' $(COMPACT_BUILD)/reports/shape.txt
+
+# route check, routed equivalence and the gate merge's bad input
+ROUTE_CHECK_SDC_top_compact := pea_top.sdc
+
+.PHONY: check-route-compact compact-route-equiv compact-gate-merge-bad compact-own-checks
+check-route-compact: $(COMPACT_BUILD)/stamp/final
+	$(call route_check,top_compact,$(COMPACT_BUILD),$(COMPACT_RESULTS)/6_final.odb,$(COMPACT_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB) $(TOP_SLOW_LIBS),$(STD_FAST_LIB) $(TOP_FAST_LIBS),check_route)
+
+# The reference is the patched RTL, synthesized as the netlist was.
+compact-route-equiv: $(COMPACT_BUILD)/stamp/final
+	$(call route_equiv,top,$(COMPACT_BUILD),$(COMPACT_RESULTS),--blackbox pea_tile \
+		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
+		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
+		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off",$(abspath $(ECO_RTL)))
+
+compact-gate-merge-bad: $(COMPACT_BUILD)/stamp/final
+	$(call gate_merge_bad,$(COMPACT_BUILD),$(COMPACT_RESULTS))
+
+# own checks on the compact top, with the patched RTL and testbench
+COMPACT_CHECK_SETTINGS = CHECK_TOP_RESULTS=$(COMPACT_RESULTS) CHECKS=$(PEA_ROOT)/build/checks_compact \
+	CHECK_RTL="$(abspath $(ECO_RTL))" \
+	CHECK_TB_FILES="$(abspath $(ECO_SRC)/tb/pea_tb_ring_stage.sv $(ECO_SRC)/tb/pea_tb.sv)" \
+	CHECK_X_DEFINES=+define+PEA_X_CAPTURE
+
+compact-own-checks: $(COMPACT_BUILD)/stamp/gds
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_SETTINGS)
