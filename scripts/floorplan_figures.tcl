@@ -52,6 +52,27 @@ if {$role eq "top"} {
             [expr {[lindex $east 2] == [lindex $west 2] ? "" : ", tiles not in one row"}]]
     }
     puts "[expr {$failures ? "FAIL" : "PASS"}]  channels between tiles ($source)"
+
+    # The top's rows have no limit of their own; the outline is sign-off's
+    # goal.
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rows [expr {$rows + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNATIE}
+            || [regexp {_(fill|decap)_} [$master getName]]} continue
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    if {$rows <= 0} {
+        puts "FAIL  top rows: $source holds no rows"
+        exit 1
+    }
+    puts [format "INFO  top row utilization (%s): %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
+        $source $area $rows [expr {100 * $area / $rows}]]
     exit [expr {$failures ? 1 : 0}]
 }
 

@@ -1,0 +1,143 @@
+# pea_top on the compact outline (release 2.0): release 1.2's function and
+# tile, the SRAMs in four rows along the south. Limits as pea_top's, with the
+# outline goal.
+include = "signoff/pea_top_compact.limits.toml"
+design = "designs/pea_top_compact.json"
+patience = 4
+
+[files]
+synth = "build/compact/synth/pea_top.v"
+def = "build/compact/final.def"
+gds = "build/compact/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pea_top.sdc"]
+vars = { PEA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pea_top.sdc"]
+vars = { PEA_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# pea_tile as released in release 1.1, its views unchanged
+[[macro]]
+name = "pea_tile"
+lef = "build/tile/views/pea_tile.lef"
+gds = "build/tile/views/pea_tile.gds"
+lib = { slow = "build/tile/views/pea_tile_slow.lib", typical = "build/tile/views/pea_tile_typ.lib", fast = "build/tile/views/pea_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
+# Port budgets as in release 1.1's configuration of pea_top.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+[[timing.port]]
+name = "scan_*[8]"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.604]
+output_ns = [0.0, 2.604]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Over 10,000 cells the kit's extra rules are what a release leaves out; on
+# one core they take over an hour for the tile alone.
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]"]
+reason = "bits 28:16 of the operation word are ignored by every opcode (interface document, operation port)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.request"]
+reason = "the four-phase handshake of the configuration transfer, each side through pea_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.capture_request", "u_ring.capture_taken"]
+reason = "the four-phase handshake of the capture, each side through pea_sync; the clk side has no rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted without a clock and released through pea_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "rst_ring_n is asserted without a clock and released through pea_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.config_word"]
+reason = "the shadow word holds still from the request until the acknowledge, and config_word loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.readback"]
+to = ["u_ring.shift_reg"]
+reason = "the read-back register loads when the capture request is first seen and holds until the next capture; the shift register loads it only once the synchronized acknowledge is seen"
