@@ -12,25 +12,27 @@ all: help
 help:
 	@echo "make cases          regenerate the test vectors in tests/cases"
 	@echo "make bench          all testbench runs on the RTL"
-	@echo "make synth          synthesis of both levels"
+	@echo "make synth          synthesis of the tile and the compact top"
 	@echo "make place          both levels through global placement"
 	@echo "make route          both levels through detailed routing and GDS"
-	@echo "make own-checks     the project's checks beside sign-off"
+	@echo "make compact-own-checks  the project's checks beside sign-off, on the compact top"
 	@echo "make handoff        views for chip integration in build/handoff"
-	@echo "make signoff        everything from a clean checkout with ECO 1, then sign-off"
-	@echo "make eco-gds        ECO 1 on the routed top, to build/eco1/final.gds"
+	@echo "make signoff        release 2.0 from a clean checkout, then sign-off"
+	@echo "make signoff-release-1.2  release 1.2 (release 1.1's top with ECO 1), then sign-off"
 	@echo "make ci             what CI runs"
 
 # CI steps
 # Every step runs, and the last line counts them.
+# They cover the current release's levels, pea_tile and pea_top_compact.
 CI_STEPS := \
-  ci-function-tile ci-function-top ci-function-eco \
+  ci-function-tile ci-function-compact \
   synth place route \
-  check-floorplan check-route \
-  ci-early-tile ci-early-top \
-  route-equiv
+  ci-floorplan ci-route-check \
+  ci-early-tile ci-early-compact \
+  ci-route-equiv
 
-.PHONY: ci ci-function-tile ci-function-top ci-function-eco ci-early-tile ci-early-top
+.PHONY: ci ci-function-tile ci-function-top ci-function-eco ci-function-compact ci-early-tile ci-early-top \
+	ci-early-compact ci-floorplan ci-route-check ci-route-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -52,14 +54,33 @@ ci-function-top:
 ci-function-eco: eco-sources
 	signoff run signoff/pea_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_eco_function
 
+ci-function-compact: eco-sources
+	signoff run signoff/pea_top_compact.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(BUILD)/signoff/ci_compact_function
+
+ci-floorplan: check-floorplan-tile check-floorplan-release-2.0
+
+ci-route-check: check-route-bad check-route-tile check-route-compact
+
+ci-route-equiv: tile-route-equiv compact-route-equiv compact-gate-merge-bad
+
 # full rebuild, then sign-off at each level, tile first
 # SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
 
+# Release 2.0 is release 1.1's tile and the compact top, signed off with
+# the own checks on the compact top.
+.PHONY: signoff-release-1.1 signoff-release-1.2
+signoff: route
+	@status=0; \
+	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pea_top_compact.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	exit $$status
+
 # Release 1.2 is release 1.1's tile and routed top with ECO 1 applied: the
 # tile and the ECO'd top are signed off, with the ECO's own checks.
-.PHONY: signoff-release-1.1
-signoff: route eco-gds
+signoff-release-1.2: tile-gds top-gds eco-gds
 	@status=0; \
 	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pea_top_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -67,7 +88,7 @@ signoff: route eco-gds
 	exit $$status
 
 # release 1.1's top as it was signed off, before the ECO
-signoff-release-1.1: route
+signoff-release-1.1: tile-gds top-gds
 	@status=0; \
 	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pea_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -79,6 +100,9 @@ ci-early-tile: tile-place
 
 ci-early-top: top-place
 	signoff run signoff/pea_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/ci_top_early
+
+ci-early-compact: compact-place
+	signoff run signoff/pea_top_compact.toml --early $(BUILD)/compact/placed.def --out $(BUILD)/signoff/ci_compact_early
 
 # ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
 # release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
@@ -97,8 +121,8 @@ include $(sort $(wildcard tools/*.mk))
 # about 35 minutes on one core.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_OUT := $(BUILD)/antenna
-# From release 1.2 the top is the one after ECO 1.
-ANTENNA_TOP := $(ECO_BUILD)/final
+# From release 2.0 the top is the compact one.
+ANTENNA_TOP := $(BUILD)/compact/final
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 .PHONY: antenna-strict antenna-strict-bad
@@ -154,3 +178,32 @@ $(ECO_SRC)/stamp: $(ECO_BUILD)/key/sources
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py $(ECO_SRC)/tests/cases
 	for case in tests/cases/*.hex; do cmp $$case $(ECO_SRC)/$$case || exit 1; done
 	@touch $@
+
+# floorplan and scan targets of the compact top (release 2.0)
+COMPACT_BAD_DEF = $(COMPACT_BUILD)/reports/compact_rows_swapped.def
+
+.PHONY: check-floorplan-compact check-floorplan-compact-bad check-floorplan-release-2.0
+
+check-floorplan-compact: $(COMPACT_BUILD)/placed.def
+	@mkdir -p $(COMPACT_BUILD)/reports
+	PEA_LEVEL=compact PEA_DEF=$< PEA_CONFIG=$(PEA_ROOT)/flow/compact/config.mk PEA_LEFS="$(TOP_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(COMPACT_BUILD)/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(COMPACT_BUILD)/reports/check_floorplan.txt; exit $$status
+
+# The checker must reject the placed compact top with its lowest R0 row of
+# SRAMs turned to MX and op_valid moved to the west edge, and it must name
+# both faults.
+check-floorplan-compact-bad: $(COMPACT_BUILD)/placed.def
+	@mkdir -p $(COMPACT_BUILD)/reports
+	PEA_LEFS="$(TOP_LEFS)" PEA_DEF=$< PEA_BAD_DEF=$(COMPACT_BAD_DEF) openroad -no_init -no_splash -exit \
+		$(PEA_ROOT)/tests/cases/flow/compact_rows_swapped.tcl > $(COMPACT_BUILD)/reports/compact_rows_swapped.log 2>&1 \
+		|| { tail -20 $(COMPACT_BUILD)/reports/compact_rows_swapped.log; exit 1; }
+	if PEA_LEVEL=compact PEA_DEF=$(COMPACT_BAD_DEF) PEA_CONFIG=$(PEA_ROOT)/flow/compact/config.mk PEA_LEFS="$(TOP_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(COMPACT_BUILD)/reports/check_floorplan_bad.txt 2>&1; then \
+		echo "the floorplan check passed a compact top with a turned SRAM row"; exit 1; fi
+	grep -E '^FAIL +SRAM row orientations ' $(COMPACT_BUILD)/reports/check_floorplan_bad.txt \
+		&& grep -E '^FAIL +pin sides: .*op_valid \(west ' $(COMPACT_BUILD)/reports/check_floorplan_bad.txt \
+		|| { grep '^FAIL' $(COMPACT_BUILD)/reports/check_floorplan_bad.txt; \
+			echo "the floorplan check failed the bad compact top for another reason"; exit 1; }
+
+check-floorplan-release-2.0: check-floorplan-bad check-floorplan-compact-bad check-floorplan-compact
