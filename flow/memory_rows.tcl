@@ -55,6 +55,7 @@ proc memory_row_places {x0 y0 width} {
     set west_edge $x0
     set east_edge [expr {$x0 + $width}]
     foreach row $rows {
+        if {"end" in [concat {*}$row]} continue
         set x $x0
         foreach stem [lindex $row 0] {
             lassign [memory_size $stem] w h
@@ -81,22 +82,44 @@ proc memory_row_places {x0 y0 width} {
     set channels {}
     set y $y0
     foreach row $rows orient $orients next [lrange $orients 1 end] {
+        # A half that starts with "end" stands at its end of the row.
         set height 0
-        set stems [lindex $row 0]
-        set x $west_edge
-        foreach stem [lreverse $stems] {
-            lassign [memory_size $stem] w h
-            set x [memory_down [expr {$x - $w}] $site]
-            dict set places $stem.u_macro [list $x $y $orient]
-            set x [expr {$x - $gap}]
-            set height [expr {max($height, $h)}]
+        lassign $row west east
+        if {[lindex $west 0] eq "end"} {
+            set x $x0
+            foreach stem [lrange $west 1 end] {
+                lassign [memory_size $stem] w h
+                dict set places $stem.u_macro [list $x $y $orient]
+                set x [memory_up [expr {$x + $w + $gap}] $site]
+                set height [expr {max($height, $h)}]
+            }
+        } else {
+            set x $west_edge
+            foreach stem [lreverse $west] {
+                lassign [memory_size $stem] w h
+                set x [memory_down [expr {$x - $w}] $site]
+                dict set places $stem.u_macro [list $x $y $orient]
+                set x [expr {$x - $gap}]
+                set height [expr {max($height, $h)}]
+            }
         }
-        set x $east_edge
-        foreach stem [lindex $row 1] {
-            lassign [memory_size $stem] w h
-            dict set places $stem.u_macro [list $x $y $orient]
-            set x [memory_up [expr {$x + $w + $gap}] $site]
-            set height [expr {max($height, $h)}]
+        if {[lindex $east 0] eq "end"} {
+            set x [expr {$x0 + $width}]
+            foreach stem [lreverse [lrange $east 1 end]] {
+                lassign [memory_size $stem] w h
+                set x [memory_down [expr {$x - $w}] $site]
+                dict set places $stem.u_macro [list $x $y $orient]
+                set x [expr {$x - $gap}]
+                set height [expr {max($height, $h)}]
+            }
+        } else {
+            set x $east_edge
+            foreach stem $east {
+                lassign [memory_size $stem] w h
+                dict set places $stem.u_macro [list $x $y $orient]
+                set x [memory_up [expr {$x + $w + $gap}] $site]
+                set height [expr {max($height, $h)}]
+            }
         }
         set top [expr {$y + $height}]
         set first [expr {$y0 + [memory_up [expr {$top + $halo - $y0}] $pitch]}]

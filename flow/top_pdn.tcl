@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 9.45
+# The compact top halves its TopMetal1 straps (PEA_STRAP_PITCH), since that
+# layer alone crosses its SRAM rows.
+set strap_pitch [expr {[info exists ::env(PEA_STRAP_PITCH)] ? $::env(PEA_STRAP_PITCH) : 37.80}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch $strap_pitch -offset 9.45
 add_pdn_stripe -grid top -layer TopMetal2 -width 2.20 -pitch 37.80 -offset 9.45
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -62,6 +62,10 @@ export IO_CONSTRAINTS = $(PEA_FLOW)/compact_pins.tcl
 export MAKE_TRACKS = $(PEA_FLOW)/compact_tracks.tcl
 export FASTROUTE_TCL = $(PEA_FLOW)/top_route.tcl
 export PDN_TCL = $(PEA_FLOW)/top_pdn.tcl
+# TopMetal1 straps of each supply 75.6 um apart, since TopMetal1 alone
+# crosses the SRAM rows and the 37.8 um of release 1.2 left the router
+# detouring read words there. The static drop stays far under its 1.5%.
+export PEA_STRAP_PITCH = 75.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # TopMetal1 signal tracks at the layer's own pitch: 1.64 um width and
