@@ -9,8 +9,11 @@ COMPACT_BUILD ?= $(PEA_ROOT)/build/compact$(if $(COMPACT_SHAPE),_$(COMPACT_SHAPE
 COMPACT_SYNTH := $(PEA_ROOT)/build/compact/synth
 COMPACT_RESULTS := $(COMPACT_BUILD)/orfs/results/ihp-sg13g2/pea_top/base
 COMPACT_LOGS := $(COMPACT_BUILD)/orfs/logs/ihp-sg13g2/pea_top/base
+# Leaf clusters are held to 100 um, since the tree builder strung leaves of
+# up to 380 um along the SRAM channels and broke the clock slew limit.
+COMPACT_CTS_OPTIONS := $(TOP_CTS_OPTIONS) -sink_clustering_max_diameter 100
 COMPACT_ORFS = $(ORFS) DESIGN_CONFIG=$(COMPACT_CONFIG_FILE) WORK_HOME=$(COMPACT_BUILD)/orfs \
-	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_CTS_OPTIONS="$(COMPACT_CTS_OPTIONS)" \
 	PEA_TRUNK_LAYER_TCL=$(PEA_ROOT)/tools/trunk_layer.tcl \
 	PEA_ROUTER_SETTINGS_TCL=$(PEA_ROOT)/tools/top_settings.tcl \
 	PEA_ECO_TREE_TCL=$(PEA_ROOT)/tools/eco_clock_tree.tcl PEA_ECO_MAX_SKEW=0.20 \
@@ -44,7 +47,7 @@ COMPACT_FLOORPLAN_HOOKS := $(addprefix $(PEA_ROOT)/flow/,compact_outline.tcl mem
 	compact_floorplan.tcl compact_macros.tcl compact_pins.tcl floorplan_cells.tcl scan_swap.tcl compact_tracks.tcl \
 	top_route.tcl top_pdn.tcl memory_grid.tcl) $(PEA_ROOT)/tools/top_settings.tcl
 COMPACT_PLACE_HOOKS := $(TOP_PLACE_HOOKS)
-COMPACT_CTS_HOOKS := $(TOP_CTS_HOOKS)
+COMPACT_CTS_HOOKS := $(TOP_CTS_HOOKS) $(PEA_ROOT)/tools/top_compact.mk
 COMPACT_ROUTE_HOOKS := $(TOP_ROUTE_HOOKS) $(PEA_ROOT)/flow/compact_global_route.tcl
 COMPACT_ECO_DESIGN := $(TOP_ECO_DESIGN)
 COMPACT_ECO_HOOKS := $(TOP_ECO_HOOKS)
