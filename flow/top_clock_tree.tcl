@@ -137,6 +137,13 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 953 "$clones copies of clock gates whose registers spread over $::env(PEA_GATE_SPAN) um"
 
+# Under the tiles' taps the gates are legalized before they are given a
+# tap, since on the compact top the legalizer later moved copies up to
+# 540 um along the SRAM channels, onto another slice's tap.
+if {[info exists ::env(PEA_TRUNK_TAPS)] && $::env(PEA_TRUNK_TAPS) eq "tiles"} {
+    detailed_placement
+}
+
 # clk sinks before the trunk
 set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]

@@ -42,9 +42,9 @@ export PEA_MEMORY_ROWS = \
 	u_slice0.u_bank1 | u_slice3.u_bank1 ; \
 	u_slice0.u_bank0 | u_slice3.u_bank0
 export PEA_MEMORY_ORIENTS = MX R0 MX R0
-export PEA_MEMORY_CHANNEL_ROWS = 10
+export PEA_MEMORY_CHANNEL_ROWS = 13
 # cell rows between the SRAM rows and the tiles
-export PEA_FEEDER_ROWS = 62
+export PEA_FEEDER_ROWS = 58
 export PEA_CHANNEL = 19.68
 # The centre passage runs through all four rows for the south pins, the
 # operation port and the ring; the longest rows leave it 320.48 um wide.
