@@ -123,8 +123,8 @@ $$(eval $$(call layout_stage,$(1),fill,route,do-5_3_fillcell,5_3_fillcell,\
 
 # The ECO stage runs flow/eco.tcl on the filled database where the level's
 # settings ask for it (PEA_ECO = 1), and else passes the database on. A
-# level that names LEVEL_ECO_DESIGN runs that script after it, and a second
-# time where LEVEL_ECO_DESIGN_AGAIN is set.
+# level that names LEVEL_ECO_DESIGN runs that script after it, a second
+# time where LEVEL_ECO_DESIGN_AGAIN is set, and LEVEL_ECO_FINAL last.
 $$($(1)_BUILD)/key/eco: $$($(1)_BUILD)/stamp/fill FORCE
 	$$(call update_key,$$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_CONFIG) $$($(1)_ECO_HOOKS))
 
@@ -139,6 +139,8 @@ $$($(1)_BUILD)/stamp/eco: $$($(1)_BUILD)/key/eco
 		> /dev/null || { tail -30 $$($(1)_LOGS)/5_5_eco_design.log; exit 1; })
 	$$(if $$($(1)_ECO_DESIGN_AGAIN),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_DESIGN) RUN_LOG_NAME_STEM=5_6_eco_design \
 		> /dev/null || { tail -30 $$($(1)_LOGS)/5_6_eco_design.log; exit 1; })
+	$$(if $$($(1)_ECO_FINAL),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_FINAL) RUN_LOG_NAME_STEM=5_7_eco_final \
+		> /dev/null || { tail -30 $$($(1)_LOGS)/5_7_eco_final.log; exit 1; })
 	$$(call save_def,$$($(1)_BUILD),$$($(1)_RESULTS),5_route)
 	@touch $$@
 

@@ -54,7 +54,8 @@ COMPACT_ECO_DESIGN := $(TOP_ECO_DESIGN)
 # over the SRAM rows (10 slew misses up to 1.66 ns, the worst on a 952 um
 # route for 180 um across row 4).
 COMPACT_ECO_DESIGN_AGAIN := 1
-COMPACT_ECO_HOOKS := $(TOP_ECO_HOOKS) $(PEA_ROOT)/tools/top_compact.mk
+COMPACT_ECO_FINAL := $(PEA_ROOT)/flow/reroute_opens.tcl
+COMPACT_ECO_HOOKS := $(TOP_ECO_HOOKS) $(PEA_ROOT)/tools/top_compact.mk $(COMPACT_ECO_FINAL)
 
 $(COMPACT_BUILD)/stamp/tile_views: $(TILE_BUILD)/stamp/views
 	@mkdir -p $(@D)
