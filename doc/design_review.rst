@@ -385,9 +385,9 @@ The plan's section on the compact outline of release 2.0 was reviewed from
 the requirements and the plan, against the kit's SRAM views, the
 specification's budgets and release 1.2's build. The specification's
 Compact outline section carries the fixes, and the outline goal of 3.9 mm2
-in the level's limits follows the corrected estimate of CR-1. None of the
-runs below has been made yet. The shape study is run compact-shape, the
-layout runs are compact-route-1 and on, and the release run is release-4.
+in the level's limits follows the corrected estimate of CR-1. The shape
+study is run compact-shape, the layout runs are compact-route-1 and on, and
+the release run is release-4.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +406,11 @@ layout runs are compact-route-1 and on, and the release run is release-4.
        0.55 mm high, and a 3.8 mm2 die would need the top's 0.73 mm2 of
        cells at more than 62% of its rows, with no passage reserved.
      - serious
-     - Four rows facing in pairs across channels of ten cell rows, sized
-       from their cells, and the core no wider than the tile row. The goal
-       is 3.9 mm2, which allows 57 to 62% of the top's rows. The
-       specification derives 3.821 mm2 at about 59.5%.
+     - Four rows facing in pairs across channels sized from their cells,
+       and the core no wider than the tile row. The goal is 3.9 mm2, which
+       allows 57 to 62% of the top's rows. The specification derived
+       3.821 mm2 with ten-row channels at about 59.5%; the routed builds
+       needed thirteen rows, for 3.842 mm2 at 60.0%.
      - run compact-shape (die area, utilization of the top's rows), then
        sign-off's ``die_area_um2`` goal in the compact-route runs and
        release-4

@@ -1041,10 +1041,16 @@ passage, 0.5 mm up and 0.3 mm to tile 1's feed pins, so we expect 1.5 to
 Channels and passages
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each channel holds ten cell rows (37.8 um), sized from the cells that must
-stand there. Against each of its two banks are three rows of read registers,
-and the four rows in the middle take the sample bus stages, the address
-drivers and the hold buffers on DIN and ADDR. A sample bank's 64 read
+Each channel holds thirteen cell rows (49.14 um), sized from the cells that
+must stand there. Against each of its two banks are three rows of read
+registers, and the seven rows in the middle take the sample bus stages, the
+address drivers and the hold buffers on DIN and ADDR. The plan before any
+layout run gave the middle four rows; the first routed builds filled them
+with hold buffers, so that the legalizer moved a clock gate copy 540 um
+away (runs compact-route-1 to -4), and three rows were added to each
+channel and four taken from the feeder band. The channels' free rows are
+soft placement blockages, so that the slices' window logic stays in the
+feeder band while the repairs' buffers may still stand there. A sample bank's 64 read
 registers are scan flops of about 16.8 um, 1,075 um of row for a 784.48 um
 bank, so they need two rows, and the third leaves room for their clock gates
 and buffers. The flow fixes each read register in one of the three rows
@@ -1052,7 +1058,7 @@ next to its bank's pin edge. Both sample banks and the coefficient bank of a
 slice take DIN from the same sample bus stage (``u_sliceN.bus_out_data``),
 and the bit masks are tied, so hold buffers go on 640 data pins (8 x 64 +
 4 x 32) and 96 address pins. With the halos and the row grid, channel 1 is
-47.76 um between macro edges and channel 2 is 49.28 um.
+59.10 um between macro edges and channel 2 is 60.62 um.
 
 The centre passage runs through all four rows. The south pins (``clk``,
 ``rst_n``, ``clk_ring``, ``rst_ring_n``, the operation port, the ring and
@@ -1087,50 +1093,50 @@ the die is 2,747.04 um wide. The height is the stack below, from the south.
    * - halo and row grid
      - 5.96
      - 128.52
-   * - channel 1, 10 cell rows
-     - 37.80
-     - 166.32
+   * - channel 1, 13 cell rows
+     - 49.14
+     - 177.66
    * - halo
      - 4.00
-     - 170.32
+     - 181.66
    * - row 2
      - 118.78
-     - 289.10
+     - 300.44
    * - two halos, no cells
      - 8.00
-     - 297.10
+     - 308.44
    * - row 3
      - 118.78
-     - 415.88
+     - 427.22
    * - halo and row grid
      - 7.48
-     - 423.36
-   * - channel 2, 10 cell rows
-     - 37.80
-     - 461.16
+     - 434.70
+   * - channel 2, 13 cell rows
+     - 49.14
+     - 483.84
    * - halo
      - 4.00
-     - 465.16
+     - 487.84
    * - row 4
      - 118.78
-     - 583.94
+     - 606.62
    * - halo and row grid
      - 5.74
-     - 589.68
-   * - feeder band, 62 cell rows
-     - 234.36
-     - 824.04
+     - 612.36
+   * - feeder band, 58 cell rows
+     - 219.24
+     - 831.60
    * - tile row
      - 563.22
-     - 1,387.26
+     - 1,394.82
    * - margin
      - 3.78
-     - 1,391.04
+     - 1,398.60
 
 Every cell row and the tile row lie on the 3.78 um grid from the core
 bottom. Rows 2 to 4 stand exactly a halo above the cell row or macro below
-them, so their origins are off that grid. The core is 366 rows (1,383.48 um)
-high, and the die is 2,747.04 x 1,391.04 um = 3.821 mm2, 16.7% under
+them, so their origins are off that grid. The core is 368 rows (1,391.04 um)
+high, and the die is 2,747.04 x 1,398.60 um = 3.842 mm2, 16.2% under
 release 1.2's 4.587 mm2.
 
 Row utilization
@@ -1143,27 +1149,29 @@ Row utilization
      - size (um)
      - area (mm2)
    * - feeder band
-     - 2,737.44 x 234.36
-     - 0.642
+     - 2,737.44 x 219.24
+     - 0.600
    * - channels
-     - 2 x 2,737.44 x 37.8
-     - 0.207
+     - 2 x 2,737.44 x 49.14
+     - 0.269
    * - centre passage, outside the channels
      - 320.16 x 510.30
      - 0.163
    * - free ends of rows 3 and 4, outside channel 2
-     - (416 + 416.32) x 257.04
-     - 0.214
+     - (416 + 416.32) x 258.78
+     - 0.215
    * - total
      -
-     - 1.226
+     - 1.247
 
 Release 1.2's top cells took about 0.73 mm2 after global routing, about
-59.5% of these rows. If the new layout needs more, every 3.78 um row added
-to the feeder band adds 0.0104 mm2 of rows and 0.0104 mm2 of die. Seven rows
-(56.2%) give 3.894 mm2, and eight (55.8%) give 3.904 mm2, over the goal. So
-below about 56% the goal is missed, and the shape study reads the
-utilization of the top's rows as well as congestion.
+58.5% of these rows. Every 3.78 um row added to the feeder band adds
+0.0104 mm2 of rows and 0.0104 mm2 of die, and five more rows (3.894 mm2,
+56.2%) are the most the goal allows. So below about 56% the goal is missed,
+and the shape study reads the utilization of the top's rows as well as
+congestion. The rows that the flow leaves after cutting them round the
+halos come to 1.225 mm2, and the routed top's cells (fill and decap left
+out) fill 60.0% of them (run compact-route-4).
 
 Routing over the rows
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1171,9 +1179,13 @@ Routing over the rows
 Only TopMetal1 crosses a SRAM row. A bank blocks Metal1 to Metal4, and
 Metal5 runs along the rows. Over the SRAMs, Metal5 straps 2.6 um wide at a
 12.6 um pitch join the banks' Metal4 supply pins. The supply straps on
-TopMetal1 and TopMetal2 are 2.2 um wide at a 37.8 um pitch, and every bus
-from a channel to the logic above either climbs on TopMetal1 between them or
-runs along the channel to a passage. TopMetal1's signal tracks are laid at
+TopMetal1 are 2.2 um wide, each supply every 75.6 um (37.8 um apart), half
+as many as release 1.2's, and those on TopMetal2 stay at 37.8 um a supply.
+Every bus from a channel to the logic above either climbs on TopMetal1
+between the straps or runs along the channel to a passage. With release
+1.2's straps a signal track was lost beside each strap every 18.9 um, and
+the router detoured read words by up to 1.3 mm over the rows (run
+compact-route-1). TopMetal1's signal tracks are laid at
 the layer's own pitch of 3.28 um (1.64 um width and spacing). The
 platform's default of 2.28 um puts the tracks so close that a wire on one
 blocks its neighbours.

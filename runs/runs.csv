@@ -56,3 +56,7 @@ compact-shape-b1,903b531,pea_top_compact,global route (arrangement B; release 1.
 compact-shape-a2,903b531,pea_top_compact,global route (arrangement A; soft channel blockages; lighter budgets),0.159,0.000,-0.035,1781,,3821243,"rows 60.3%; TopMetal1 overflow 1146"
 compact-shape-b2,903b531,pea_top_compact,global route (arrangement B; soft channel blockages; lighter budgets),0.151,0.000,-0.197,1905,,3821243,"rows 60.1%; TopMetal1 overflow 1173"
 compact-shape-a3,bb34eca,pea_top_compact,global route (arrangement A; TopMetal1 at no budget cut),0.159,0.000,0.040,305,,3821243,"rows 60.3%; no TopMetal1 overflow; chosen"
+compact-route-1,bb34eca,pea_top_compact,whole sign-off (arrangement A),-0.340,,0.056,,0,3821243,"SIGNOFF FAIL: slack, electrical (36 slew), clocks (typical slew), record; TopMetal1 detours; flow 30 min"
+compact-route-2,b5e5698,pea_top_compact,whole sign-off (TopMetal1 straps halved; leaf clusters 100 um),,,,,0,3821243,"SIGNOFF FAIL: electrical (10 slew); own clock skew 1.199 ns; flow 7 min"
+compact-route-4,f320923,pea_top_compact,whole sign-off (13-row channels; second design ECO round),,,0.100,,,3842014,"SIGNOFF FAIL: parasitics (one open net); slack and electrical pass; own clock skew 0.503 ns"
+compact-route-5,748eac7,pea_top_compact,whole sign-off --record (open nets routed again),0.279,0.000,0.100,0,0,3842014,"SIGNOFF PASS (30 passed); own checks 7 of 7; flow 7.5 min"

@@ -30,6 +30,22 @@ pea_top,setup_slack_ns,0.319931
 pea_top,synth_cells,16369
 pea_top,timed_endpoints,38174
 pea_top,wire_length_um,3.13107e+06
+pea_top_compact,bench_cycles_per_output,5
+pea_top_compact,bench_power_from_ns,10370
+pea_top_compact,bench_power_to_ns,57308
+pea_top_compact,cell_area_um2,734863
+pea_top_compact,core_area_um2,2.24541e+06
+pea_top_compact,die_area_um2,3.84201e+06
+pea_top_compact,excepted_endpoints,392
+pea_top_compact,exceptions,10
+pea_top_compact,hold_slack_ns,0.10005
+pea_top_compact,max_delays_ns,26.51
+pea_top_compact,period_ns,6.51
+pea_top_compact,power_mw,130.84
+pea_top_compact,setup_slack_ns,0.27864
+pea_top_compact,synth_cells,16539
+pea_top_compact,timed_endpoints,38379
+pea_top_compact,wire_length_um,3.32082e+06
 pea_top_eco1,bench_cycles_per_output,5
 pea_top_eco1,bench_power_from_ns,10370
 pea_top_eco1,bench_power_to_ns,57308
