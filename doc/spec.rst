@@ -1269,8 +1269,10 @@ Decap
 The compact top has much less free row area than release 1.2. About
 1.23 - 0.73 = 0.50 mm2 of its rows are left to decap, against about 1.24 mm2
 in release 1.2, whose top held 1,183 pF outside the tiles. The decap cells go
-in by the same rule as before. The figure comes from the routed build, and
-the integration notes give it with the charge that the chip must then bring.
+in by the same rule as before, and the routed top holds 23,062
+``sg13g2_decap_8`` and 5,143 ``sg13g2_decap_4``, 911 pF at the typical
+corner (run compact-route-5). The integration notes give the charge that
+the chip must then bring.
 
 Arrangement B
 ~~~~~~~~~~~~~
