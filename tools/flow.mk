@@ -490,4 +490,5 @@ $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
 		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_top.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/netlist_top.log; exit 1; }
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
+	@mkdir -p $(@D)
 	@touch $@
