@@ -1,19 +1,22 @@
 Gooding-PEA integration notes
 =============================
 
-``pea_top`` is delivered as a hard block of 2,783.04 x 1,648.08 um
-(4.59 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
+``pea_top`` is delivered as a hard block of 2,747.04 x 1,398.60 um
+(3.84 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 1.2
-(commit ``bd45dd9``, run release-3), release 1.1's tile and routed top with
-ECO 1 applied, unless a run is named.
+two supplies and two clocks. The figures below are those of release 2.0,
+the compact top (level ``pea_top_compact``, run release-4), unless a run is
+named. Its function, ports, budgets and tile are those of release 1.2; only
+the outline, the pin positions and what lies inside changed.
 
 Outline and pins
 ----------------
 
-The tiles stand in a row along the north and a column of SRAMs under each
-tile. The block routes on Metal1 to TopMetal1 (signal wires on Metal2 and
-up) and leaves TopMetal2 to its supply stripes. Pins are on the die edge.
+The tiles stand in a row along the north, and the SRAMs upright in four rows
+along the south, with a 328 um passage through all four rows at the centre
+of the south edge. The block routes on Metal1 to TopMetal1 (signal wires on
+Metal2 and up) and leaves TopMetal2 to its supply stripes. Pins are on the
+die edge; y counts from the south edge and x from the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -26,53 +29,57 @@ up) and leaves TopMetal2 to its supply stripes. Pins are on the die edge.
        ``s_axis_tlast``, ``s_axis_tready``
      - west
      - Metal3
-     - two tracks apart, 130 to 188 um above the south edge (the foot band)
+     - two tracks apart, y 690.48 to 746.76 um (the feeder band)
    * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tready``
      - east
      - Metal3
-     - two tracks apart, 130 to 188 um above the south edge (the foot band)
+     - two tracks apart, y 690.90 to 746.34 um (the feeder band)
    * - ``clk``
      - south
      - Metal2
-     - at the centre of the edge
+     - x 1,373.76 um, the centre of the edge
    * - ``op_data[31:0]``, ``op_valid``, ``op_ready``, ``rst_n``
      - south
      - Metal2
-     - west of ``clk``, in the 120 um gap between the middle SRAM columns
+     - west of ``clk``, x 1,222.08 to 1,369.44 um
    * - ``clk_ring``, ``rst_ring_n``, ``ring_*``, ``scan_en``,
        ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - south
      - Metal2
-     - east of ``clk``, in the same gap
+     - east of ``clk``, x 1,379.52 to 1,524.00 um
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 stripes of 2.2 um across the
 whole width, alternating 18.9 um apart, which the chip's grid joins from
-above. Inside, TopMetal1 straps carry them down to the cells' Metal1 rails,
+above. Inside, TopMetal1 straps (alternating 37.8 um apart) carry them down
+to the cells' Metal1 rails,
 to the tiles' Metal5 stripes and, through Metal5 straps, to the SRAMs'
 Metal4 supply pins; both ``VDD!`` and ``VDDARRAY!`` of each SRAM are tied to
 ``VDD``.
 
 The 3% static IR-drop budget is split as 1.5% in the tile and 1.5% at the
 top, since the drops add. With ideal supplies at the TopMetal2 stripes the
-top drops 0.116% and the tile 0.106% in sign-off's analysis, so the chip's
-own grid may take up to 1.5% on its way to the stripes.
+top drops 0.17% (``VSS``; ``VDD`` 0.16%) and the tile 0.11% in sign-off's
+analysis, so the chip's own grid may take up to 1.5% on its way to the
+stripes.
 
 The block carries decap cells, placed before detailed routing where its
-cells switch: 200 pF in each tile and 1,188 pF in the top outside the
-tiles, 1,989 pF in all at the typical corner (``sg13g2_decap_8`` at
-35.5 fF and ``sg13g2_decap_4`` at 17.9 fF). With the capacitance that its
-idle cells, wires, n-well and grid bring (about 1,850 pF, an estimate), the
-block holds about 3,840 pF between ``VDD`` and ``VSS``. At full load it
-draws 132.2 mW in sign-off's power run (SRAMs included), 110 mA at 1.2 V,
-and switches 717 pC in each cycle. If half of that is drawn in the first
-nanosecond after the clock edge, the block's own capacitance holds the droop
-to about 93 mV (7.8%). For 5% the chip must bring about 128 pC within that
-nanosecond, from its own decap or capacitors next to the block, besides the
-mean current. The derivation is in the specification (Decoupling, under
+cells switch: 200 pF in each tile and 911 pF in the top outside the tiles
+(23,062 ``sg13g2_decap_8`` at 35.5 fF and 5,143 ``sg13g2_decap_4`` at
+17.9 fF, typical corner), 1,711 pF in all. The compact top has 40% fewer
+free rows than release 1.2's, which held 1,188 pF. With the capacitance that
+its idle cells, wires, n-well and grid bring (about 1,850 pF, release 1.2's
+estimate, not made again), the block holds about 3,560 pF between ``VDD``
+and ``VSS``. At full load it draws 130.8 mW in sign-off's power run (SRAMs
+included), 109 mA at 1.2 V, and switches 710 pC in each cycle. If half of
+that is drawn in the first nanosecond after the clock edge, the block's own
+capacitance holds the droop to about 100 mV (8.3%, against 7.8% in release
+1.2). For 5% the chip must bring about 141 pC within that nanosecond (128 pC
+for release 1.2), from its own decap or capacitors next to the block,
+besides the mean current. The derivation is in the specification (Decoupling, under
 Power). No dynamic IR-drop analysis was run.
 
 Fill
@@ -86,8 +93,8 @@ density rules fail on the block: Activ, Metal1 to Metal5 under 35%, and
 TopMetal1 and TopMetal2 under 25% (run density-tile, on an earlier tile).
 Sign-off's timing is extracted without fill.
 
-We measured what fill does to the timing (run fill-1, and again on release
-1.2's top in run release-3). Both routed levels
+We measured what fill does to the timing (run fill-1, and again on the
+compact top of release 2.0, run release-4). Both routed levels
 were filled with the flow's density fill and the platform's fill rules, and
 the fill was drawn as grounded wires so that the extraction counts it.
 Grounded fill loads a net more than the chip's floating fill, so the figures
@@ -105,17 +112,17 @@ positive slack in both modes.
      - with grounded fill
      - fill effect scaled by three
    * - ``func`` setup
-     - +0.310 ns
-     - +0.289 ns
-     - +0.247 ns
+     - +0.217 ns
+     - +0.194 ns
+     - +0.148 ns
    * - ``shift`` setup
-     - +0.344 ns
-     - +0.286 ns
-     - +0.170 ns
+     - +2.203 ns
+     - +2.197 ns
+     - +2.185 ns
    * - hold, fast corner
-     - +0.077 ns
-     - +0.072 ns
-     - +0.062 ns
+     - +0.100 ns
+     - +0.087 ns
+     - +0.061 ns
 
 We chose to deliver the block unfilled and to leave the fill to the chip,
 because the chip's fill must follow the whole die's density windows anyway.
@@ -129,9 +136,10 @@ Clocks
 phase; every crossing between them passes a synchronizer handshake inside
 the block.
 
-Inside the block ``clk`` rises from its pin to a trunk under the tiles,
-whose root drives the taps of the four slices, a tap for the operation port
-and one spine that all four tiles' clock pins share. The insertion delay
+Inside the block ``clk`` climbs the centre passage from its pin to a trunk
+in the feeder band under the tiles, whose root drives four taps under the
+tiles' centres, a tap for the operation port and one spine that all four
+tiles' clock pins share. The insertion delay
 from the pin to the block's registers and SRAM clock pins is given below
 (the project's flat check of the routed block).
 
@@ -142,11 +150,11 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 2.87 to 3.42 ns
-     - 1.14 to 1.41 ns
+     - 1.97 to 2.47 ns
+     - 0.82 to 1.01 ns
    * - ``clk_ring``
-     - 1.02 to 1.31 ns
-     - 0.43 to 0.55 ns
+     - 0.57 to 0.59 ns
+     - 0.23 to 0.26 ns
 
 The block's port budgets are given against the mean clock arrival at its
 port registers, so the chip's tree should deliver ``clk`` to the pin early
@@ -237,10 +245,10 @@ The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 mux-D scan flops and clock gates that are open while ``scan_en`` is 1.
 Chains 0 to 7 are clocked by ``clk`` and each passes through one of its
 tile's two chains (788 flops each); chain 8 holds the ring's flops and is
-clocked by ``clk_ring``. The order of the flops is in the netlist. From
-release 1.2, ECO 1's 48 new ``clk`` flops (the read-back register and the
-capture's synchronizer and seen flop) are in chain 3, and its three new
-``clk_ring`` flops in chain 8.
+clocked by ``clk_ring``. The order of the flops is in the netlist. In
+release 2.0 the capture's flops are ordinary cells of the synthesized top,
+stitched by place like every other flop; its ``clk_ring`` flops are in
+chain 8.
 
 .. list-table::
    :header-rows: 1
@@ -250,16 +258,16 @@ capture's synchronizer and seen flop) are in chain 3, and its three new
      - flops
    * - 0, 1
      - ``u_tile0`` chains 0 and 1
-     - 1,395 and 1,395
+     - 1,826 and 1,827
    * - 2, 3
      - ``u_tile1`` chains 0 and 1
-     - 1,936 and 1,985
+     - 1,756 and 1,757
    * - 4, 5
      - ``u_tile2`` chains 0 and 1
-     - 1,995 and 1,995
+     - 1,726 and 1,727
    * - 6, 7
      - ``u_tile3`` chains 0 and 1
-     - 1,854 and 1,855
+     - 1,895 and 1,896
    * - 8
      - none
      - 98
@@ -282,11 +290,11 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, and ``make check-handoff`` checks each of them
 once against its source. The table gives the views and how each is
-checked. From release 1.2 the views are those of the top after ECO 1. In
-run release-3 every check passed. The parasitics equalled
-sign-off's extraction to the last digit, the Liberty files agreed with flat
-timing within 6 ps at every corner, and the SDC files gave the same slack as
-the project's constraints at every port.
+checked. From release 2.0 the views are those of the compact top. In run
+release-4 every check passed. The parasitics equalled sign-off's extraction
+to the last digit, the Liberty files agreed with flat timing within 5 ps at
+every corner, and the SDC files gave the same slack as the project's
+constraints at every port.
 
 .. list-table::
    :header-rows: 1

@@ -1311,9 +1311,9 @@ Releases
 
 Each release is named by its commit. It was cloned into an empty folder,
 rebuilt to GDS at both levels, signed off at both levels with the release
-bars and checked by the project's own scripts and the hand-off checks. From
+bars and checked by the project's own scripts and the hand-off checks. In
 release 1.2 the top that is signed off and handed over is the one after
-ECO 1.
+ECO 1, and from release 2.0 the compact top.
 Commits after a release that change only documents, run records or targets
 that the build does not read leave the release as it is.
 
@@ -1343,3 +1343,11 @@ that the build does not read leave the release as it is.
        moved, 463 nets rerouted; no port, pin, macro or tile changed. The
        tile and every other cell are release 1.1's.
      - release-3
+   * - 2.0
+     - ``fbd650c``
+     - the top of release 1.2 on the compact outline (level
+       ``pea_top_compact``): the SRAMs upright in four rows along the
+       south, 2,747.04 x 1,398.60 um (3.842 mm2, 16% under release 1.2).
+       Synthesized afresh from the patched sources and laid out from the
+       floorplan; the function, ports, budgets and tile are unchanged.
+     - release-4
