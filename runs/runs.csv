@@ -60,3 +60,7 @@ compact-route-1,bb34eca,pea_top_compact,whole sign-off (arrangement A),-0.340,,0
 compact-route-2,b5e5698,pea_top_compact,whole sign-off (TopMetal1 straps halved; leaf clusters 100 um),,,,,0,3821243,"SIGNOFF FAIL: electrical (10 slew); own clock skew 1.199 ns; flow 7 min"
 compact-route-4,f320923,pea_top_compact,whole sign-off (13-row channels; second design ECO round),,,0.100,,,3842014,"SIGNOFF FAIL: parasitics (one open net); slack and electrical pass; own clock skew 0.503 ns"
 compact-route-5,748eac7,pea_top_compact,whole sign-off --record (open nets routed again),0.279,0.000,0.100,0,0,3842014,"SIGNOFF PASS (30 passed); own checks 7 of 7; flow 7.5 min"
+antenna-3,748eac7,pea_top_compact,stricter antenna deck on the compact GDS (compact-route-5 build; equal to release-4's),,,,,0,3842014,"no marker; worst net ratio 199.74, 0 at or over 200, limit 200 (220 may stand)"
+release-4,fbd650c,pea_tile,whole sign-off --release (clean checkout of d275fd9),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); the tile as released in 1.1"
+release-4,fbd650c,pea_top_compact,whole sign-off --release (clean checkout of d275fd9),0.279,0.000,0.100,0,0,3842014,"SIGNOFF PASS with the release bars (31 passed); die 3.842 mm2 (goal 3.9); own checks 7 of 7; hand-off checks pass; 46.5 min"
+release-4,fbd650c,pea_top_eco1,make signoff-release-1.2 on a clean clone of d275fd9,0.343,0.000,0.077,0,0,4586673,"SIGNOFF PASS (32 passed) and tile PASS; ECO own checks 7 of 7; top and ECO'd top DEFs equal release-3's"
