@@ -887,6 +887,17 @@ These are listed so that nobody takes them as covered.
 - In one build the top's ECO stage left two nets routed in two pieces, which
   only sign-off's extraction showed. The cause was not traced; the route
   check now fails on any net extracted in pieces.
+- On the compact top the second design ECO round left one net in two pieces
+  (run compact-route-4), again with no routing marker; the cause was not
+  traced. The flow's last step now routes such nets again and stops if any
+  stays open.
+- On the compact top every crossing of an SRAM row is on TopMetal1, and the
+  routes over rows 2 and 4 are the first to detour when demand grows. A
+  change that adds wires across the rows should be judged at global route
+  with the shape report (run compact-shape).
+- On the compact top the block's own capacitance holds the typical supply
+  burst to about 8.3% droop, against 7.8% in release 1.2, so the chip must
+  bring about 141 pC (integration notes, Supplies).
 
 RTL freeze
 ----------

@@ -35,8 +35,10 @@ build. The record is `runs/release-4.rst`; the choice of the outline is in
 
 Release 1.2 is commit `bd45dd9` (run release-3) and release 1.1 is
 `a13589f` (run release-2). `make signoff-release-1.2` and
-`make signoff-release-1.1` build them from this checkout; the record of run
-release-4 says which of them was run on it.
+`make signoff-release-1.1` build them from this checkout. `make
+signoff-release-1.2` was run in full on a clean clone for this release and
+passed, with DEFs equal to release-3's; `make signoff-release-1.1` was not
+run for it.
 
 Not checked or not met: the clock skew meets its 0.7 ns limit but not the
 specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra
