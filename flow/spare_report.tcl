@@ -279,7 +279,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "%s: worst clock-pin slew at the %s corner: %.1f ps (%s)" $level $corner $worst $worst_pin]
-puts "$level: worst hold slack at the $corner corner: [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 
 puts "$failures failed"
 if {$failures} {

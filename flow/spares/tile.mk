@@ -10,8 +10,11 @@ export PEA_SPARE_CLOCK = clk
 export PEA_SPARE_CLOCK_GATE = u_root_gate.u_cell
 # a cell no farther than this from its grid point (um, in x and in y)
 export PEA_SPARE_GROUP_REACH = 30
-# largest distance from any standard-cell site to a group and to a spare flop (um)
-export PEA_SPARE_SITE_REACH = 100
+# Largest distance from any standard-cell site to a group and to a spare
+# flop (um). The grid leaves 86 um at the core's corners, and a group with
+# a flop stands up to half the flop's reach nearer the flop. No row east of
+# x = 540 um has room for a flop.
+export PEA_SPARE_SITE_REACH = 125
 export PEA_SPARE_FLOP_REACH = 250
 # a spare flop no farther than this from its grid point (um, in x and in y)
 export PEA_SPARE_FLOP_SPOT_REACH = 70

@@ -22,6 +22,10 @@ export PEA_SPARE_GROUP_REACH = 30
 export PEA_SPARE_FLOP_SPOT_REACH = 40
 # a point holds a flop only with a leaf with room this near (um, to the leaf's nearest pin)
 export PEA_SPARE_LEAF_LIMIT = 150
-# largest distance from any standard-cell site to a group and to a spare flop (um)
-export PEA_SPARE_SITE_REACH = 150
+# Largest distance from any standard-cell site to a group and to a spare
+# flop (um). The feeder band's line leaves 133 um at its edges and the
+# passage's foot 137 um at the operation region's corners, and a group with
+# a flop stands up to half the flop's reach nearer the flop. The SRAM
+# channels have no ungated leaf in reach, so their groups hold no flop.
+export PEA_SPARE_SITE_REACH = 160
 export PEA_SPARE_FLOP_REACH = 600
