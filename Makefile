@@ -15,24 +15,29 @@ help:
 	@echo "make synth          synthesis of the tile and the compact top"
 	@echo "make place          both levels through global placement"
 	@echo "make route          both levels through detailed routing and GDS"
-	@echo "make compact-own-checks  the project's checks beside sign-off, on the compact top"
+	@echo "make spares-gds     release 2.0's levels, then the spare stages, to GDS"
+	@echo "make spare-report   the spares of both levels: groups, ties, clocks, distances, decap"
+	@echo "make spares-own-checks  the project's checks beside sign-off, on the top with spares"
 	@echo "make handoff        views for chip integration in build/handoff"
-	@echo "make signoff        release 2.0 from a clean checkout, then sign-off"
+	@echo "make signoff        release 2.1 from a clean checkout, then sign-off"
+	@echo "make signoff-release-2.0  release 2.0 (the tile and the compact top), then sign-off"
 	@echo "make signoff-release-1.2  release 1.2 (release 1.1's top with ECO 1), then sign-off"
 	@echo "make ci             what CI runs"
 
 # CI steps
 # Every step runs, and the last line counts them.
-# They cover the current release's levels, pea_tile and pea_top_compact.
+# They cover the current release's levels, pea_tile_spares and
+# pea_top_spares, on release 2.0's flow of both levels.
 CI_STEPS := \
-  ci-function-tile ci-function-compact \
-  synth place route \
+  ci-function-tile-spares ci-function-top-spares \
+  synth place route spares-route \
   ci-floorplan ci-route-check \
-  ci-early-tile ci-early-compact \
+  ci-early-tile-spares ci-early-top-spares \
   ci-route-equiv
 
 .PHONY: ci ci-function-tile ci-function-top ci-function-eco ci-function-compact ci-early-tile ci-early-top \
-	ci-early-compact ci-floorplan ci-route-check ci-route-equiv
+	ci-early-compact ci-floorplan ci-route-check ci-route-equiv ci-function-tile-spares ci-function-top-spares \
+	ci-early-tile-spares ci-early-top-spares
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -58,20 +63,38 @@ ci-function-compact: eco-sources
 	signoff run signoff/pea_top_compact.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/ci_compact_function
 
-ci-floorplan: check-floorplan-tile check-floorplan-release-2.0
+ci-function-tile-spares:
+	signoff run signoff/pea_tile_spares.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(BUILD)/signoff/ci_tile_spares_function
 
-ci-route-check: check-route-bad check-route-tile check-route-compact
+ci-function-top-spares: eco-sources
+	signoff run signoff/pea_top_spares.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(BUILD)/signoff/ci_top_spares_function
 
-ci-route-equiv: tile-route-equiv compact-route-equiv compact-gate-merge-bad
+ci-floorplan: check-floorplan-tile check-floorplan-release-2.0 check-floorplan-release-2.1
+
+ci-route-check: check-route-bad check-route-spares spare-report spare-report-bad
+
+ci-route-equiv: spares-route-equiv
 
 # full rebuild, then sign-off at each level, tile first
 # SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
 
+# Release 2.1 is release 2.0 with spare cells at both levels, signed off
+# with the own checks on the top with spares.
+.PHONY: signoff-release-1.1 signoff-release-1.2 signoff-release-2.0
+signoff: route spares-gds
+	@status=0; \
+	signoff run signoff/pea_tile_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pea_top_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spares-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	exit $$status
+
 # Release 2.0 is release 1.1's tile and the compact top, signed off with
 # the own checks on the compact top.
-.PHONY: signoff-release-1.1 signoff-release-1.2
-signoff: route
+signoff-release-2.0: route
 	@status=0; \
 	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pea_top_compact.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -103,6 +126,14 @@ ci-early-top: top-place
 
 ci-early-compact: compact-place
 	signoff run signoff/pea_top_compact.toml --early $(BUILD)/compact/placed.def --out $(BUILD)/signoff/ci_compact_early
+
+# The spares go in after routing, so the levels with spares take their
+# early run on release 2.0's placed layouts.
+ci-early-tile-spares: tile-place
+	signoff run signoff/pea_tile_spares.toml --early $(BUILD)/tile/placed.def --out $(BUILD)/signoff/ci_tile_spares_early
+
+ci-early-top-spares: compact-place
+	signoff run signoff/pea_top_spares.toml --early $(BUILD)/compact/placed.def --out $(BUILD)/signoff/ci_top_spares_early
 
 # ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
 # release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
