@@ -1317,6 +1317,285 @@ them to cross three rows on TopMetal1 or to run more than 2 mm. The
 arrangement in the tables above (arrangement A) is the one planned, and the
 shape study's run record (compact-shape) makes the choice.
 
+Spare cells
+-----------
+
+Release 2.1 is release 2.0 with spare cells at both levels, hardened as
+``pea_tile_spares`` (module ``pea_tile``) and ``pea_top_spares`` (module
+``pea_top``, on the views of the tile with spares). Everything else is
+release 2.0's: the function, every release cell in its place, the outline,
+pins, clocks, modes and targets. A change found after tapeout can then be
+made in the metal layers alone, by wiring spares into the logic. That
+change (ECO 2) is the next job and not part of this release.
+
+The spares go in as a stage on each level's routed database, after the
+release's own flow, so ``make`` rebuilds release 2.0 first. The stage
+(``flow/spares.tcl``) locks every release cell, takes the fill out, places
+the groups on the grid below, ties their inputs, hangs each spare flop on a
+clock leaf and routes only the new and changed nets. It then repairs
+antennas, fills again, and the release's open-net step, extraction and
+final report follow. The settings of each level are in
+``flow/spares/tile.mk`` and ``flow/spares/top.mk``. Releases 2.0 and 1.2
+still build from the same checkout.
+
+Groups
+~~~~~~
+
+A group is a small cluster of kit cells placed together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - used for
+   * - ``sg13g2_inv_2``
+     - 2
+     - a polarity or a reset value
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to a decode
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare, or an inversion under control
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repaired net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 where the group has room for it (below)
+     - a register
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the group's own ties
+
+A group takes 118 um2 without its flop and 181 um2 with it. Its instances
+are named ``spare_GG_KIND``, where ``GG`` is the group's number on its
+level's grid and ``KIND`` is ``dff``, ``mux2``, ``xor2``, ``a21oi``,
+``o21ai``, ``buf``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``tielo`` or ``tiehi``. The group's tie net is
+``spare_GG_lo``. Antenna diodes that the stage adds, if any, would be named
+``spare_antenna_N`` and belong to no group (the stage added none). The
+``spare_`` prefix lets sign-off's exceptions and a later ECO find the
+spares by query.
+
+Every input of a spare is tied to its group's ``sg13g2_tielo``, so a spare
+draws only leakage and has no floating gate. A spare flop has its reset
+(``RESET_B``), data, scan data and scan enable on that net, so it is held in
+reset and its output is a known 0. The ``sg13g2_tiehi`` and every output
+stand unconnected. Spare flops are in no scan chain. The project's scan
+check lists them by name and counts them apart.
+
+Grid
+~~~~
+
+Each level's groups stand on a grid of points over bands of free rows. A
+point takes its group's cells on the free or decap sites nearest to it,
+within 30 um in x and y, at a cost of one site width for each decap site
+taken and twenty for each site under a signal wire on Metal1 or a Via1,
+which the router would have to move. The decaps under a group are taken
+out. No spare may stand in a region (the tile's switch strips, the top's
+operation and centre regions) or under a hard placement blockage. The soft
+blockages over the top's SRAM channels only steer global placement, so
+spares may stand there.
+
+The flop needs 35 free or decap sites in one row. A point in a checkerboard
+over each band should hold one, but it must have such a run within a reach
+of its grid point and an allowed clock leaf with room within 150 um. A
+point that has not hands the flop to the nearest point that has, and the
+group's other cells gather halfway between the flop and the point.
+
+In the tile, one band covers the whole core with 5 x 5 points, 132 um
+apart in x and 111 um in y (x from 70.8 to 598.8 um, y from 59.3 to
+503.9 um). The outer columns lie just inside the switch strips, so that the
+strips' sites are in reach. With decap kept, the tile's free sites are
+fill runs mostly one or two sites long. With the decaps counted as free,
+114 runs outside the strips can take a flop and none of them lies east of
+x = 540 um, so the flop may stand up to 70 um from its point.
+
+In the top, the points stand about 150 um apart along the bands of free
+rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - box (um)
+     - points
+   * - feeder band
+     - 4.8, 610.62 to 2742.24, 827.6
+     - 18 x 1
+   * - SRAM channel between rows 1 and 2, west and east
+     - 4.8, 126.56 to 1209.28, 177.66 and 1537.44, 126.56 to 2742.24, 177.66
+     - 8 x 1 each
+   * - SRAM channel between rows 3 and 4, west and east
+     - 424.8, 431.22 to 1209.28, 483.84 and 1537.44, 431.22 to 2321.92, 483.84
+     - 5 x 1 each
+   * - row ends west and east of rows 3 and 4
+     - 4.8, 304.44 to 420.8, 610.62 and 2325.92, 304.44 to 2742.24, 610.62
+     - 3 x 2 each
+   * - foot of the centre passage, above the centre region
+     - 1213.28, 94.5 to 1533.44, 140.0
+     - 2 x 1
+   * - centre passage
+     - 1213.28, 140.0 to 1533.44, 610.62
+     - 2 x 3
+
+The top's free rows have long fill runs, so its flop stands within 40 um of
+its point. The top's spare flops need an ungated leaf, and the SRAM channels
+have none in reach, so the channels' groups hold no flop.
+
+The spare report (``make spare-report``) gives the figures below from the
+routed levels (run spares-2). It fails on a spare input that is not tied to
+its group's tielo, a spare flop without an allowed clock leaf, a grid point
+without its group, a group more than 100 um (tile) or 70 um (top) from its
+point in x or y, or a site farther from a group or a spare flop than the
+level allows. Distances are between centres, from every tenth site of every
+row outside hard blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare flops
+     - spare cells
+     - largest distance from a site to a group
+     - to a spare flop
+   * - ``pea_tile_spares``
+     - 25
+     - 13
+     - 338
+     - 102.8 um (limit 125)
+     - 240.5 um (limit 250)
+   * - ``pea_top_spares``
+     - 64
+     - 23
+     - 855
+     - 155.3 um (limit 160)
+     - 570.9 um (limit 600)
+
+By cell, the tile holds 50 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1`` and
+``sg13g2_nor2_1`` and 25 of each other gate and tie, and the top 128 and 64.
+The tile's largest distance to a group is at its east edge (660.0, 368.6),
+where group 19 stands halfway to its flop, and to a flop at the east edge
+(660.0, 153.1), since no row east of x = 540 um has room for one. The top's
+largest distance to a group is at the corner of the operation region
+(1532.6, 5.7), and to a flop in the west channel of rows 1 and 2
+(736.8, 130.4). The limits follow from the grids: the tile's grid leaves
+86 um at the core's corners, the top's feeder line 133 um at the band's
+edges and the passage's foot 137 um at the operation region, and a group
+with a flop stands up to half the flop's reach nearer the flop.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop needs a clock, because a register without one fails the
+timer's check of unclocked registers. Each takes a leaf of its own with
+room under the fanout limit of 8.
+
+In the tile, 1,558 of the 1,576 flops sit behind the root gate
+``u_root_gate``. Its ungated branch has three leaves, two of them full and
+one with room at the south centre, and the nets below the root gate that
+pass no finer gate are the root gate's own stubs, within 20 um of
+(341, 34). A flop across the tile would need hundreds of microns of new
+clock wire to reach either. The tile's spare flops therefore hang on
+register leaves with room whose path passes the root gate (89 of the 222
+such leaves), the nearest first. Their paths pass one or two finer gates as
+well (the PE's gate, and the gate of the registers on the leaf), so a spare
+flop runs whenever those registers run. They count as gated.
+
+In the top, spare flops hang on ungated register leaves of ``clk`` with
+room, of which the release has 47 of 52 across its width, and count as
+ungated. Each spare flop's clock pin draws about 5 uW at full rate, which
+the own power check counts.
+
+The slew at every clock pin stays under the 150 ps of the typical corner
+(run spares-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst slew at a spare flop's clock pin
+     - worst clock-pin slew of the level
+   * - ``pea_tile_spares``
+     - 86.8 ps (``spare_08_dff``, 7 loads on its leaf)
+     - 86.8 ps (release 2.0: 75.4 ps)
+   * - ``pea_top_spares``
+     - 139.9 ps (``spare_06_dff``, 3 loads, 139 um from the leaf)
+     - 139.9 ps (release 2.0: 135.0 ps)
+
+Decap taken out
+~~~~~~~~~~~~~~~
+
+The decaps under each group are taken out, because the tile's fill alone
+cannot hold a group (its free runs are mostly one or two sites long).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decaps taken out
+     - area
+     - capacitance (typical)
+   * - ``pea_tile_spares``
+     - 304 (205 ``sg13g2_decap_8``, 99 ``sg13g2_decap_4``)
+     - 3,322 um2 of 73,470 um2
+     - 9.0 pF of 200 pF
+   * - ``pea_top_spares`` outside the tiles
+     - 586 (509 ``sg13g2_decap_8``, 77 ``sg13g2_decap_4``)
+     - 7,024 um2
+     - 19.4 pF of 911 pF
+
+With four tiles the block loses 4 x 9.0 + 19.4 = 55.4 pF, and holds about
+1,656 pF of decap. The integration notes give the charge that the chip must
+then bring.
+
+Nets that change
+~~~~~~~~~~~~~~~~
+
+The stage's own wires are the groups' tie nets and the spare flops' clock
+stubs. The leaves that take a spare flop lose their wires and are routed
+again, and the router moves other wires only where a spare's pins need the
+room. Because a group avoids sites under signal wires on Metal1, the plan
+(run spares-plan) finds 15 nets over the spares' sites in the tile and none
+in the top. Sign-off's goal on ``nets_rerouted`` allows four times the
+planned changes: 4 x (25 + 13 + 15) = 212 in the tile and 4 x (64 + 23) =
+348 in the top.
+
+Using a spare in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change picks the nearest group to the logic that it changes
+(the hand-off's spare list gives every spare's place, group, tie net and
+clock leaf). For each spare input that the change uses, the wire from
+``spare_GG_lo`` to that pin is cut and the pin is joined to its new net.
+An input that must be high goes to the group's ``sg13g2_tiehi``. The new
+wires run on Metal2 and above, up to Metal4 in the tile and TopMetal1 in
+the top, since Metal1 holds the cells and their rails. The spare's output
+drives its new loads, and the old net's cut end is left as a stub or taken
+out. A change inside the tile is made in the tile's own layout and changes
+its views, so the top is timed again with them.
+
+A spare flop's reset, data, scan data and scan enable are cut from the tie
+net and joined as the change needs. ``RESET_B`` must go to the domain's
+reset (or to the tiehi, for a register without reset), or the flop stays
+held at 0. Its clock stays on its leaf, which is a ``clk`` leaf in both
+levels: in the tile a leaf behind a finer gate, so the register runs only
+when that gate does, and in the top an ungated one. A register on another
+clock or gate needs its ``CLK`` moved to such a leaf in reach, within the
+fanout limit of 8. A used spare flop is in no scan chain unless the change
+also stitches it in (scan data from a chain's flop, its output to the next
+flop's scan data, scan enable to the chain's). The flop has an
+active-low asynchronous reset only and drive strength 1, so a high-fanout
+register needs the group's buffer as well.
+
 Releases
 --------
 
