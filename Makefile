@@ -238,3 +238,91 @@ check-floorplan-compact-bad: $(COMPACT_BUILD)/placed.def
 			echo "the floorplan check failed the bad compact top for another reason"; exit 1; }
 
 check-floorplan-release-2.0: check-floorplan-bad check-floorplan-compact-bad check-floorplan-compact
+
+# floorplan check of each level with spares (release 2.1), on its final
+# DEF, and the check of the hand-off's list of spares
+SPARE_CHECKS := $(PEA_ROOT)/build/spare_checks
+SPARE_TILE_BUILD := $(TILE_SPARES_BUILD)
+SPARE_TOP_BUILD := $(TOP_SPARES_BUILD)
+SPARE_TOP_LEFS := $(TILE_LEFS) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	$(SPARE_TILE_BUILD)/views/pea_tile.lef
+SPARE_BAD_DEF := $(SPARE_CHECKS)/spares_broken.def
+
+.PHONY: check-floorplan-tile-spares check-floorplan-top-spares check-floorplan-spares-bad \
+	check-floorplan-release-2.1 spare-list check-handoff-spares check-handoff-spares-bad
+
+# floorplan, scan and spare targets on the final DEFs
+check-floorplan-tile-spares: $(SPARE_TILE_BUILD)/stamp/gds
+	@mkdir -p $(SPARE_CHECKS)
+	PEA_LEVEL=tile PEA_SPARES=$(PEA_ROOT)/flow/spares/tile.mk PEA_DEF=$(SPARE_TILE_BUILD)/final.def \
+		PEA_CONFIG=$(PEA_ROOT)/flow/tile/config.mk PEA_LEFS="$(TILE_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(SPARE_CHECKS)/check_floorplan_tile.txt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(SPARE_CHECKS)/check_floorplan_tile.txt; exit $$status
+
+check-floorplan-top-spares: $(SPARE_TOP_BUILD)/stamp/gds
+	@mkdir -p $(SPARE_CHECKS)
+	PEA_LEVEL=compact PEA_SPARES=$(PEA_ROOT)/flow/spares/top.mk PEA_DEF=$(SPARE_TOP_BUILD)/final.def \
+		PEA_CONFIG=$(PEA_ROOT)/flow/compact/config.mk PEA_LEFS="$(SPARE_TOP_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(SPARE_CHECKS)/check_floorplan_top.txt 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(SPARE_CHECKS)/check_floorplan_top.txt; exit $$status
+
+# The checker must reject the tile with one spare input untied, group 12
+# gone, spare_03_xor2 renamed and spare_00_inv_0 in a switch strip, and it
+# must name each fault.
+check-floorplan-spares-bad: $(SPARE_TILE_BUILD)/stamp/gds
+	@mkdir -p $(SPARE_CHECKS)
+	PEA_LEFS="$(TILE_LEFS)" PEA_DEF=$(SPARE_TILE_BUILD)/final.def PEA_BAD_DEF=$(SPARE_BAD_DEF) \
+		openroad -no_init -no_splash -exit $(PEA_ROOT)/tests/cases/flow/spares_broken.tcl \
+		> $(SPARE_CHECKS)/spares_broken.log 2>&1 || { tail -20 $(SPARE_CHECKS)/spares_broken.log; exit 1; }
+	if PEA_LEVEL=tile PEA_SPARES=$(PEA_ROOT)/flow/spares/tile.mk PEA_DEF=$(SPARE_BAD_DEF) \
+		PEA_CONFIG=$(PEA_ROOT)/flow/tile/config.mk PEA_LEFS="$(TILE_LEFS)" \
+		$(CHECK_FLOORPLAN) > $(SPARE_CHECKS)/check_floorplan_bad.txt 2>&1; then \
+		echo "the floorplan check passed a tile with broken spares"; exit 1; fi
+	grep -E '^FAIL +spare grid: .*group 12 at .* missing' $(SPARE_CHECKS)/check_floorplan_bad.txt \
+		&& grep -E '^FAIL +spare prefix: .*eco_03_xor2 ' $(SPARE_CHECKS)/check_floorplan_bad.txt \
+		&& grep -E '^FAIL +spare ties: .*spare_07_nand2_0/A open' $(SPARE_CHECKS)/check_floorplan_bad.txt \
+		&& grep -E '^FAIL +spare keep-outs: .*spare_00_inv_0 in region switch_west_1' \
+			$(SPARE_CHECKS)/check_floorplan_bad.txt \
+		|| { grep '^FAIL' $(SPARE_CHECKS)/check_floorplan_bad.txt; \
+			echo "the floorplan check did not name every fault of the broken spares"; exit 1; }
+
+check-floorplan-release-2.1: check-floorplan-spares-bad check-floorplan-tile-spares check-floorplan-top-spares
+
+# list of spares
+# $(call write_spare_list,LIST,LOG) writes the spares of both levels, the
+# tile's as its own instances.
+define write_spare_list
+	PEA_LEFS="$(SPARE_TOP_LEFS)" PEA_TILE_DEF=$(SPARE_TILE_BUILD)/final.def PEA_TOP_DEF=$(SPARE_TOP_BUILD)/final.def \
+		PEA_SPARE_LIST=$(1) openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/spare_list.tcl > $(2) 2>&1 \
+		|| { tail -20 $(2); exit 1; }
+endef
+
+# the list alone, outside the hand-off
+spare-list: $(SPARE_TILE_BUILD)/stamp/gds $(SPARE_TOP_BUILD)/stamp/gds
+	@mkdir -p $(SPARE_CHECKS)
+	$(call write_spare_list,$(SPARE_CHECKS)/pea_top_spares.csv,$(SPARE_CHECKS)/spare_list.log)
+	grep -v '^\[INFO' $(SPARE_CHECKS)/spare_list.log
+
+# The list is read against the DEFs as they stand, so a list older than a
+# rebuilt level fails.
+SPARE_LIST ?= $(PEA_ROOT)/build/handoff/pea_top_spares.csv
+CHECK_SPARE_LIST = python3 $(PEA_ROOT)/scripts/check_spare_list.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+check-handoff-spares:
+	$(CHECK_SPARE_LIST) $(SPARE_LIST) tile=$(SPARE_TILE_BUILD)/final.def top=$(SPARE_TOP_BUILD)/final.def
+
+# The check must fail the list with one spare moved, one left out and one
+# of the tile's listed as the top's.
+check-handoff-spares-bad:
+	@mkdir -p $(SPARE_CHECKS)
+	sed -f $(PEA_ROOT)/tests/cases/checks/spare_list_edited.sed $(SPARE_LIST) > $(SPARE_CHECKS)/spare_list_edited.csv
+	if $(CHECK_SPARE_LIST) $(SPARE_CHECKS)/spare_list_edited.csv tile=$(SPARE_TILE_BUILD)/final.def \
+		top=$(SPARE_TOP_BUILD)/final.def > $(SPARE_CHECKS)/spare_list_edited.txt 2>&1; then \
+		echo "the spare list check passed an edited list"; exit 1; fi
+	grep -E '^FAIL +spare list tile: 1 fields that differ .*spare_00_mux2 x_um' $(SPARE_CHECKS)/spare_list_edited.txt \
+		&& grep -E '^FAIL +spare list top: 1 spares of the database missing from the list: spare_10_nand2_1$$' \
+			$(SPARE_CHECKS)/spare_list_edited.txt \
+		&& grep -E '^FAIL +spare list top: 1 entries not in the database: u_tile0/spare_00_inv_0$$' \
+			$(SPARE_CHECKS)/spare_list_edited.txt \
+		|| { cat $(SPARE_CHECKS)/spare_list_edited.txt; \
+			echo "the spare list check failed the edited list for another reason"; exit 1; }

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout, and the spare cells on the final one
 
 set failures 0
 
@@ -55,6 +55,11 @@ proc required_number {name} {
     return $value
 }
 
+# A level with spare cells (release 2.1) names its spare settings,
+# flow/spares/LEVEL.mk, in PEA_SPARES, and PEA_DEF is then its final DEF.
+set spare_level [expr {[info exists ::env(PEA_SPARES)] && $::env(PEA_SPARES) ne ""}]
+set flow_dir [file dirname [file normalize [info script]]]
+
 foreach lef $::env(PEA_LEFS) {
     read_lef $lef
 }
@@ -79,6 +84,14 @@ set core_bottom [um [$core yMin]]
 set core_top [expr {[um [$die yMax]] - ($core_bottom - [um [$die yMin]])}]
 
 # cells
+# Fill and decap cells stand only in a routed layout, on sites that the
+# placed one left free, so they are not counted in the utilization.
+set free_masters {}
+foreach name {FILL_CELLS PEA_DECAP_CELLS} {
+    if {[dict exists $settings $name]} {
+        lappend free_masters {*}[dict get $settings $name]
+    }
+}
 set macros {}
 set cells {}
 set cell_area 0.0
@@ -89,7 +102,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master isCore]} {
         lappend cells $inst
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master getName] ni $free_masters} {
+            set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
     }
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         lappend unplaced [$inst getName]
@@ -226,9 +241,12 @@ proc check_chains {count} {
     }
     set scan_flops 0
     set plain_flops 0
+    set spare_flops {}
     foreach inst $::cells {
         set master [[$inst getMaster] getName]
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {$::spare_level && [string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+            lappend spare_flops [$inst getName]
+        } elseif {[$inst findITerm SCD] ne "NULL"} {
             incr scan_flops
         } elseif {[regexp {^sg13g2_dfrbp} $master]} {
             incr plain_flops
@@ -236,6 +254,10 @@ proc check_chains {count} {
     }
     check [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops plain)"
     check [expr {$seen == $scan_flops}] "every scan flop is on a chain ($seen of $scan_flops)"
+    if {$::spare_level} {
+        puts "info  [llength $spare_flops] spare flops off the chains, held in reset with SCD and SCE low:\
+            [lsort $spare_flops]"
+    }
     return $chains
 }
 
@@ -944,6 +966,251 @@ if {$::env(PEA_LEVEL) eq "tile"} {
     }
 } else {
     check 0 "PEA_LEVEL '$::env(PEA_LEVEL)' is tile, top or compact"
+}
+
+# spare cells
+if {$spare_level} {
+    source $flow_dir/spare_lib.tcl
+    guarded "spare settings" {
+        set spare_settings [spare_settings $::env(PEA_SPARES)]
+        set spare_grid [spare_grid [dict get $spare_settings PEA_SPARE_BANDS] $dbu]
+        if {![llength $spare_grid]} {
+            error "PEA_SPARE_BANDS in $::env(PEA_SPARES) gives no grid point"
+        }
+    }
+}
+
+if {$spare_level && [info exists spare_grid]} {
+    set kinds {}
+    foreach entry [spare_group_cells 1] {
+        dict set kinds {*}$entry
+    }
+    set points {}
+    foreach point $spare_grid {
+        dict set points [lindex $point 0] [lrange $point 1 2]
+    }
+
+    # spares by group and kind
+    set spares {}
+    set members {}
+    set strays {}
+    set diodes 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        lappend spares $inst
+        set master [[$inst getMaster] getName]
+        if {[regexp {^spare_antenna_\d+$} $name]} {
+            incr diodes
+            if {![string match sg13g2_antenna* $master]} {
+                lappend strays "$name ($master, not a diode)"
+            }
+        } elseif {![regexp {^spare_(\d\d)_(\w+)$} $name -> group kind]
+            || ![dict exists $points $group] || ![dict exists $kinds $kind]} {
+            lappend strays "$name ($master) in no group of the grid"
+        } elseif {[dict get $kinds $kind] ne $master} {
+            lappend strays "$name is $master, not [dict get $kinds $kind]"
+        } else {
+            dict set members $group $kind $inst
+        }
+    }
+    set spare_nets 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![string match spare_* $name]} continue
+        incr spare_nets
+        if {![regexp {^spare_(\d\d)_lo$} $name -> group] || ![dict exists $points $group]} {
+            lappend strays "net $name"
+        }
+    }
+    puts "info  spares: [llength $spares] cells, [dict size $members] groups, $diodes antenna diodes, $spare_nets tie nets"
+
+    # groups on the grid
+    # Cell centres are measured, with one row height of allowance, since the
+    # stage counts its reach in whole rows and sites from the point's row.
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach [expr {round(([dict get $spare_settings PEA_SPARE_FLOP_SPOT_REACH]
+        + [dict get $spare_settings PEA_SPARE_GROUP_REACH]) * $dbu)}]
+    set missing {}
+    set far {}
+    set farthest 0
+    set flops 0
+    dict for {group point} $points {
+        lassign $point gx gy
+        if {![dict exists $members $group]} {
+            lappend missing [format "group %s at (%.2f, %.2f) missing" $group [um $gx] [um $gy]]
+            continue
+        }
+        set lacking [lmap kind [dict keys $kinds] {
+            if {$kind eq "dff" || [dict exists $members $group $kind]} continue
+            set kind
+        }]
+        if {[llength $lacking]} {
+            lappend missing "group $group lacks [join $lacking {, }]"
+        }
+        if {[dict exists $members $group dff]} {
+            incr flops
+        }
+        dict for {kind inst} [dict get $members $group] {
+            lassign [spare_centre $inst] x y
+            set offset [expr {max(abs($x - $gx), abs($y - $gy))}]
+            set farthest [expr {max($farthest, $offset)}]
+            if {$offset > $reach + $row_height} {
+                lappend far [format "%s %.2f um" [$inst getName] [um $offset]]
+            }
+        }
+    }
+    check [expr {![llength $missing]}] \
+        "spare grid: each of the [dict size $points] grid points of PEA_SPARE_BANDS has its group of\
+         [expr {[dict size $kinds] - 1}] cells ($flops with a flop as well) [lrange $missing 0 4]"
+    check [expr {![llength $far]}] \
+        [format "spare grid: every spare within %.0f um of its grid point in x and in y\
+            (PEA_SPARE_FLOP_SPOT_REACH + PEA_SPARE_GROUP_REACH, farthest %.2f um) %s" \
+            [um $reach] [um $farthest] [lrange $far 0 4]]
+
+    # cells that look like spares
+    # A cell with every output open, or with a pin on a spare_ net, is a
+    # spare whatever its name.
+    set unnamed {}
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]]} continue
+        set outputs 0
+        set open 0
+        set on_spare_net 0
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+                set on_spare_net 1
+            }
+            if {[$pin isOutputSignal]} {
+                incr outputs
+                if {$net eq "NULL"} {
+                    incr open
+                }
+            }
+        }
+        if {$on_spare_net || ($outputs && $open == $outputs)} {
+            lappend unnamed "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    check [expr {![llength $unnamed]}] \
+        "spare prefix: every cell with all outputs open or a pin on a spare_ net is named spare_ [lrange $unnamed 0 4]"
+    check [expr {[llength $spares] && ![llength $strays]}] \
+        "spare prefix: every spare_ cell and net belongs to a group of the grid, or is a spare_antenna_ diode\
+         [lrange $strays 0 4]"
+
+    # ties and open outputs
+    set tie_faults {}
+    set tied 0
+    dict for {group group_cells} $members {
+        set low_name spare_${group}_lo
+        set low [$block findNet $low_name]
+        if {$low eq "NULL"} {
+            lappend tie_faults "no net $low_name"
+            continue
+        }
+        set drivers [lmap pin [$low getITerms] {
+            if {![$pin isOutputSignal]} continue
+            string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
+        }]
+        if {$drivers ne [list spare_${group}_tielo/L_LO] || [llength [$low getBTerms]]} {
+            lappend tie_faults "$low_name driven by {$drivers}"
+        }
+        foreach pin [$low getITerms] {
+            set owner [[$pin getInst] getName]
+            if {![string match spare_${group}_* $owner] && ![string match spare_antenna_* $owner]} {
+                lappend tie_faults "$owner/[[$pin getMTerm] getName] on $low_name"
+            }
+        }
+        dict for {kind inst} $group_cells {
+            foreach pin [$inst getITerms] {
+                set pin_name [[$pin getMTerm] getName]
+                set net [$pin getNet]
+                if {[$pin isInputSignal]} {
+                    if {$kind eq "dff" && $pin_name eq "CLK"} continue
+                    if {$net eq "NULL" || [$net getName] ne $low_name} {
+                        lappend tie_faults "[$inst getName]/$pin_name [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+                    } else {
+                        incr tied
+                    }
+                } elseif {[$pin isOutputSignal] && $kind ne "tielo" && $net ne "NULL"} {
+                    lappend tie_faults "[$inst getName]/$pin_name drives [$net getName]"
+                }
+            }
+        }
+    }
+    check [expr {$tied && ![llength $tie_faults]}] \
+        "spare ties: every spare input but a flop's CLK on its group's spare_GG_lo from spare_GG_tielo, every other output\
+         open ($tied inputs) [lrange $tie_faults 0 4]"
+
+    # clocks of the spare flops
+    # A leaf counts only if it clocks release registers (cells without a
+    # GCLK pin), and it may carry at most 8 loads.
+    set clock [dict get $spare_settings PEA_SPARE_CLOCK]
+    set gate [dict get $spare_settings PEA_SPARE_CLOCK_GATE]
+    set clock_faults {}
+    dict for {group group_cells} $members {
+        if {![dict exists $group_cells dff]} continue
+        set inst [dict get $group_cells dff]
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            lappend clock_faults "[$inst getName]/CLK open"
+            continue
+        }
+        lassign [spare_clock_path $net] source gates
+        set registers 0
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            incr loads
+            set sink [$pin getInst]
+            if {[[$pin getMTerm] getName] eq "CLK" && ![string match spare_* [$sink getName]]
+                && [$sink findITerm GCLK] eq "NULL"} {
+                incr registers
+            }
+        }
+        set gated [expr {$gate eq "none" ? ![llength $gates] : $gate in $gates}]
+        if {$source ne $clock || !$gated || !$registers || $loads > 8} {
+            lappend clock_faults "[$inst getName] on [$net getName] (from '$source' through {$gates},\
+                $registers registers, $loads loads)"
+        }
+    }
+    set leaf [expr {$gate eq "none" ? "an ungated register leaf of $clock" : "a register leaf of $clock under $gate"}]
+    check [expr {![llength $clock_faults]}] \
+        "spare clocks: each of the $flops spare flops has its CLK on $leaf with at most 8 loads [lrange $clock_faults 0 4]"
+
+    # keep-outs
+    set zones {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend zones [list "region [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set hard 0
+    set soft 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            incr soft
+            continue
+        }
+        incr hard
+        set box [$blockage getBBox]
+        lappend zones [list [format "hard blockage (%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] \
+            [um [$box xMax]] [um [$box yMax]]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set inside {}
+    foreach inst $spares {
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone label x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend inside "[$inst getName] in $label"
+            }
+        }
+    }
+    check [expr {![llength $inside]}] \
+        "spare keep-outs: no spare in a region ([llength [$block getRegions]]) or a hard placement blockage ($hard),\
+         soft blockages ($soft) only guide placement [lrange $inside 0 4]"
 }
 
 if {$failures} {
