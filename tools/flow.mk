@@ -442,32 +442,38 @@ check-floorplan: check-floorplan-bad check-floorplan-tile check-floorplan-top
 
 # hand-off views under build/handoff
 # Files that only the checks read go to build/top/handoff_work.
-# From release 2.0 the hand-off is the compact top.
+# From release 2.1 the hand-off is the top and the tile with spares, with
+# the list of spares.
 HANDOFF := $(PEA_ROOT)/build/handoff
 HANDOFF_WORK := $(TOP_BUILD)/handoff_work
-HANDOFF_LAYOUT := $(PEA_ROOT)/build/compact
+HANDOFF_LAYOUT := $(PEA_ROOT)/build/top_spares
 HANDOFF_RESULTS := $(HANDOFF_LAYOUT)/orfs/results/ihp-sg13g2/pea_top/base
+HANDOFF_TILE := $(PEA_ROOT)/build/tile_spares
+HANDOFF_TILE_RESULTS := $(HANDOFF_TILE)/orfs/results/ihp-sg13g2/pea_tile/base
+HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/views
+HANDOFF_TOP_LEFS = $(TILE_LEFS) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(HANDOFF_TILE_VIEWS)/pea_tile.lef
 HANDOFF_ENV = PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef \
 	PEA_TILE_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_SDC=$(PEA_ROOT)/flow/pea_top.sdc PEA_FLOW=$(PEA_ROOT)/flow \
-	PEA_TILE_VIEWS=$(TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
+	PEA_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PEA_SRAM_DIR=$(SRAM_DIR) PEA_SRAMS="$(SRAMS)"
 
 .PHONY: handoff
 handoff: $(TOP_BUILD)/stamp/handoff
 
-$(TOP_BUILD)/key/handoff: $(HANDOFF_LAYOUT)/stamp/gds $(TILE_BUILD)/stamp/views FORCE
+$(TOP_BUILD)/key/handoff: $(HANDOFF_LAYOUT)/stamp/gds $(HANDOFF_TILE)/stamp/views FORCE
 	$(call update_key,$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds \
-		$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/pea_tile_slow.lib \
-		$(TILE_VIEWS)/pea_tile_typ.lib $(TILE_VIEWS)/pea_tile_fast.lib $(TILE_VIEWS)/pea_tile.lef \
+		$(HANDOFF_TILE_RESULTS)/6_final.odb $(HANDOFF_TILE_RESULTS)/6_final.def $(HANDOFF_TILE_VIEWS)/pea_tile_slow.lib \
+		$(HANDOFF_TILE_VIEWS)/pea_tile_typ.lib $(HANDOFF_TILE_VIEWS)/pea_tile_fast.lib $(HANDOFF_TILE_VIEWS)/pea_tile.lef \
 		$(PEA_ROOT)/flow/pea_top.sdc $(PEA_ROOT)/flow/handoff_views.tcl $(PEA_ROOT)/flow/handoff_sdc.tcl \
 		$(PEA_ROOT)/flow/handoff_extraction.tcl $(PEA_ROOT)/flow/corner_parasitics.tcl \
-		$(PEA_ROOT)/flow/via_resistance.tcl $(PEA_ROOT)/scripts/write_netlist.tcl)
+		$(PEA_ROOT)/flow/via_resistance.tcl $(PEA_ROOT)/scripts/write_netlist.tcl \
+		$(HANDOFF_TILE)/final.def $(HANDOFF_LAYOUT)/final.def $(PEA_ROOT)/scripts/spare_list.tcl)
 
 $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
 	PEA_ODB=$(HANDOFF_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_top.spef PEA_FLOW=$(PEA_ROOT)/flow \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
 		> $(HANDOFF)/logs/extraction_top.log 2>&1 || { tail -20 $(HANDOFF)/logs/extraction_top.log; exit 1; }
-	PEA_ODB=$(TILE_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_FLOW=$(PEA_ROOT)/flow \
+	PEA_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb PEA_SPEF=$(HANDOFF_WORK)/pea_tile.spef PEA_FLOW=$(PEA_ROOT)/flow \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_extraction.tcl \
 		> $(HANDOFF)/logs/extraction_tile.log 2>&1 || { tail -20 $(HANDOFF)/logs/extraction_tile.log; exit 1; }
 	for corner in slow typ fast; do \
@@ -483,12 +489,13 @@ $(TOP_BUILD)/stamp/handoff: $(TOP_BUILD)/key/handoff
 	$(HANDOFF_ENV) PEA_VIEWS=1 PEA_MODE=func PEA_OUT=$(HANDOFF_WORK) PEA_SPEF_SLOW=$(HANDOFF)/pea_top_slow.spef \
 		$(PNR) -threads $(FLOW_THREADS) -exit $(PEA_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_views.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/sdc_views.log; exit 1; }
-	PEA_LEFS="$(TILE_LEFS)" PEA_DEF=$(TILE_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_tile.v \
+	PEA_LEFS="$(TILE_LEFS)" PEA_DEF=$(HANDOFF_TILE_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_tile.v \
 		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_tile.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/netlist_tile.log; exit 1; }
-	PEA_LEFS="$(TOP_LEFS)" PEA_DEF=$(HANDOFF_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_top.v \
+	PEA_LEFS="$(HANDOFF_TOP_LEFS)" PEA_DEF=$(HANDOFF_RESULTS)/6_final.def PEA_NETLIST=$(HANDOFF)/pea_top.v \
 		openroad -no_init -no_splash -exit $(PEA_ROOT)/scripts/write_netlist.tcl > $(HANDOFF)/logs/netlist_top.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/netlist_top.log; exit 1; }
+	$(call write_spare_list,$(HANDOFF)/pea_top_spares.csv,$(HANDOFF)/logs/spare_list.log)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/pea_top.gds
 	@mkdir -p $(@D)
 	@touch $@
