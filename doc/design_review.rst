@@ -471,3 +471,94 @@ the decap lost against release 1.2 or the stream-in write path from the west
 to the far banks. The clock trunk and the write path are timing items of
 the specification's Compact outline section, and IR drop and decap are read
 on the routed build.
+
+Review of the spare cells
+-------------------------
+
+The plan's section on the spare cells of release 2.1 was reviewed from the
+requirements and the plan, with read-only scripts over release 2.0's DEF
+files and sign-off reports. The review worked the spares through scan,
+reset, the sign-off checks that compare a layout with its start,
+equivalence, the timer's checks and the release's free sites. The
+specification's Spare cells section carries the fixes. The plan-only runs
+are run spares-plan, the layout and report runs are spares-1 and spares-2,
+and the release run is release-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - 1,558 of the tile's 1,576 flops sit behind the root gate
+       ``u_root_gate``, and its ungated branch has three leaves, two of
+       them full at fanout 8 and one with room at the south centre. A spare
+       flop at (599, 504) is about 700 um from that leaf, so an ungated
+       leaf nearby would need hundreds of microns of new clock wire, and a
+       flop with no clock fails the timer's check of unclocked registers.
+     - serious
+     - The tile's spare flops hang on leaves with room behind the root
+       gate and count as gated, and the top's on ungated leaves with room
+       (47 across its width). The plan asked for leaves under the root gate
+       alone, but the only nets below it that pass no finer gate are its
+       own stubs within 20 um of (341, 34), so the tile's spare flops take
+       the nearest register leaf with room whose path passes the root gate
+       and one or two finer gates. A point holds a flop only with such a
+       leaf within 150 um, one flop a leaf.
+     - the spare report's clock lines (leaf, gates, fanout, slew) in run
+       spares-2, sign-off's ``constrained``, ``clocks`` and ``electrical``
+       items on both levels, and the own gating check, which lists the
+       spare flops
+   * - SR-2
+     - With decap kept, the tile's free sites are 5,479 fill runs, 3,394
+       of them one or two sites long. 115 runs can take a 16.8 um flop and
+       100 of those lie in the switch strips. A group near (203, 504)
+       would reach 148 um for its flop and spread over 40 to 75 um for its
+       ``mux2_1`` and gates.
+     - serious
+     - The decaps under each group are taken out first, as ECO 1's stage
+       did. In run spares-2 that is 304 decaps (3,322 um2, 9.0 pF) in the
+       tile and 586 (7,024 um2, 19.4 pF) in the top, given in the
+       integration notes. With decaps counted as free, 114 runs outside the
+       strips can take a flop, none east of x = 540 um, so the tile's flop
+       may stand up to 70 um from its grid point.
+     - the spare report (largest distance from a site to a group and to a
+       spare flop, decap taken out) in run spares-2 and release-5, and the
+       integration notes' decap figures
+   * - SR-3
+     - About 865 tile nets run Metal1 over fill runs of four sites or more,
+       where spares would stand, so more nets are rerouted than the tie
+       nets, and the timing claim rests on sign-off alone.
+     - minor
+     - Each spare's site costs twenty site widths for every site under a
+       signal wire on Metal1 or a Via1, so the plan finds 15 such nets in
+       the tile and none in the top. The stage has a ``nets_rerouted`` goal
+       of four times the planned changes (212 in the tile, 348 in the top).
+     - sign-off's ``goals`` and ``frozen`` items on both levels
+   * - SR-4
+     - A spare flop's clock pin draws about 5 uW at full rate.
+     - minor
+     - The own power check counts the spare flops' clock pins.
+     - the own power check on the top with spares
+   * - SR-5
+     - The top's worst clock-pin slew at the typical corner is 135 ps
+       against 150 ps, and a spare flop on a leaf adds its pin and a stub.
+     - minor
+     - The spare report gives the slew at every spare flop's clock pin and
+       the worst clock pin of each level at the typical corner.
+     - the spare report in run spares-2 (worst 139.9 ps at
+       ``spare_06_dff``) and sign-off's ``electrical`` item
+
+The review found these to hold and they are not repeated above: tie
+fanout (sign-off's fanout check skips constant pins), tied data and scan
+inputs (not unconstrained endpoints), ``[frozen]`` placement (fill and
+decap are not start cells, and a spare clock sink is named by the spare),
+equivalence and the RTL comparison (an unmatched register fails only where
+a compare point differs), the structure check (port rules only), the
+four-state reset check (the top's control outputs), the scan check (not
+every flop must be on a chain), antenna ratios on tie nets, and the tile's
+utilization (68.4%).
