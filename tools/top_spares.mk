@@ -164,12 +164,12 @@ TOP_SPARES_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32
 .PHONY: check-route-tile-spares check-route-top-spares check-route-spares tile-spares-route-equiv \
 	top-spares-route-equiv spares-gate-merge-bad spares-route-equiv
 check-route-tile-spares: $(TILE_SPARES_BUILD)/stamp/final
-	$(call route_check,tile_spares,$(TILE_SPARES_BUILD),$(TILE_SPARES_RESULTS)/6_final.odb,\
-		$(TILE_SPARES_RESULTS)/6_final.spef,$(STD_SLOW_LIB),$(STD_FAST_LIB),check_route)
+	$(call route_check,tile_spares,$(TILE_SPARES_BUILD),$(TILE_SPARES_RESULTS)/6_final.odb,$(TILE_SPARES_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB),$(STD_FAST_LIB),check_route)
 
 check-route-top-spares: $(TOP_SPARES_BUILD)/stamp/final
-	$(call route_check,top_spares,$(TOP_SPARES_BUILD),$(TOP_SPARES_RESULTS)/6_final.odb,\
-		$(TOP_SPARES_RESULTS)/6_final.spef,$(STD_SLOW_LIB) $(TOP_SPARES_SLOW_LIBS),\
+	$(call route_check,top_spares,$(TOP_SPARES_BUILD),$(TOP_SPARES_RESULTS)/6_final.odb,$(TOP_SPARES_RESULTS)/6_final.spef,\
+		$(STD_SLOW_LIB) $(TOP_SPARES_SLOW_LIBS),\
 		$(STD_FAST_LIB) $(TOP_SPARES_FAST_LIBS),check_route)
 
 check-route-spares: check-route-tile-spares check-route-top-spares
