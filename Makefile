@@ -152,8 +152,9 @@ include $(sort $(wildcard tools/*.mk))
 # about 35 minutes on one core.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_OUT := $(BUILD)/antenna
-# From release 2.0 the top is the compact one.
-ANTENNA_TOP := $(BUILD)/compact/final
+# From release 2.1 the top is the one with spares, on the tile with spares.
+ANTENNA_TOP := $(BUILD)/top_spares/final
+ANTENNA_TILE := $(BUILD)/tile_spares
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 .PHONY: antenna-strict antenna-strict-bad
@@ -177,8 +178,8 @@ $(ANTENNA_OUT)/gates.txt: $(ANTENNA_OUT)/strict.drc $(ANTENNA_TOP).gds
 	test -s $(ANTENNA_OUT)/antenna.lyrdb && test -s $@.new
 	mv $@.new $@
 
-ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(ANTENNA_TOP).def --tile-def $(BUILD)/tile/final.def \
-	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(BUILD)/tile/views/pea_tile.lef \
+ANTENNA_REPORT = python3 scripts/antenna_ratios.py --top-def $(ANTENNA_TOP).def --tile-def $(ANTENNA_TILE)/final.def \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(ANTENNA_TILE)/views/pea_tile.lef \
 	$(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 antenna-strict: $(ANTENNA_OUT)/gates.txt
