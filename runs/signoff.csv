@@ -14,6 +14,21 @@ pea_tile,setup_slack_ns,0.310346
 pea_tile,synth_cells,13599
 pea_tile,timed_endpoints,7637
 pea_tile,wire_length_um,937387
+pea_tile_spares,bench_cycles_per_output,5
+pea_tile_spares,bench_power_from_ns,10370
+pea_tile_spares,bench_power_to_ns,57308
+pea_tile_spares,cell_area_um2,250844
+pea_tile_spares,core_area_um2,366736
+pea_tile_spares,die_area_um2,377132
+pea_tile_spares,excepted_endpoints,0
+pea_tile_spares,exceptions,4
+pea_tile_spares,hold_slack_ns,0.07652
+pea_tile_spares,period_ns,6.51
+pea_tile_spares,power_mw,24.8113
+pea_tile_spares,setup_slack_ns,0.289451
+pea_tile_spares,synth_cells,13599
+pea_tile_spares,timed_endpoints,7637
+pea_tile_spares,wire_length_um,940594
 pea_top,bench_cycles_per_output,5
 pea_top,bench_power_from_ns,10370
 pea_top,bench_power_to_ns,57308
