@@ -327,3 +327,11 @@ check-handoff-spares-bad:
 			$(SPARE_CHECKS)/spare_list_edited.txt \
 		|| { cat $(SPARE_CHECKS)/spare_list_edited.txt; \
 			echo "the spare list check failed the edited list for another reason"; exit 1; }
+
+# close pictures of one spare group in each level, for the README
+SPARE_PICTURE = $(or $(PYTHON_EXE),python3) doc/spare_picture.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --margin 6
+
+.PHONY: spare-pictures
+spare-pictures: $(TILE_SPARES_BUILD)/stamp/gds $(TOP_SPARES_BUILD)/stamp/gds
+	$(SPARE_PICTURE) --def $(TILE_SPARES_BUILD)/final.def --group 12 --out doc/pictures/spares_tile_12.png
+	$(SPARE_PICTURE) --def $(TOP_SPARES_BUILD)/final.def --group 01 --out doc/pictures/spares_top_01.png
