@@ -64,3 +64,10 @@ antenna-3,748eac7,pea_top_compact,stricter antenna deck on the compact GDS (comp
 release-4,fbd650c,pea_tile,whole sign-off --release (clean checkout of d275fd9),0.310,0.000,0.074,0,0,377132,"SIGNOFF PASS with the release bars (29 passed); the tile as released in 1.1"
 release-4,fbd650c,pea_top_compact,whole sign-off --release (clean checkout of d275fd9),0.279,0.000,0.100,0,0,3842014,"SIGNOFF PASS with the release bars (31 passed); die 3.842 mm2 (goal 3.9); own checks 7 of 7; hand-off checks pass; 46.5 min"
 release-4,fbd650c,pea_top_eco1,make signoff-release-1.2 on a clean clone of d275fd9,0.343,0.000,0.077,0,0,4586673,"SIGNOFF PASS (32 passed) and tile PASS; ECO own checks 7 of 7; top and ECO'd top DEFs equal release-3's"
+spares-plan,e04369f,pea_tile_spares,spare stage to placement only (plan),,,,,,377132,"25 groups, 13 flops; 304 decaps under them; 15 nets over the spares' sites"
+spares-plan,e04369f,pea_top_spares,spare stage to placement only (plan),,,,,,3842010,"64 groups, 23 flops; 586 decaps under them; no net over the spares' sites"
+spares-1,uncommitted draft of cfe2296,pea_tile_spares,first spare stage to GDS and whole sign-off,0.289,0.000,0.075,,0,377132,"all but record passed; 178 nets rerouted; report: 120.7 um to a group, over the first limit of 95"
+spares-1,uncommitted draft of cfe2296,pea_top_spares,first spare stage to GDS,,,,,0,3842010,"report: 171.4 um to a group at the passage foot, over the first limit of 150"
+spares-2,ba8c45a,pea_tile_spares,spare stage to GDS and whole sign-off --record,0.289,0.000,0.077,,0,377132,"SIGNOFF PASS (29 passed); 182 nets rerouted (goal 212); 0 moved or removed; report 0 failed"
+spares-2,ba8c45a,pea_top_spares,spare stage to GDS and whole sign-off --record,0.278,0.000,0.100,,0,3842010,"SIGNOFF PASS (31 passed); 240 nets rerouted (goal 348); 0 moved or removed; report 0 failed; 131.39 mW"
+antenna-4,ba8c45a,pea_top_spares,stricter antenna deck on the top's GDS with spares (spares-2 build),,,,,0,3842010,"no marker; worst net ratio 199.74, limit 200 (220 may stand); 32 min"
