@@ -1553,7 +1553,7 @@ cannot hold a group (its free runs are mostly one or two sites long).
      - 7,024 um2
      - 19.4 pF of 911 pF
 
-With four tiles the block loses 4 x 9.0 + 19.4 = 55.4 pF, and holds about
+With four tiles the block loses about 56 pF, and holds about
 1,656 pF of decap. The integration notes give the charge that the chip must
 then bring.
 
