@@ -15,6 +15,7 @@ if {!$clock_tree} {
 # memory here samples on, so it carries the 5% late derate. Skew is the
 # spread of those arrivals.
 set failures 0
+set clocked [dict create]
 foreach clock {clk clk_ring} {
     set sinks {}
     foreach pin [all_registers -clock_pins -rise_clock $clock] {
@@ -24,6 +25,7 @@ foreach clock {clk clk_ring} {
             exit 2
         }
         lappend sinks [list $arrival [get_full_name $pin]]
+        dict set clocked [get_full_name $pin] [list $arrival $clock]
     }
     if {![llength $sinks]} {
         puts "FAIL  $clock reaches no register"
@@ -68,6 +70,47 @@ foreach clock {clk clk_ring} {
     }
 }
 
-set verdict [expr {!$judged ? "INFO" : $failures ? "FAIL" : "PASS"}]
+# A register that no clock reaches would drop out of the figures above.
+set unmeasured 0
+set unclocked [lmap pin [all_registers -clock_pins] {
+    if {[dict exists $clocked [get_full_name $pin]]} continue
+    get_full_name $pin
+}]
+if {[llength $unclocked]} {
+    puts "FAIL  register clock pins reached by no clock: [llength $unclocked] ([join [lrange $unclocked 0 9] {, }])"
+    incr unmeasured
+}
+
+# spare flops, each with its arrival
+set measured {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[file dirname $name] in $spare_flops && [dict exists $clocked $name]} {
+        lappend measured $name
+    }
+}
+set top_count [llength [lsearch -all -regexp $spare_flops {^spare_}]]
+set spare_note [format "%d in the top, %d in the tiles" $top_count [expr {[llength $spare_flops] - $top_count}]]
+set arrivals [lmap pin $measured { lindex [dict get $clocked $pin] 0 }]
+if {[llength $measured] != [llength $spare_flops]} {
+    puts "FAIL  spare flops: [llength $measured] of [llength $spare_flops] measured above ($spare_note)"
+    incr unmeasured
+} elseif {[llength $spare_flops]} {
+    puts [format "info  spare flops: %d of %d measured above (%s), %.3f to %.3f ns, listed below" \
+        [llength $measured] [llength $spare_flops] $spare_note \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+} else {
+    puts "info  spare flops: none"
+}
+if {[llength $measured]} {
+    puts "spare flop clock pins, arrival in ns"
+    foreach pin $measured {
+        lassign [dict get $clocked $pin] arrival clock
+        puts [format "    %-32s %.3f %s" $pin $arrival $clock]
+    }
+}
+
+# Registers left out fail at either corner.
+set verdict [expr {$unmeasured ? "FAIL" : !$judged ? "INFO" : $failures ? "FAIL" : "PASS"}]
 puts "$verdict  clock tree ($design_note)"
-exit [expr {$failures ? 1 : 0}]
+exit [expr {$verdict eq "FAIL" ? 1 : 0}]

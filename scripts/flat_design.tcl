@@ -86,7 +86,14 @@ if {[info exists ::env(PEA_TOP_SPEF)] && $::env(PEA_TOP_SPEF) ne ""} {
         puts $annotation
         exit 2
     }
-    puts "note  parasitics: $loaded drivers with loads without a network, [llength $unused] without loads ([join $unused {, }])"
+    # Spare cells leave their outputs open, so those are counted, not named.
+    set spare_pattern {(^|/)spare_[^/]*/[^/]+$}
+    set listed_unused [lsearch -all -inline -not -regexp $unused $spare_pattern]
+    set open_spares [expr {[llength $unused] - [llength $listed_unused]}]
+    if {$open_spares} {
+        lappend listed_unused "$open_spares open outputs of spare cells"
+    }
+    puts "note  parasitics: $loaded drivers with loads without a network, [llength $unused] without loads ([join $listed_unused {, }])"
 }
 
 # Port budgets count from the tree's mean arrival once it is built, so the
@@ -114,4 +121,24 @@ set design_note [format "%s, %s corner, %s, %s" $::env(PEA_MODE) $corner_name \
 if {[info exists ::env(PEA_FAULT)] && $::env(PEA_FAULT) ne ""} {
     puts "note  fault applied: $::env(PEA_FAULT)"
     source $::env(PEA_FAULT)
+}
+
+# spare flops, against the count that the levels' DEFs place
+set spare_flops [lsort [lmap cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![regexp {(^|/)spare_[^/]*$} $name]} continue
+    set name
+}]]
+if {[info exists ::env(PEA_SPARE_FLOPS)] && $::env(PEA_SPARE_FLOPS) ne ""} {
+    set placed_spares $::env(PEA_SPARE_FLOPS)
+    if {[catch {dict get $placed_spares pea_top} top_spares] || [catch {dict get $placed_spares pea_tile} tile_spares]
+        || ![string is integer -strict $top_spares] || ![string is integer -strict $tile_spares]} {
+        puts "FAIL  unreadable spare flop counts: $placed_spares"
+        exit 2
+    }
+    set expected_spares [expr {$top_spares + [llength $tiles] * $tile_spares}]
+    if {[llength $spare_flops] != $expected_spares} {
+        puts "FAIL  spare flops: [llength $spare_flops] in the netlists, $expected_spares placed ($top_spares in the top, $tile_spares in each tile)"
+        exit 2
+    }
 }

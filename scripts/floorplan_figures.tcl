@@ -61,11 +61,18 @@ if {$role eq "top"} {
         set rows [expr {$rows + [$box dx] * double([$box dy]) / $dbu / $dbu}]
     }
     set area 0.0
+    set spares 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNATIE}
             || [regexp {_(fill|decap)_} [$master getName]]} continue
-        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        set cell_area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+        }
     }
     if {$rows <= 0} {
         puts "FAIL  top rows: $source holds no rows"
@@ -73,20 +80,29 @@ if {$role eq "top"} {
     }
     puts [format "INFO  top row utilization (%s): %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
         $source $area $rows [expr {100 * $area / $rows}]]
+    puts [format "info  spare cells of the top: %d, %.0f um2 (%.2f points of its rows), counted above" \
+        $spares $spare_area [expr {100 * $spare_area / $rows}]]
     exit [expr {$failures ? 1 : 0}]
 }
 
 # standard cells without fill, decap and taps
 set area 0.0
 set count 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNATIE}
         || [regexp {_(fill|decap)_} [$master getName]]} {
         continue
     }
-    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set cell_area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
     incr count
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $cell_area}]
+    }
 }
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / $dbu}]
@@ -110,4 +126,6 @@ set target $::env(PEA_UTILIZATION)
 set good [expr {abs($utilization - $target) <= 0.01 + 1e-9}]
 puts [format "%s  tile utilization (%s): %s, target %.0f%% within one point" \
     [expr {$good ? "PASS" : "FAIL"}] $source $summary [expr {100 * $target}]]
+puts [format "info  spare cells of the tile: %d, %.0f um2 (%.2f points), counted above" \
+    $spares $spare_area [expr {100 * $spare_area / ($core_width * $core_height)}]]
 exit [expr {$good ? 0 : 1}]

@@ -69,3 +69,26 @@ lassign $milliwatts total sequential combinational clock macro pad
 set cells [expr {$total - $macro - $pad}]
 puts [format "POWER %s cells %.4f sequential %.4f combinational %.4f clock %.4f macros %.4f annotated %.1f" \
     $run $cells $sequential $combinational $clock $macro $share]
+
+# spare flops
+# Their clock pins toggle with their leaves and are in the figures above.
+# Each must take its activity from the run, or from its clock where the
+# timer reads an ungated leaf as the clock itself.
+set spare_power 0.0
+set running 0
+foreach name $spare_flops {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+        puts "FAIL  spare flop $name has no clock pin"
+        exit 2
+    }
+    lassign [get_property $clock_pin activity] density duty origin
+    if {$origin ni {saif clock}} {
+        puts "FAIL  $run: the clock pin of spare flop $name has no activity from the run ($origin)"
+        exit 2
+    }
+    incr running [expr {$density > 0}]
+    set spare_power [expr {$spare_power + 1000.0 * [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]}]
+}
+set top_spares [llength [lsearch -all -regexp $spare_flops {^spare_}]]
+puts [format "SPARES %s flops %d top %d running %d power %.4f" $run [llength $spare_flops] $top_spares $running $spare_power]

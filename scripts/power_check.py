@@ -85,10 +85,11 @@ def power(sta, folder, name, activity, scope):
     status, text = run(shlex.split(sta), os.path.join(folder, f"{name}_power.log"), env)
     match = re.search(rf"^POWER {name} cells (\S+) sequential (\S+) combinational (\S+) clock (\S+) "
                       r"macros (\S+) annotated (\S+)$", text, re.MULTILINE)
-    if status != 0 or not match:
+    spares = re.search(rf"^SPARES {name} flops (\d+) top (\d+) running (\d+) power (\S+)$", text, re.MULTILINE)
+    if status != 0 or not match or not spares:
         failure = re.search(r"^FAIL .*$", text, re.MULTILINE)
         raise CheckError(f"{name}: no power figures ({failure.group() if failure else 'see ' + folder + '/' + name + '_power.log'})")
-    return [float(value) for value in match.groups()]
+    return [float(value) for value in match.groups()], [float(value) for value in spares.groups()]
 
 
 def main():
@@ -109,6 +110,7 @@ def main():
         sys.exit(f"FAIL  power: runs {sorted(runs)} given, idle, half and full needed")
 
     figures = {}
+    spares = {}
     try:
         for load in ("full", "half", "idle"):
             plusargs = ["+" + word for word in runs[load].split(",")] + [f"+period_ns={options.period_ns}"]
@@ -119,7 +121,8 @@ def main():
             nets = window_activity(early, late, activity, from_ns, to_ns)
             os.remove(early)
             os.remove(late)
-            figures[load] = power(options.sta, options.folder, load, activity, options.scope) + [from_ns, to_ns, nets]
+            cells, spares[load] = power(options.sta, options.folder, load, activity, options.scope)
+            figures[load] = cells + [from_ns, to_ns, nets]
     except CheckError as error:
         print(f"FAIL  power: {error}")
         sys.exit(2)
@@ -129,6 +132,15 @@ def main():
         cells, sequential, combinational, clock, macros, annotated, from_ns, to_ns, _ = figures[load]
         print(f"{load:<6} {runs[load]:<18} {from_ns:>6} to {to_ns:<6} {cells:>10.3f} {sequential:>12.3f} "
               f"{combinational:>15.3f} {clock:>7.3f} {macros:>13.3f}")
+    count, top = (int(value) for value in spares["full"][:2])
+    if count:
+        # A tile's count comes from its four instances.
+        print(f"info  {count} spare flops ({top} in the top, {(count - top) // 4} in each tile), "
+              "their clock pins counted above: "
+              + ", ".join(f"{load} {spares[load][3]:.3f} mW with {int(spares[load][2])} clocks running"
+                          for load in ("full", "half", "idle")))
+    else:
+        print("info  no spare flops")
     full = figures["full"][0]
     failures = 0
     for load, limit in (("idle", options.idle_limit), ("half", options.half_limit)):
