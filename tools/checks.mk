@@ -21,8 +21,9 @@ CHECK_LIBS_fast := $(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 CHECK_LIBS_typ := $(call check_libs,typ_1p20V_25C,typ_1p20V_25C)
 
 CHECK_TILE_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_TILE_VIEWS := $(CHECK_ROOT)/build/tile/views
 CHECK_TOP_LEFS := $(CHECK_TILE_LEFS) $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef) \
-	$(CHECK_ROOT)/build/tile/views/pea_tile.lef
+	$(CHECK_TILE_VIEWS)/pea_tile.lef
 
 CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/verilog/$(sram).v) \
 	$(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -119,6 +120,13 @@ check_env = PEA_ROOT=$(CHECK_ROOT) PEA_MODE=$(1) PEA_CORNER=$(2) PEA_LIBS="$(CHE
 # $(call check_verdict,LOG): the log's verdict lines, or a failure if it has none
 check_verdict = grep -E '^(PASS|FAIL|INFO|pass|info|note) ' $(1) || { echo "FAIL  no verdict in $(1)"; false; }
 
+# $(call check_spare_flops,DEF): the spare flops that a level's DEF places,
+# which every check that counts flops must find in its netlist
+check_spare_flops = grep -cE '^ *- spare_[^ ]+ sg13g2_s?df[a-z]+_[0-9]+ ' $(1) || test $$? -eq 1
+CHECK_TILE_SPARE_FLOPS = $$($(call check_spare_flops,$(CHECK_TILE_DEF)))
+CHECK_TOP_SPARE_FLOPS = $$($(call check_spare_flops,$(CHECK_TOP_DEF)))
+CHECK_SPARE_FLOPS = pea_tile $(CHECK_TILE_SPARE_FLOPS) pea_top $(CHECK_TOP_SPARE_FLOPS)
+
 # A check judged on parasitics and the clock tree needs the routed layout.
 # On the placed one it shows its figures and fails.
 check_routed = { test $(CHECK_TILE_DEF) -nt $(CHECK_TOP_DEF) && echo "note  the tile was laid out after the top" || true; }; \
@@ -200,7 +208,7 @@ check-clock-tree:
 	@failed=0; \
 	$(foreach corner,slow fast, \
 		PEA_JUDGED=$(if $(filter slow,$(corner)),1,0) PEA_INSERTION_LIMIT=$(CHECK_INSERTION_NS) \
-		PEA_SKEW_LIMIT=$(CHECK_SKEW_NS) $(call check_env,func,$(corner)) $(CHECK_STA) \
+		PEA_SKEW_LIMIT=$(CHECK_SKEW_NS) PEA_SPARE_FLOPS="$(CHECK_SPARE_FLOPS)" $(call check_env,func,$(corner)) $(CHECK_STA) \
 			$(CHECK_ROOT)/scripts/clock_tree.tcl > $(CHECK_OUT)/clock_tree/$(corner).log 2>&1 || failed=1; \
 		$(call check_verdict,$(CHECK_OUT)/clock_tree/$(corner).log) || failed=1;) \
 	$(call check_routed,the clock tree check) || failed=1; \
@@ -284,6 +292,7 @@ check-power:
 	@failed=0; \
 	cd $(CHECK_ROOT) && $(call check_env,func,typ) \
 		PEA_DECAPS="pea_tile $$($(call check_decaps,$(CHECK_TILE_DEF))) pea_top $$($(call check_decaps,$(CHECK_TOP_DEF)))" \
+		PEA_SPARE_FLOPS="$(CHECK_SPARE_FLOPS)" \
 		$(CHECK_PYTHON) scripts/power_check.py \
 		--simulation $(CHECK_POWER_SIM) --sta "$(CHECK_STA) $(CHECK_ROOT)/scripts/power.tcl" \
 		--scope pea_power_dump/bench/dut --period-ns $(CHECK_BENCH_PERIOD_NS) --folder $(CHECK_OUT)/power \
@@ -293,6 +302,7 @@ check-power:
 	$(CHECK_GATING_EDIT) $(CHECK_TOP_NETLIST) > $(CHECK_OUT)/power/pea_top_gating.v; \
 	$(CHECK_PYTHON) scripts/clock_gating.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
 		--level pea_tile --level pea_top --minimum $(CHECK_GATED_PCT) \
+		--spare-flops pea_tile="$(CHECK_TILE_SPARE_FLOPS)" --spare-flops pea_top="$(CHECK_TOP_SPARE_FLOPS)" \
 		$(CHECK_OUT)/power/pea_tile_gating.v $(CHECK_OUT)/power/pea_top_gating.v || failed=1; \
 	echo "note  netlists: $(CHECK_LAYOUT)$(if $(call check_spef,top,typ),, without parasitics)"; \
 	test $$failed -eq 0 && echo "PASS  power" || { echo "FAIL  power (logs in $(CHECK_OUT)/power)"; false; }
@@ -319,15 +329,23 @@ check-x:
 	test $$failed -eq 0 && echo "PASS  four-state reset" || { echo "FAIL  four-state reset (logs in $(CHECK_OUT)/x)"; false; }
 
 # scan shift through every chain
-# A fault applies to the top's run, which holds the tiles.
+# A fault applies to the top's run, which holds the tiles. A netlist edit
+# applies to the chain walk alone.
+CHECK_SCAN_FAULT ?=
+CHECK_SCAN_EDIT = $(if $(CHECK_SCAN_FAULT),sed -f $(CHECK_ROOT)/$(CHECK_SCAN_FAULT),cat)
+
 check-scan:
 	@$(CHECK_MAKE) $(CHECK_GATE_SOURCES)
 	@mkdir -p $(CHECK_OUT)/scan
 	@failed=0; \
+	$(CHECK_SCAN_EDIT) $(CHECK_TILE_NETLIST) > $(CHECK_OUT)/scan/pea_tile_chains.v || failed=1; \
+	$(CHECK_SCAN_EDIT) $(CHECK_TOP_NETLIST) > $(CHECK_OUT)/scan/pea_top_chains.v || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/scan_chains.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
-		--top pea_tile --plusargs $(CHECK_OUT)/scan/tile_chains.f $(CHECK_TILE_NETLIST) || failed=1; \
+		--top pea_tile --spare-flops "$(CHECK_TILE_SPARE_FLOPS)" --plusargs $(CHECK_OUT)/scan/tile_chains.f \
+		$(CHECK_OUT)/scan/pea_tile_chains.v || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/scan_chains.py $(foreach lib,$(CHECK_ALL_LIBERTY),--liberty $(lib)) \
-		--top pea_top --plusargs $(CHECK_OUT)/scan/top_chains.f $(CHECK_NETLISTS) || failed=1; \
+		--top pea_top --spare-flops "$(CHECK_TOP_SPARE_FLOPS)" --plusargs $(CHECK_OUT)/scan/top_chains.f \
+		$(CHECK_OUT)/scan/pea_tile_chains.v $(CHECK_OUT)/scan/pea_top_chains.v || failed=1; \
 	echo "tile ($(CHECK_TILE_STAGE))"; \
 	$(call check_poppy,scan/tile,$(CHECKS)/$(CHECK_LAYOUT)/cells.v $(CHECK_TILE_SIM) \
 		$(CHECK_ROOT)/scripts/scan_shift.sv $(CHECK_ROOT)/scripts/scan_tile_tb.sv,pea_scan_tile_tb,-f $(CHECK_OUT)/scan/tile_chains.f) \
@@ -380,7 +398,7 @@ handoff_edit = $(if $(2),sed -f $(CHECK_ROOT)/$(2) $(1) > $(CHECK_OUT)/handoff/e
 # The SDC of each mode names a top register as its budget reference, found
 # with the tiles as Liberty views as sign-off times the top, so the SDC
 # check times the top that way too.
-CHECK_TILE_VIEW_slow := $(CHECK_ROOT)/build/tile/views/pea_tile_slow.lib
+CHECK_TILE_VIEW_slow := $(CHECK_TILE_VIEWS)/pea_tile_slow.lib
 
 # $(call handoff_env,CORNER): the layout side of a port timing session
 handoff_env = PEA_ROOT=$(CHECK_ROOT) PEA_LEVEL=top PEA_CORNER=$(1) PEA_LIBS="$(CHECK_LIBS_$(1))" \
@@ -537,6 +555,45 @@ own-checks-bad:
 		^ +FAIL +ring_out unknown) \
 	$(call check_bad,scan,check-scan,CHECK_FAULT=tests/cases/checks/scan_tile_input_stuck.sv,\
 		^ +FAIL +chain 5:) \
+	test -z "$$missed" || echo "faults not caught:$$missed"; \
+	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
+	test -z "$$missed"
+
+# own checks on release 2.1, the tile and the compact top with spare cells,
+# with the patched RTL and testbench as for release 2.0
+SPARES_CHECK_TILE := $(CHECK_ROOT)/build/tile_spares
+SPARES_CHECK_TOP := $(CHECK_ROOT)/build/top_spares
+SPARES_CHECK_SETTINGS = CHECK_TILE_RESULTS=$(SPARES_CHECK_TILE)/orfs/results/ihp-sg13g2/pea_tile/base \
+	CHECK_TOP_RESULTS=$(SPARES_CHECK_TOP)/orfs/results/ihp-sg13g2/pea_top/base \
+	CHECK_TILE_STAGE=routed CHECK_TOP_STAGE=routed CHECK_TILE_VIEWS=$(SPARES_CHECK_TILE)/views \
+	CHECKS=$(CHECK_ROOT)/build/checks_spares \
+	CHECK_RTL="$(abspath $(ECO_RTL))" \
+	CHECK_TB_FILES="$(abspath $(ECO_SRC)/tb/pea_tb_ring_stage.sv $(ECO_SRC)/tb/pea_tb.sv)" \
+	CHECK_X_DEFINES=+define+PEA_X_CAPTURE
+
+.PHONY: spares-own-checks spares-own-checks-bad own-checks-bad-spares
+spares-own-checks: $(SPARES_CHECK_TOP)/stamp/gds $(SPARES_CHECK_TILE)/stamp/views
+	$(MAKE) --no-print-directory own-checks $(SPARES_CHECK_SETTINGS)
+
+spares-own-checks-bad: $(SPARES_CHECK_TOP)/stamp/gds $(SPARES_CHECK_TILE)/stamp/views
+	$(MAKE) --no-print-directory own-checks-bad-spares $(SPARES_CHECK_SETTINGS)
+
+# The checks' bad inputs for spare cells, on a layout that has them
+own-checks-bad-spares:
+	@mkdir -p $(CHECKS)/bad
+	@caught=0; missed=""; \
+	$(call check_bad,spare_unclocked,check-clock-tree,CHECK_FAULT=tests/cases/checks/spare_flop_unclocked.tcl,\
+		^FAIL +spare flops: [0-9]+ of [0-9]+ measured above) \
+	$(call check_bad,spare_count,check-clock-tree,CHECK_TILE_SPARE_FLOPS=0,\
+		^FAIL +spare flops: [0-9]+ in the netlists. [0-9]+ placed) \
+	$(call check_bad,spare_off_chains,check-scan,CHECK_SCAN_FAULT=tests/cases/checks/spare_flop_renamed.sed,\
+		^FAIL +pea_tile: flops on no chain that are not spares: 1 ) \
+	$(call check_bad,spare_reset,check-scan,CHECK_SCAN_FAULT=tests/cases/checks/spare_reset_released.sed,\
+		^FAIL +pea_tile: spare flops not held in reset: 1 ) \
+	$(call check_bad,spare_dropped_scan,check-scan,CHECK_SCAN_FAULT=tests/cases/checks/spare_flops_dropped.sed,\
+		^FAIL +pea_tile: 0 spare flops in the netlist off the chains. [1-9][0-9]* placed) \
+	$(call check_bad,spare_dropped_gating,check-power,CHECK_GATING_FAULT=tests/cases/checks/spare_flops_dropped.sed,\
+		^FAIL +pea_tile: 0 spare flops in the netlist. [1-9][0-9]* placed) \
 	test -z "$$missed" || echo "faults not caught:$$missed"; \
 	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
 	test -z "$$missed"
