@@ -398,7 +398,7 @@ handoff_edit = $(if $(2),sed -f $(CHECK_ROOT)/$(2) $(1) > $(CHECK_OUT)/handoff/e
 # The SDC of each mode names a top register as its budget reference, found
 # with the tiles as Liberty views as sign-off times the top, so the SDC
 # check times the top that way too.
-CHECK_TILE_VIEW_slow := $(CHECK_TILE_VIEWS)/pea_tile_slow.lib
+CHECK_TILE_VIEW_slow = $(CHECK_HANDOFF_TILE_VIEWS)/pea_tile_slow.lib
 
 # $(call handoff_env,CORNER): the layout side of a port timing session
 handoff_env = PEA_ROOT=$(CHECK_ROOT) PEA_LEVEL=top PEA_CORNER=$(1) PEA_LIBS="$(CHECK_LIBS_$(1))" \
@@ -423,10 +423,13 @@ CHECK_HANDOFF_LAYOUT_TABLES := $(foreach corner,slow typ fast,$(CHECK_HANDOFF_TA
 
 .PHONY: check-handoff check-handoff-files check-handoff-timing check-handoff-bad
 
-# From release 2.0 the hand-off is the compact top.
-CHECK_HANDOFF_TOP_RESULTS ?= $(CHECK_ROOT)/build/compact/orfs/results/ihp-sg13g2/pea_top/base
-CHECK_HANDOFF_TOP_GDS ?= build/compact/final.gds
-CHECK_HANDOFF_TOP_SIGNOFF ?= pea_top_compact
+# From release 2.1 the hand-off is the top and tile with spares.
+CHECK_HANDOFF_TOP_RESULTS ?= $(CHECK_ROOT)/build/top_spares/orfs/results/ihp-sg13g2/pea_top/base
+CHECK_HANDOFF_TOP_GDS ?= build/top_spares/final.gds
+CHECK_HANDOFF_TOP_SIGNOFF ?= pea_top_spares
+CHECK_HANDOFF_TILE_RESULTS ?= $(CHECK_ROOT)/build/tile_spares/orfs/results/ihp-sg13g2/pea_tile/base
+CHECK_HANDOFF_TILE_VIEWS ?= $(CHECK_ROOT)/build/tile_spares/views
+CHECK_HANDOFF_TILE_SIGNOFF ?= pea_tile_spares
 
 check-handoff-files:
 	@mkdir -p $(CHECK_OUT)/handoff
@@ -439,12 +442,12 @@ check-handoff-files:
 		$(call handoff_file,$(CHECK_HANDOFF)/pea_top.v,$(CHECK_HANDOFF_NETLIST_EDIT)) \
 		$(CHECK_HANDOFF_TOP_RESULTS)/6_final.v pea_top || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/netlist_match.py $(CHECK_HANDOFF)/pea_tile.v \
-		$(CHECK_TILE_RESULTS)/6_final.v pea_tile || failed=1; \
+		$(CHECK_HANDOFF_TILE_RESULTS)/6_final.v pea_tile || failed=1; \
 	$(call handoff_edit,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)) \
 	$(foreach level,top tile,$(foreach corner,slow typ fast, \
 		$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/spef_match.py \
 			$(if $(filter top-slow,$(level)-$(corner)),$(call handoff_file,$(CHECK_HANDOFF)/pea_top_slow.spef,$(CHECK_HANDOFF_SPEF_EDIT)),$(CHECK_HANDOFF)/pea_$(level)_$(corner).spef) \
-			$(CHECK_SIGNOFF_OUT)/$(if $(filter top,$(level)),$(CHECK_HANDOFF_TOP_SIGNOFF),pea_tile)/parasitics/$(CHECK_SIGNOFF_SPEF_$(corner)) \
+			$(CHECK_SIGNOFF_OUT)/$(if $(filter top,$(level)),$(CHECK_HANDOFF_TOP_SIGNOFF),$(CHECK_HANDOFF_TILE_SIGNOFF))/parasitics/$(CHECK_SIGNOFF_SPEF_$(corner)) \
 			$(CHECK_SPEF_FF) $(CHECK_SPEF_PCT) "parasitics pea_$(level) $(corner)" || failed=1;)) \
 	cmp -s $(CHECK_HANDOFF)/pea_top.gds $(CHECK_ROOT)/$(CHECK_HANDOFF_TOP_GDS) \
 		&& echo "PASS  GDS: the file that sign-off read ($(CHECK_HANDOFF_TOP_GDS))" \
@@ -482,6 +485,7 @@ check-handoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory check-handoff-files || failed=1; \
 	$(MAKE) --no-print-directory check-handoff-timing || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-spares || failed=1; \
 	test $$failed -eq 0
 
 # each part of the hand-off check on its bad input
