@@ -542,8 +542,10 @@ and the release run is release-5.
    * - SR-4
      - A spare flop's clock pin draws about 5 uW at full rate.
      - minor
-     - The own power check counts the spare flops' clock pins.
-     - the own power check on the top with spares
+     - The own power check counts the spare flops' clock pins. At full
+       load 59 of the 75 are clocked and draw 0.18 mW in all, about 3 uW
+       each.
+     - the own power check on the top with spares (run spares-2)
    * - SR-5
      - The top's worst clock-pin slew at the typical corner is 135 ps
        against 150 ps, and a spare flop on a leaf adds its pin and a stub.

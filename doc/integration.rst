@@ -4,10 +4,14 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,747.04 x 1,398.60 um
 (3.84 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 2.0,
-the compact top (level ``pea_top_compact``, run release-4), unless a run is
-named. Its function, ports, budgets and tile are those of release 1.2; only
-the outline, the pin positions and what lies inside changed.
+two supplies and two clocks. The figures below are those of release 2.1,
+the compact top with spare cells (levels ``pea_tile_spares`` and
+``pea_top_spares``, run spares-2), unless a run is named. Release 2.1 is
+release 2.0 with spare groups in both levels for metal-only changes (see
+Spare cells), and its function, outline, pins, budgets and every release
+cell's place are release 2.0's. Release 2.0's function, ports, budgets and
+tile are those of release 1.2; only the outline, the pin positions and what
+lies inside changed.
 
 Outline and pins
 ----------------
@@ -67,19 +71,22 @@ analysis, so the chip's own grid may take up to 1.5% on its way to the
 stripes.
 
 The block carries decap cells, placed before detailed routing where its
-cells switch: 200 pF in each tile and 911 pF in the top outside the tiles
-(23,062 ``sg13g2_decap_8`` at 35.5 fF and 5,143 ``sg13g2_decap_4`` at
-17.9 fF, typical corner), 1,711 pF in all. The compact top has 40% fewer
-free rows than release 1.2's, which held 1,188 pF. With the capacitance that
-its idle cells, wires, n-well and grid bring (about 1,850 pF, release 1.2's
-estimate, not made again), the block holds about 3,560 pF between ``VDD``
-and ``VSS``. At full load it draws 130.8 mW in sign-off's power run (SRAMs
-included), 109 mA at 1.2 V, and switches 710 pC in each cycle. If half of
+cells switch: 191 pF in each tile and 891 pF in the top outside the tiles
+(22,553 ``sg13g2_decap_8`` at 35.5 fF and 5,066 ``sg13g2_decap_4`` at
+17.9 fF, typical corner), 1,656 pF in all. The spare stage took out the
+decaps under its groups, 9.0 pF in each tile and 19.4 pF in the top (56 pF
+in all, from release 2.0's 1,711 pF). The compact top has 40% fewer free
+rows than release 1.2's, which held 1,188 pF. With the capacitance that its
+idle cells, wires, n-well and grid bring (about 1,850 pF, release 1.2's
+estimate, not made again), the block holds about 3,506 pF between ``VDD``
+and ``VSS``. At full load it draws 131.4 mW in sign-off's power run (SRAMs
+included), 109 mA at 1.2 V, and switches 713 pC in each cycle. If half of
 that is drawn in the first nanosecond after the clock edge, the block's own
-capacitance holds the droop to about 100 mV (8.3%, against 7.8% in release
-1.2). For 5% the chip must bring about 141 pC within that nanosecond (128 pC
-for release 1.2), from its own decap or capacitors next to the block,
-besides the mean current. The derivation is in the specification (Decoupling, under
+capacitance holds the droop to about 102 mV (8.5%, against 8.3% in release
+2.0 and 7.8% in release 1.2). For 5% the chip must bring about 146 pC
+within that nanosecond (141 pC for release 2.0, 128 pC for release 1.2),
+from its own decap or capacitors next to the block, besides the mean
+current. The derivation is in the specification (Decoupling, under
 Power). No dynamic IR-drop analysis was run.
 
 Fill
@@ -284,14 +291,75 @@ What the chip must add
 - Drivers and loads that meet the SDC files' budgets, and ``scan_mode`` and
   ``scan_en`` tied low in functional use.
 
+Spare cells
+-----------
+
+Release 2.1 carries spare cells for metal-only changes: 25 groups in each
+tile and 64 in the top outside the tiles, 338 and 855 cells, placed by the
+spare stage on release 2.0's routed layouts (the specification, Spare
+cells, gives the grid and how it was derived). A group holds two
+``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
+of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1`` and ``sg13g2_buf_2``, its own ``sg13g2_tielo`` and
+``sg13g2_tiehi``, and in 13 of the tile's groups and 23 of the top's a
+``sg13g2_sdfrbpq_1``. Every spare instance is named ``spare_GG_KIND`` and
+every group's tie net ``spare_GG_lo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare flops
+     - largest distance from a site to a group
+     - to a spare flop
+     - decap taken out
+   * - ``pea_tile`` (each of four)
+     - 25
+     - 13
+     - 103 um
+     - 241 um
+     - 304 cells, 3,322 um2, 9.0 pF
+   * - ``pea_top`` outside the tiles
+     - 64
+     - 23
+     - 155 um
+     - 571 um
+     - 586 cells, 7,024 um2, 19.4 pF
+
+The hand-off's ``pea_top_spares.csv`` lists every spare with its cell,
+place, orientation, group, tie net and, for a flop, its clock leaf. The
+tile's spares are listed once, as the tile's own instances, and stand at
+the same place within each tile, since all four stand unturned.
+
+Every spare input is tied to its group's tielo, so the spares draw only
+leakage. A spare flop is held in reset with its data, scan data and scan
+enable low, is in no scan chain, and has its clock pin on a leaf of ``clk``
+with room: in the tile a leaf behind the root gate and one or two finer
+gates, in the top an ungated leaf. The top's groups in the SRAM channels
+hold no flop, since no ungated leaf is in reach there, so a register added
+near the channels comes from a group of the feeder band, a row end or the
+passage.
+
+A metal-only change cuts the wire from ``spare_GG_lo`` to each spare input
+that it uses and joins the pin to its new net on Metal2 and above (up to
+Metal4 in a tile, TopMetal1 in the top). An input that must be high goes
+to the group's tiehi. A spare flop that is used needs its ``RESET_B`` on the
+domain's reset or the tiehi, and its ``CLK`` on a leaf of the clock that it
+belongs to within the fanout limit of 8. It is not scan tested unless the
+change also stitches it into a chain. A change inside a tile changes the
+tile's layout and views, and all four tiles with them, so the top is timed
+again with the new views.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, and ``make check-handoff`` checks each of them
 once against its source. The table gives the views and how each is
-checked. From release 2.0 the views are those of the compact top. In run
-release-4 every check passed. The parasitics equalled sign-off's extraction
+checked. From release 2.0 the views are those of the compact top, and
+from release 2.1 those of the top and tile with spares, with the list of
+spares. In run release-4 every check passed. The parasitics equalled sign-off's extraction
 to the last digit, the Liberty files agreed with flat timing within 5 ps at
 every corner, and the SDC files gave the same slack as the project's
 constraints at every port.
@@ -331,6 +399,11 @@ constraints at every port.
        with only that corner loaded
      - the flat timing of the hand-off netlists and parasitics at the same
        corner, port by port (worst setup and hold slack within 25 ps)
+   * - ``pea_top_spares.csv``
+     - the spares of both levels: instance, cell, place (um) and
+       orientation, group, tie net, clock leaf, level
+     - the final DEF of each level, spare by spare and field by field,
+       with no spare of either database missing from the list
    * - ``pea_top_func.sdc``, ``pea_top_shift.sdc``
      - the block's constraints for each mode, with the mode switches and the
        port budgets resolved to numbers

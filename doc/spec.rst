@@ -1508,12 +1508,15 @@ clock wire to reach either. The tile's spare flops therefore hang on
 register leaves with room whose path passes the root gate (89 of the 222
 such leaves), the nearest first. Their paths pass one or two finer gates as
 well (the PE's gate, and the gate of the registers on the leaf), so a spare
-flop runs whenever those registers run. They count as gated.
+flop runs whenever those registers run. They count as gated. Four of each
+tile's thirteen sit on leaves of coefficient-entry gates, which stay shut
+in the testbench's full-load run.
 
 In the top, spare flops hang on ungated register leaves of ``clk`` with
 room, of which the release has 47 of 52 across its width, and count as
-ungated. Each spare flop's clock pin draws about 5 uW at full rate, which
-the own power check counts.
+ungated. The own power check counts the spare flops' clock pins: at full
+load 59 of the block's 75 spare flops are clocked and draw 0.18 mW, about
+3 uW each (run spares-2).
 
 The slew at every clock pin stays under the 150 ps of the typical corner
 (run spares-2):
