@@ -897,7 +897,23 @@ These are listed so that nobody takes them as covered.
   with the shape report (run compact-shape).
 - On the compact top the block's own capacitance holds the typical supply
   burst to about 8.3% droop, against 7.8% in release 1.2, so the chip must
-  bring about 141 pC (integration notes, Supplies).
+  bring about 141 pC (integration notes, Supplies). With the spares' decap
+  taken out (release 2.1) it is 8.5% and 146 pC.
+- The tile's spare flops sit behind the root gate and one or two finer
+  gates, not the root gate alone, and four of each tile's thirteen see no
+  clock edge in the full-load run. A change that needs a free-running
+  register in the tile must move the spare's clock to another leaf.
+- The top's spare groups in the SRAM channels hold no flop, so a site
+  there is up to 571 um from a spare flop, and the tile's east edge is
+  241 um from one (Spare cells).
+- The top's worst clock-pin slew at the typical corner is a spare flop's
+  (139.9 ps against 150 ps, 139 um of stub). Three spare flops are over
+  130 ps.
+- The port budgets count from the register nearest the clock tree's mean
+  arrival, which the spare flops moved from a tile register to one of
+  slice 3's, and the own flat setup slack rose from +0.217 to +0.278 ns
+  with it, although no release path changed (run spares-2). Any change that
+  adds or removes flops moves the reference again.
 
 RTL freeze
 ----------

@@ -161,5 +161,24 @@ The worst clock pin of the top is now a spare flop's (``spare_06_dff``,
 nearest pin; three of the top's spare flops are over 130 ps. A later
 change that moves a spare flop's clock should keep its stub short.
 
+The own checks (``make spares-own-checks``) passed, 7 of 7, on the same
+build. They find every spare flop that the DEFs place: 75 clock pins
+measured (23 in the top, 13 in each tile), 13 and 23 spare flops listed off
+the scan chains, each held in reset, and 59 of the 75 clocked at full load,
+drawing 0.18 mW. The bad inputs of the new failures (a spare flop without a
+clock, a renamed one, one with its reset released, the spares left out of
+the netlist) each failed for their reason, and release 2.0's own checks
+gave release-4's figures with the changed scripts.
+
+The own flat setup slack rose from +0.217 to +0.278 ns although no release
+path changed. Release 2.0's worst flat path, ``u_slice1.bus_out_valid`` to
+``scan_out[0]``, arrives at 5.432 ns against 5.438 ns, but its output
+budget counts from the register nearest the clock tree's mean arrival, and
+the 75 spare flops move that mean. The reference was a register in
+``u_tile0`` and is now one under ``clk_trunk_slice3``, whose clock arrives
+later. The hand-off SDC files resolve the budgets to numbers from this
+layout, and the hand-off check found them equal to the project's
+constraints.
+
 Not run: dynamic IR drop, and a timing run of a metal-only change that
 uses the spares (the next job).
