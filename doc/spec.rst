@@ -1622,7 +1622,8 @@ Each release is named by its commit. It was cloned into an empty folder,
 rebuilt to GDS at both levels, signed off at both levels with the release
 bars and checked by the project's own scripts and the hand-off checks. In
 release 1.2 the top that is signed off and handed over is the one after
-ECO 1, and from release 2.0 the compact top.
+ECO 1, from release 2.0 the compact top, and from release 2.1 the tile
+and top with spares.
 Commits after a release that change only documents, run records or targets
 that the build does not read leave the release as it is.
 
@@ -1660,3 +1661,12 @@ that the build does not read leave the release as it is.
        Synthesized afresh from the patched sources and laid out from the
        floorplan; the function, ports, budgets and tile are unchanged.
      - release-4
+   * - 2.1
+     - ``4eb9f3c``
+     - spare cells for metal-only ECOs at both levels (levels
+       ``pea_tile_spares`` and ``pea_top_spares``), added by a stage on
+       release 2.0's routed tile and top: 25 groups (338 cells) in the tile
+       and 64 (855 cells) in the top, no release cell moved or removed,
+       182 and 240 nets rerouted. The function, outline, pins and targets
+       are release 2.0's.
+     - release-5

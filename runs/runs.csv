@@ -71,3 +71,5 @@ spares-1,uncommitted draft of cfe2296,pea_top_spares,first spare stage to GDS,,,
 spares-2,ba8c45a,pea_tile_spares,spare stage to GDS and whole sign-off --record,0.289,0.000,0.077,,0,377132,"SIGNOFF PASS (29 passed); 182 nets rerouted (goal 212); 0 moved or removed; report 0 failed"
 spares-2,ba8c45a,pea_top_spares,spare stage to GDS and whole sign-off --record,0.278,0.000,0.100,,0,3842010,"SIGNOFF PASS (31 passed); 240 nets rerouted (goal 348); 0 moved or removed; report 0 failed; 131.39 mW"
 antenna-4,ba8c45a,pea_top_spares,stricter antenna deck on the top's GDS with spares (spares-2 build),,,,,0,3842010,"no marker; worst net ratio 199.74, limit 200 (220 may stand); 32 min"
+release-5,4eb9f3c,pea_tile_spares,whole sign-off --release (clean checkout of 4eb9f3c),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS with the release bars (30 passed); 182 nets rerouted, none moved or removed; 25 groups, 13 spare flops"
+release-5,4eb9f3c,pea_top_spares,whole sign-off --release (clean checkout of 4eb9f3c),0.278,0.000,0.100,0,0,3842010,"SIGNOFF PASS with the release bars (32 passed); 240 nets rerouted, none moved or removed; own checks 7 of 7; spare report 0 failed; hand-off checks pass; 50.7 min"
