@@ -553,7 +553,11 @@ and the release run is release-5.
      - The spare report gives the slew at every spare flop's clock pin and
        the worst clock pin of each level at the typical corner.
      - the spare report in run spares-2 (worst 139.9 ps at
-       ``spare_06_dff``) and sign-off's ``electrical`` item
+       ``spare_06_dff``) and sign-off's ``electrical`` item. The load also
+       delays the leaf: ``spare_11_dff`` on a leaf driven by an
+       ``sg13g2_buf_1`` makes ``u_slice2.issue_mac``'s clock 114 ps
+       later, which sign-off's hold slack (+0.245 ns at the slow corner)
+       covers, and the stage does not yet weigh a leaf's driver
 
 The review found these to hold and they are not repeated above: tie
 fanout (sign-off's fanout check skips constant pins), tied data and scan

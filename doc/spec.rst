@@ -909,10 +909,16 @@ These are listed so that nobody takes them as covered.
 - The top's worst clock-pin slew at the typical corner is a spare flop's
   (139.9 ps against 150 ps, 139 um of stub). Three spare flops are over
   130 ps.
+- A spare flop on a leaf with a weak driver delays the release flops on it.
+  ``spare_11_dff``, 157 um from a leaf driven by an ``sg13g2_buf_1``,
+  makes ``u_slice2.issue_mac``'s clock 114 ps later, and the top's
+  slow-corner hold slack falls from +0.282 to +0.245 ns on that flop's scan
+  input (run spares-2). The stage does not weigh a leaf's driver, and the
+  other leaves that took a spare flop were not compared one by one.
 - The port budgets count from the register nearest the clock tree's mean
   arrival, which the spare flops moved from a tile register to one of
   slice 3's, and the own flat setup slack rose from +0.217 to +0.278 ns
-  with it, although no release path changed (run spares-2). Any change that
+  with it, although that path did not change (run spares-2). Any change that
   adds or removes flops moves the reference again.
 
 RTL freeze

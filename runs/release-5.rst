@@ -94,16 +94,36 @@ Verdicts
      - 0.11% / 0.17%
      - 0.11% / 0.17%
 
-The hold slack of the top at the slow corner fell from +0.282 to +0.245 ns
-and the own flat setup slack rose from +0.217 to +0.278 ns. Both follow
-the port budgets' reference register, the register nearest the clock
-tree's mean arrival, which the 75 spare flops moved (run spares-2). No
-release path changed.
+The top's slow-corner hold slack fell from +0.282 to +0.245 ns because a
+spare flop loads a weak clock leaf: ``spare_11_dff`` hangs 157 um from the
+leaf ``clknet_leaf_10_clk_trunk_slice2_clk``, whose driver is an
+``sg13g2_buf_1`` that clocked only ``u_slice2.issue_mac``, and that flop's
+clock now arrives 114 ps later (2.320 against 2.204 ns at the slow corner),
+which shortens hold on its scan input from ``u_slice2.stage2_source[0]``.
+The own flat setup slack rose from +0.217 to +0.278 ns for another reason. It follows the port budgets' reference register, the register nearest
+the clock tree's mean arrival, which the 75 spare flops moved (run
+spares-2).
 
 The spare flops: 75 clock pins measured by the own clock check (23 in the
 top, 13 in each tile), at 2.059 to 2.322 ns at the slow corner, inside the
 range of the other flops. 59 are clocked at full load and draw 0.182 mW.
 The scan check lists 13 and 23 of them off the chains, each held in reset.
+
+Release 2.0 from the same clone
+-------------------------------
+
+After the release run, ``make signoff-release-2.0 SIGNOFF_FLAGS=--release``
+ran on the same build, so no layout stage ran again (37.8 minutes):
+
+::
+
+    SIGNOFF PASS pea_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS pea_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+    7 passed, 0 failed                      (make compact-own-checks)
+
+The compact top's final DEF equals release-4's, and the tile's and
+compact top's slack equal release-4's (+0.310 / +0.074 ns and +0.279 /
++0.100 ns).
 
 Not run for this release: the stricter antenna run and the hand-off checks'
 bad inputs again on this clone (see above), dynamic IR drop, and any

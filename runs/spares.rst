@@ -170,8 +170,14 @@ clock, a renamed one, one with its reset released, the spares left out of
 the netlist) each failed for their reason, and release 2.0's own checks
 gave release-4's figures with the changed scripts.
 
-The own flat setup slack rose from +0.217 to +0.278 ns although no release
-path changed. Release 2.0's worst flat path, ``u_slice1.bus_out_valid`` to
+The top's slow-corner hold slack fell from +0.282 to +0.245 ns because a
+spare flop loads a weak clock leaf: ``spare_11_dff`` hangs 157 um from the
+leaf ``clknet_leaf_10_clk_trunk_slice2_clk``, whose driver is an
+``sg13g2_buf_1`` that clocked only ``u_slice2.issue_mac``, and that flop's
+clock now arrives 114 ps later (2.320 against 2.204 ns at the slow corner),
+which shortens hold on its scan input from ``u_slice2.stage2_source[0]``.
+The own flat setup slack rose from +0.217 to +0.278 ns, although its path
+did not change. Release 2.0's worst flat path, ``u_slice1.bus_out_valid`` to
 ``scan_out[0]``, arrives at 5.432 ns against 5.438 ns, but its output
 budget counts from the register nearest the clock tree's mean arrival, and
 the 75 spare flops move that mean. The reference was a register in
