@@ -125,6 +125,11 @@ The compact top's final DEF equals release-4's, and the tile's and
 compact top's slack equal release-4's (+0.310 / +0.074 ns and +0.279 /
 +0.100 ns).
 
+``make signoff-release-1.2 SIGNOFF_FLAGS=--release`` then ran on the same
+clone (59.9 minutes), building release 1.1's top and ECO 1: ``pea_tile``
+and ``pea_top_eco1`` gave SIGNOFF PASS and the ECO's own checks passed 7
+of 7. ``make signoff-release-1.1`` was not run.
+
 Not run for this release: the stricter antenna run and the hand-off checks'
 bad inputs again on this clone (see above), dynamic IR drop, and any
 metal-only change on the spares.

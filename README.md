@@ -58,7 +58,7 @@ clone of release 2.1, `make signoff-release-2.0 SIGNOFF_FLAGS=--release`
 was run after the release run, on the same build (37.8 minutes):
 `pea_tile` and `pea_top_compact` gave SIGNOFF PASS with the release bars,
 the compact top's own checks passed 7 of 7, and its final DEF equals
-release-4's. `make signoff-release-1.2` was not run on this checkout for release 2.1.
+release-4's. `make signoff-release-1.2 SIGNOFF_FLAGS=--release` then ran on the same clone (59.9 minutes): `pea_tile` and `pea_top_eco1` gave SIGNOFF PASS and the ECO's own checks passed 7 of 7. `make signoff-release-1.1` was not run.
 
 Not checked or not met: the clock skew meets its 0.7 ns limit but not the
 specification's 0.3 ns aim, sign-off ran the kit's DRC deck without its extra
