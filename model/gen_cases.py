@@ -11,10 +11,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pea_model import (  # noqa: E402
-    CHAIN, PES, RX_BROADCAST, RX_EAST, RX_NORTH, RX_SOUTH, RX_WEST, SEND_SAMPLE, SEND_SUM,
-    SOURCE_ACC, SOURCE_BROADCAST, SOURCE_SWITCH, SOURCE_ZERO, Config, PeaModel,
-    cload_word, cstream_word, join_complex, mac_word, neighbour, nop_word, round_saturate,
-    split_complex)
+    CAPTURE_CYCLES, CAPTURE_LOAD_EDGES, CHAIN, PES, RING_BITS, RING_MASK, RX_BROADCAST,
+    RX_EAST, RX_NORTH, RX_SOUTH, RX_WEST, SEND_SAMPLE, SEND_SUM, SOURCE_ACC,
+    SOURCE_BROADCAST, SOURCE_SWITCH, SOURCE_ZERO, Config, PeaModel, RingStage, cload_word,
+    cstream_word, join_complex, mac_word, neighbour, nop_word, round_saturate, split_complex)
 
 # record kinds, shared with tb/pea_tb.sv
 END = 0x00
@@ -25,6 +25,12 @@ SHIFT = 0x30
 SHIFT_PART = 0x31
 UPDATE = 0x32
 SETTLE = 0x33
+CAPTURE = 0x34
+READ = 0x35
+READ_WORD = 0x36
+WAIT_EDGE = 0x37
+CHAIN_ON = 0x38
+CHAIN_CHECK = 0x39
 WAIT_OPS = 0x40
 WAIT_BEATS = 0x41
 WAIT_MARK = 0x42
@@ -37,6 +43,7 @@ CORE_ASSERT = 0x50
 CORE_RELEASE = 0x51
 RING_ASSERT = 0x52
 RING_RELEASE = 0x53
+RESET_AT = 0x54
 EXP_BEAT = 0x60
 EXP_RESET = 0x61
 EXP_CHOICE = 0x62
@@ -83,6 +90,7 @@ class Scenario:
         self.choice = None
         self.measure_from = None
         self.result_counts = {}
+        self.read_outcomes = None
         self.cycles = 2000
 
     def add(self, script, kind, aux=0, data=0):
@@ -316,6 +324,65 @@ class Scenario:
         self.beats = 0
         self.block_started = 0
         self.cycles += hold_clk + delay_clk + 20
+
+    # capture of release 1.2
+    def capture(self, words=None, bit=0, window=None, timed=False, wait=True):
+        """A capture edge, then the host's window program on the edges after it.
+
+        words are the configurations that the capture may load, the model's active one
+        by default. The register's possible contents are kept for the next read.
+        """
+        window = window or {}
+        if words is None:
+            words = [self.model.capture()]
+        # the earlier contents matter only to shifts before the load and to the timing
+        if self.ring_word is None and (timed or any(shift for shift, _, _ in window.values())):
+            raise ValueError("shift register content unknown before a capture")
+        stage = RingStage(register=self.ring_word or 0)
+        outcomes = []
+        for word in words:
+            for outcome in stage.capture(word, window):
+                if outcome not in outcomes:
+                    outcomes.append(outcome)
+        length = max(window, default=0)
+        program = 0
+        for cycle, (shift, update, bit_in) in window.items():
+            program |= (shift | (update << 1) | (bit_in << 2)) << (3 * (cycle - 1))
+        loaded = {word >> (RING_BITS - 1) for word in words}
+        if timed and (window or len(loaded) != 1 or stage.out() in loaded):
+            raise ValueError("a timed capture needs a quiet window and a change of bit 44")
+        aux = bit | (int(timed) << 1) | (min(loaded) << 2)
+        self.add("ring", CAPTURE, aux, program | (length << 48))
+        if wait:
+            self.add("ring", WAIT_EDGE, 0, CAPTURE_CYCLES)
+        self.ring_word = None
+        self.read_outcomes = outcomes
+        self.cycles += int((CAPTURE_CYCLES + 2) * RING_PERIOD_IN_CLK)
+
+    def read(self, word, outcomes=None):
+        """45 shifts that read the shift register and leave word in it."""
+        outcomes = self.read_outcomes if outcomes is None else outcomes
+        self.add("ring", READ, len(outcomes), word)
+        for outcome in outcomes:
+            self.add("ring", READ_WORD, 0, outcome)
+        self.ring_word = word
+        self.read_outcomes = None
+        self.cycles += int((RING_BITS + 2) * RING_PERIOD_IN_CLK)
+
+    def reset_at(self, ring, edges, ring_edges=False):
+        """Asserts rst_n or rst_ring_n after this many clk (or clk_ring) edges, 1 ns on."""
+        self.add("ring", RESET_AT, int(ring) | (int(ring_edges) << 1), edges)
+
+    def core_reset_phase(self):
+        """Moves the other scripts on at a reset of the clk domain with the port idle."""
+        self.add("ops", PHASE)
+        self.add("stream", PHASE)
+        self.scripts["expect"].append(record(EXP_RESET))
+        self.model.reset()
+        self.model.forget_sample_banks()
+        self.ops = 0
+        self.beats = 0
+        self.block_started = 0
 
     def write(self, folder):
         transfers = sum(1 for script in ("ops", "stream") for value in self.scripts[script]
@@ -1130,7 +1197,210 @@ def reset_ring():
     return scenario
 
 
-RUNS = [workload, half, idle, simd, ring, backpressure, coef, reset_core, reset_ring]
+def capture():
+    scenario = Scenario("capture", 110)
+    rng = scenario.rng
+    taps = 5
+    files = fir_setup(scenario, taps, 0xFF, 1 << 4, 8, 0.1)
+
+    # PE(0,0) reads zero with code 0 (north) or 5, so these words run the same filter
+    first = fir_config(taps, 0xFF, 1 << 4, 0)
+    second = first.copy()
+    second.sources[0] = 5
+    word = second.encode()
+    marked = word ^ (1 << (RING_BITS - 1))
+    start = scenario.ops
+    samples = [random_word(rng) for _ in range(2 * 512)]
+    run_fir(scenario, taps, samples, 512, 46, [128] * 20, 8, files, measure=(80, 8))
+    scenario.model.set_config(word)
+
+    # an update in traffic, and a capture on the second edge after it, while the
+    # transfer waits for the drain: the capture is a shift and the transfer goes on
+    scenario.ring_shift(word)
+    scenario.add("ring", WAIT_OPS, 0, start + 40)
+    scenario.add("ring", UPDATE)
+    stage = RingStage(register=word)
+    stage.update()
+    stage.edge(1, 1, 1, busy=True)
+    scenario.add("ring", CAPTURE, 1, 0)
+    scenario.add("ring", WAIT_EDGE, 0, CAPTURE_CYCLES)
+    scenario.add("ring", SETTLE, 1, 0)
+    scenario.ring_word = None
+    scenario.read(marked, [stage.register])
+
+    # read-back of the word that the update brought, in traffic
+    scenario.capture(timed=True)
+    scenario.read(marked)
+
+    # captures inside the measured window, each read back while the filter runs
+    window_start = start + 5 * (46 + 100)
+    scenario.add("ring", WAIT_OPS, 0, window_start)
+    scenario.capture(timed=True)
+    scenario.read(marked)
+
+    # Updates inside a capture are ignored, and a second capture is a shift: before
+    # the load on edge 2, after it on edge 5, and either on edge 4.
+    scenario.capture(window={1: (0, 1, 0), 2: (1, 1, 1)})
+    scenario.read(marked)
+    scenario.capture(window={4: (1, 1, 1), 5: (0, 1, 0)})
+    scenario.read(marked)
+    scenario.capture(window={4: (0, 1, 0), 5: (1, 1, 1)})
+    scenario.read(marked)
+
+    # a host that shifts inside the 16 cycles
+    shifts = {cycle: (1, 0, rng.randrange(2)) for cycle in range(1, 7)}
+    scenario.capture(window=shifts, bit=1)
+    if len(scenario.read_outcomes) != len(CAPTURE_LOAD_EDGES):
+        raise ValueError("the host's shifts must give one outcome for each load edge")
+    scenario.read(marked)
+
+    # the update that the in-window update would have made must not have happened
+    scenario.capture(timed=True)
+    scenario.read(word)
+    scenario.add("ring", WAIT_OPS, 0, window_start + 2400)
+    scenario.capture()
+    scenario.read(word)
+
+    # A ring with a block of release 1.1 ahead of this one: host, that block, this
+    # block, host. The capture edge shifts the other block, so the host reads this
+    # block's word, then the other block's word moved by one bit, and writes both back.
+    scenario.add("ring", WAIT_OPS, 0, scenario.ops)
+    other = rng.getrandbits(RING_BITS)
+    plain = RingStage(has_capture=False)
+    design = RingStage(register=scenario.ring_word)
+    scenario.add("ring", CHAIN_ON, 1)
+
+    def chain_write(value):
+        scenario.add("ring", SHIFT, 0, value)
+        for index in reversed(range(RING_BITS)):
+            design.shift(plain.out())
+            plain.shift((value >> index) & 1)
+        scenario.cycles += int(RING_BITS * RING_PERIOD_IN_CLK)
+
+    def chain_read(value, outcome):
+        for index in reversed(range(RING_BITS)):
+            design.shift(plain.out())
+            plain.shift((value >> index) & 1)
+        scenario.read(value, [outcome])
+
+    def chain_update():
+        scenario.ring_word = design.register
+        scenario.ring_apply()
+        plain.update()
+        scenario.add("ring", CHAIN_CHECK, 0, plain.shadow)
+        scenario.add("ring", CHAIN_CHECK, 1, plain.register)
+
+    chain_write(word)
+    chain_write(other)
+    chain_update()
+    for _ in range(2):
+        captured = scenario.model.capture()
+        plain.edge(1, 1, 1)
+        scenario.ring_word = design.register
+        scenario.capture(bit=1)
+        design.register = captured
+        chain_read(word, captured)
+        moved = design.register
+        if moved != ((other << 1) | 1) & RING_MASK:
+            raise ValueError("the other block did not shift on the capture edge")
+        chain_read(other, moved)
+        chain_update()
+    scenario.add("ring", CHAIN_ON, 0)
+    return scenario
+
+
+def capture_reset():
+    scenario = Scenario("capture_reset", 111)
+    rng = scenario.rng
+    # many ones, and bit 44 clear so that a load of either word shows on ring_out
+    low = Config(mode=0, distribution=1, taps=6, enable=0xDB, emit=0xB6,
+                 sources=[RX_BROADCAST, 7, RX_WEST, 5, RX_EAST, 6, 7, RX_WEST])
+    word = low.encode()
+    marked = word | (1 << (RING_BITS - 1))
+    scenario.ring_update(low)
+    load_files(scenario, {pe: [random_word(rng) for _ in range(2)] for pe in range(PES)})
+
+    # a little traffic that shows the configuration at the output
+    def traffic():
+        scenario.sample_block(random_beats(rng, 8))
+        scenario.op(mac_word(entry=0, source=SOURCE_ZERO, emit=True, read=True))
+        scenario.op(mac_word(entry=1, source=SOURCE_ACC, emit=True, last=True, read=True,
+                             release=True))
+
+    def restore():
+        scenario.ring_apply()
+        traffic()
+        scenario.capture()
+        scenario.read(marked)
+
+    # rst_n during the clk side of a capture, held through the read-back, or released
+    # within it. The capture returns the reset word or the word before it, loaded on
+    # its usual edge. The clk side has answered the request by its third clk edge, so
+    # a reset after that edge leaves the word before it.
+    scenario.read(marked, [word])
+    for clocks, hold, idle in ((0, None, False), (0, None, True), (1, None, False),
+                               (1, None, True), (2, None, False), (2, None, True),
+                               (3, None, False), (3, None, True), (4, None, False),
+                               (6, None, True), (9, None, False), (9, None, True),
+                               (13, None, False), (19, None, True), (0, 2, False),
+                               (2, 3, False), (3, 2, True), (7, 7, False)):
+        before = scenario.model.capture()
+        scenario.capture(words=[0, before] if clocks < 3 else [before], timed=True, wait=False)
+        scenario.reset_at(False, clocks)
+        scenario.core_reset_phase()
+        if hold is not None:
+            scenario.add("ring", DELAY_CLK, 0, hold)
+            scenario.add("ring", CORE_RELEASE)
+        scenario.add("ring", WAIT_EDGE, 0, CAPTURE_CYCLES)
+        if idle:
+            # the ring is idle again, so a capture on the next edge loads the reset word
+            scenario.capture(bit=1)
+        scenario.read(word)
+        if hold is None:
+            scenario.add("ring", CORE_RELEASE)
+        scenario.cycles += 100
+        restore()
+
+    # a capture while rst_n is already asserted returns the reset word
+    scenario.add("ring", CORE_ASSERT)
+    scenario.core_reset_phase()
+    scenario.add("ring", DELAY, 0, 2)
+    scenario.capture(timed=True)
+    scenario.read(word)
+    scenario.add("ring", CORE_RELEASE)
+    restore()
+
+    # rst_ring_n at each edge of a capture, then a capture on the first edge at which
+    # the ring takes ring_update again (the third after the ring's own reset ends),
+    # which must run in full, or one on either edge before it, which must be ignored
+    high = low.copy()
+    high.sources[7] = RX_BROADCAST
+    scenario.ring_update(high)
+    word = high.encode()
+    for edges in range(8):
+        for delay in (4, 3, 2):
+            scenario.ring_mark()
+            traffic()
+            scenario.ring_word = word
+            scenario.capture(wait=False)
+            scenario.reset_at(True, edges, ring_edges=True)
+            scenario.add("ring", DELAY, 0, edges % 3)
+            scenario.add("ring", RING_RELEASE)
+            scenario.ring_word = 0
+            scenario.add("ring", DELAY, 0, delay)
+            if delay == 4:
+                scenario.capture(timed=True)
+                scenario.read(word)
+            else:
+                scenario.add("ring", CAPTURE)
+                scenario.add("ring", WAIT_EDGE, 0, CAPTURE_CYCLES)
+                scenario.read(word, [0])
+            scenario.cycles += 200
+    return scenario
+
+
+RUNS = [workload, half, idle, simd, ring, backpressure, coef, reset_core, reset_ring, capture,
+        capture_reset]
 
 
 def main():

@@ -30,6 +30,15 @@ RX_BROADCAST = 4
 CHAIN = [0, 1, 2, 3, 7, 6, 5, 4]
 POSITION = {pe: position for position, pe in enumerate(CHAIN)}
 
+RING_BITS = 45
+RING_MASK = (1 << RING_BITS) - 1
+
+# A capture loads the shift register on one of these clk_ring edges after the
+# capture edge (clk at 153.6 MHz), and the host leaves the ring alone for
+# CAPTURE_CYCLES edges.
+CAPTURE_LOAD_EDGES = (3, 4)
+CAPTURE_CYCLES = 16
+
 
 class UnknownValue(Exception):
     pass
@@ -157,6 +166,65 @@ def scaled(sample):
     return sample[0] << 15, sample[1] << 15
 
 
+class RingStage:
+    """One block's shift register on the configuration ring, as its ring ports show it.
+
+    A block with the capture of release 1.2 loads a captured word when ring_shift and
+    ring_update are both 1 on an idle ring. A block without it, such as release 1.1,
+    shifts on that edge.
+    """
+
+    def __init__(self, has_capture=True, register=0):
+        self.has_capture = has_capture
+        self.register = register
+        self.shadow = None
+
+    def out(self):
+        return self.register >> (RING_BITS - 1)
+
+    def shift(self, bit):
+        self.register = ((self.register << 1) | bit) & RING_MASK
+
+    def update(self):
+        self.shadow = self.register
+
+    def reset(self):
+        self.register = 0
+
+    def edge(self, shift, update, bit, busy=False):
+        """One clk_ring edge that is not a capture of this block."""
+        if shift and update and self.has_capture and not busy:
+            raise ModelError("a capture edge needs the captured word")
+        if shift:
+            self.shift(bit)
+        elif update and not busy:
+            self.update()
+
+    def capture(self, word, window=None, load_edges=CAPTURE_LOAD_EDGES):
+        """Possible contents CAPTURE_CYCLES edges after a capture of word, one a load edge.
+
+        window maps an edge after the capture edge to the host's (shift, update, ring_in)
+        on it. Shifts before the load move the earlier contents out, the load wins over
+        a shift on its own edge, and shifts after it move the captured word. Updates in
+        the window are ignored and a second capture is a shift.
+        """
+        if not self.has_capture:
+            raise ModelError("this block has no capture")
+        window = window or {}
+        outcomes = []
+        for load in load_edges:
+            stage = RingStage(register=self.register)
+            for cycle in range(1, CAPTURE_CYCLES + 1):
+                shift, _, bit = window.get(cycle, (0, 0, 0))
+                if cycle == load:
+                    stage.register = word & RING_MASK
+                elif shift:
+                    stage.shift(bit)
+            if stage.register not in outcomes:
+                outcomes.append(stage.register)
+        return outcomes
+
+
 class PeaModel:
     """Applies stream blocks, operations and ring updates in the order the array sees them.
 
@@ -202,6 +270,10 @@ class PeaModel:
 
     def set_config(self, word):
         self.config = Config.decode(word)
+
+    # release 1.2: the word that a capture loads into the ring's shift register
+    def capture(self):
+        return self.config.encode()
 
     # stream side
     def sample_block(self, beats):

@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef PEA_CASES
+`define PEA_CASES "tests/cases"
+`endif
+
 module pea_tb;
 
   // record kinds, shared with model/gen_cases.py
@@ -13,6 +17,12 @@ module pea_tb;
   localparam logic [7:0] K_SHIFT_PART = 8'h31;
   localparam logic [7:0] K_UPDATE = 8'h32;
   localparam logic [7:0] K_SETTLE = 8'h33;
+  localparam logic [7:0] K_CAPTURE = 8'h34;
+  localparam logic [7:0] K_READ = 8'h35;
+  localparam logic [7:0] K_READ_WORD = 8'h36;
+  localparam logic [7:0] K_WAIT_EDGE = 8'h37;
+  localparam logic [7:0] K_CHAIN = 8'h38;
+  localparam logic [7:0] K_CHAIN_CHECK = 8'h39;
   localparam logic [7:0] K_WAIT_OPS = 8'h40;
   localparam logic [7:0] K_WAIT_BEATS = 8'h41;
   localparam logic [7:0] K_WAIT_MARK = 8'h42;
@@ -25,6 +35,7 @@ module pea_tb;
   localparam logic [7:0] K_CORE_RELEASE = 8'h51;
   localparam logic [7:0] K_RING_ASSERT = 8'h52;
   localparam logic [7:0] K_RING_RELEASE = 8'h53;
+  localparam logic [7:0] K_RESET_AT = 8'h54;
   localparam logic [7:0] K_EXP_BEAT = 8'h60;
   localparam logic [7:0] K_EXP_RESET = 8'h61;
   localparam logic [7:0] K_EXP_CHOICE = 8'h62;
@@ -39,6 +50,11 @@ module pea_tb;
   localparam int RING = 2;
   localparam int EXPECT = 3;
   localparam int RING_BITS = 45;
+
+  // capture of release 1.2, with clk at 153.6 MHz
+  localparam int CAPTURE_CYCLES = 16;
+  localparam int LOAD_EDGE_FIRST = 3;
+  localparam int LOAD_EDGE_LAST = 4;
 
   // run flags
   localparam int OP_GAPS = 1;
@@ -79,6 +95,23 @@ module pea_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+  // a ring stage of a block without the capture, placed between the host and the design
+  bit chain = 1'b0;
+  logic stage_out;
+  logic [RING_BITS-1:0] stage_word;
+  logic [RING_BITS-1:0] stage_shadow;
+
+  pea_tb_ring_stage ring_stage (
+    .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
+    .ring_in(ring_in),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_out(stage_out),
+    .word(stage_word),
+    .shadow(stage_shadow)
+  );
+
   pea_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -96,7 +129,7 @@ module pea_tb;
     .op_data(op_data),
     .op_valid(op_valid),
     .op_ready(op_ready),
-    .ring_in(ring_in),
+    .ring_in(chain ? stage_out : ring_in),
     .ring_out(ring_out),
     .ring_shift(ring_shift),
     .ring_update(ring_update),
@@ -183,16 +216,16 @@ module pea_tb;
       ring_script[index] = '0;
       expect_script[index] = '0;
     end
-    path = {"tests/cases/", test_name, "_stream.hex"};
+    path = {`PEA_CASES, "/", test_name, "_stream.hex"};
     $readmemh(path, stream_script);
     check_header(stream_script[0], STREAM, path);
-    path = {"tests/cases/", test_name, "_ops.hex"};
+    path = {`PEA_CASES, "/", test_name, "_ops.hex"};
     $readmemh(path, op_script);
     check_header(op_script[0], OPS, path);
-    path = {"tests/cases/", test_name, "_ring.hex"};
+    path = {`PEA_CASES, "/", test_name, "_ring.hex"};
     $readmemh(path, ring_script);
     check_header(ring_script[0], RING, path);
-    path = {"tests/cases/", test_name, "_expect.hex"};
+    path = {`PEA_CASES, "/", test_name, "_expect.hex"};
     $readmemh(path, expect_script);
     check_header(expect_script[0], EXPECT, path);
     run_flags = 32'(op_script[0][47:32]);
@@ -763,6 +796,104 @@ module pea_tb;
     ring_in = 1'b1;
   endtask
 
+  // clk_ring edges, and the count at the last capture edge
+  longint ring_edges = 0;
+  longint capture_edge = 0;
+
+  always @(posedge clk_ring) begin
+    ring_edges++;
+  end
+
+  // The load shows on ring_out when it changes bit 44, which the scripts arrange.
+  task automatic load_watch(logic loaded);
+    int load_edge;
+    load_edge = 0;
+    for (int index = 1; index <= CAPTURE_CYCLES; index++) begin
+      @(negedge clk_ring);
+      if (load_edge == 0 && ring_out === loaded) begin
+        load_edge = index;
+      end else if (load_edge == 0 && ring_out !== !loaded) begin
+        fail($sformatf("ring_out is %b before the capture's load", ring_out));
+      end else if (load_edge != 0 && ring_out !== loaded) begin
+        fail($sformatf("ring_out changed again %0d edges after the capture edge", index));
+      end
+    end
+    if (load_edge == 0) begin
+      fail($sformatf("no load within %0d edges of the capture edge", CAPTURE_CYCLES));
+    end else if (load_edge < LOAD_EDGE_FIRST || load_edge > LOAD_EDGE_LAST) begin
+      fail($sformatf("the capture loaded on edge %0d after the capture edge, expected %0d or %0d",
+                     load_edge, LOAD_EDGE_FIRST, LOAD_EDGE_LAST));
+    end
+  endtask
+
+  // A capture edge, then the host's program for the edges after it: three bits an
+  // edge (shift, update, ring_in) from bit 0 on, and the number of edges in bits 55:48.
+  task automatic ring_capture(record_t value);
+    logic [2:0] step;
+    @(negedge clk_ring);
+    ring_shift = 1'b1;
+    ring_update = 1'b1;
+    ring_in = value[64];
+    @(posedge clk_ring);
+    #1;
+    capture_edge = ring_edges;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+    ring_known = 1'b0;
+    ring_zero_left = 0;
+    if (value[65]) begin
+      fork
+        load_watch(value[66]);
+      join_none
+    end
+    for (int index = 1; index <= int'(value[55:48]); index++) begin
+      step = value[3*index-1 -: 3];
+      @(negedge clk_ring);
+      ring_shift = step[0];
+      ring_update = step[1];
+      ring_in = step[2];
+      @(posedge clk_ring);
+      #1;
+      ring_shift = 1'b0;
+      ring_update = 1'b0;
+      ring_in = 1'b0;
+    end
+  endtask
+
+  // 45 shifts that read the shift register; it must hold one of the words that follow
+  task automatic ring_read(record_t value);
+    logic [RING_BITS-1:0] word;
+    int count;
+    int matched;
+    count = int'(aux_of(value));
+    for (int index = RING_BITS - 1; index >= 0; index--) begin
+      @(negedge clk_ring);
+      word[index] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = value[index];
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    matched = 0;
+    for (int index = count; index >= 1; index--) begin
+      if (word === ring_script[ring_index + index][RING_BITS-1:0]) begin
+        matched = index;
+      end
+    end
+    if (matched == 0) begin
+      fail($sformatf("read back %h, expected %h%s", word, ring_script[ring_index + 1][RING_BITS-1:0],
+                     count > 1 ? $sformatf(" or one of %0d more", count - 1) : ""));
+    end else if (count > 1) begin
+      $display("read back %h, outcome %0d of %0d", word, matched, count);
+    end
+    ring_index += count;
+    ring_model = value[RING_BITS-1:0];
+    ring_known = !chain;
+    ring_zero_left = 0;
+  endtask
+
   initial begin : ring_host
     record_t value;
     wait (loaded && started && rst_ring_n);
@@ -798,6 +929,44 @@ module pea_tb;
           end
           @(negedge clk_ring);
           ring_update = 1'b0;
+        end
+        K_CAPTURE: ring_capture(value);
+        K_READ: ring_read(value);
+        K_WAIT_EDGE: begin
+          while (ring_edges - capture_edge < longint'(data_of(value))) begin
+            @(posedge clk_ring);
+            #1;
+          end
+        end
+        K_RESET_AT: begin
+          if (value[65]) begin
+            repeat (int'(data_of(value))) @(posedge clk_ring);
+          end else begin
+            repeat (int'(data_of(value))) @(posedge clk);
+          end
+          if (int'(data_of(value)) > 0) begin
+            #1;
+          end
+          if (value[64]) begin
+            ring_reset_assert();
+          end else begin
+            rst_n = 1'b0;
+            reset_epoch++;
+          end
+        end
+        K_CHAIN: begin
+          chain = value[64];
+          ring_known = 1'b0;
+        end
+        K_CHAIN_CHECK: begin
+          if (!value[64] && stage_shadow !== value[RING_BITS-1:0]) begin
+            fail($sformatf("the other ring stage's shadow is %h, expected %h", stage_shadow,
+                           value[RING_BITS-1:0]));
+          end
+          if (value[64] && stage_word !== value[RING_BITS-1:0]) begin
+            fail($sformatf("the other ring stage holds %h, expected %h", stage_word,
+                           value[RING_BITS-1:0]));
+          end
         end
         K_SETTLE: begin
           ring_idle(int'(data_of(value)));
