@@ -20,8 +20,6 @@ help:
 	@echo "make spares-own-checks  the project's checks beside sign-off, on the top with spares"
 	@echo "make handoff        views for chip integration in build/handoff"
 	@echo "make signoff        release 2.1 from a clean checkout, then sign-off"
-	@echo "make signoff-release-2.0  release 2.0 (the tile and the compact top), then sign-off"
-	@echo "make signoff-release-1.2  release 1.2 (release 1.1's top with ECO 1), then sign-off"
 	@echo "make ci             what CI runs"
 
 # CI steps
@@ -35,7 +33,7 @@ CI_STEPS := \
   ci-early-tile-spares ci-early-top-spares \
   ci-route-equiv
 
-.PHONY: ci ci-function-tile ci-function-top ci-function-eco ci-function-compact ci-early-tile ci-early-top \
+.PHONY: ci ci-function-tile ci-function-compact ci-early-tile \
 	ci-early-compact ci-floorplan ci-route-check ci-route-equiv ci-function-tile-spares ci-function-top-spares \
 	ci-early-tile-spares ci-early-top-spares
 
@@ -53,13 +51,7 @@ ci:
 ci-function-tile:
 	signoff run signoff/pea_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_tile_function
 
-ci-function-top:
-	signoff run signoff/pea_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
-
-ci-function-eco: eco-sources
-	signoff run signoff/pea_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_eco_function
-
-ci-function-compact: eco-sources
+ci-function-compact:
 	signoff run signoff/pea_top_compact.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/ci_compact_function
 
@@ -67,7 +59,7 @@ ci-function-tile-spares:
 	signoff run signoff/pea_tile_spares.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/ci_tile_spares_function
 
-ci-function-top-spares: eco-sources
+ci-function-top-spares:
 	signoff run signoff/pea_top_spares.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/ci_top_spares_function
 
@@ -83,7 +75,6 @@ SIGNOFF_FLAGS ?=
 
 # Release 2.1 is release 2.0 with spare cells at both levels, signed off
 # with the own checks on the top with spares.
-.PHONY: signoff-release-1.1 signoff-release-1.2 signoff-release-2.0
 signoff: route spares-gds
 	@status=0; \
 	signoff run signoff/pea_tile_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -92,37 +83,8 @@ signoff: route spares-gds
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	exit $$status
 
-# Release 2.0 is release 1.1's tile and the compact top, signed off with
-# the own checks on the compact top.
-signoff-release-2.0: route
-	@status=0; \
-	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pea_top_compact.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-own-checks || status=1; \
-	exit $$status
-
-# Release 1.2 is release 1.1's tile and routed top with ECO 1 applied: the
-# tile and the ECO'd top are signed off, with the ECO's own checks.
-signoff-release-1.2: tile-gds top-gds eco-gds
-	@status=0; \
-	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pea_top_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# release 1.1's top as it was signed off, before the ECO
-signoff-release-1.1: tile-gds top-gds
-	@status=0; \
-	signoff run signoff/pea_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pea_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
 ci-early-tile: tile-place
 	signoff run signoff/pea_tile.toml --early $(BUILD)/tile/placed.def --out $(BUILD)/signoff/ci_tile_early
-
-ci-early-top: top-place
-	signoff run signoff/pea_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/ci_top_early
 
 ci-early-compact: compact-place
 	signoff run signoff/pea_top_compact.toml --early $(BUILD)/compact/placed.def --out $(BUILD)/signoff/ci_compact_early
@@ -135,15 +97,7 @@ ci-early-tile-spares: tile-place
 ci-early-top-spares: compact-place
 	signoff run signoff/pea_top_spares.toml --early $(BUILD)/compact/placed.def --out $(BUILD)/signoff/ci_top_spares_early
 
-# ECO 1 (release 1.2): the patches in eco/ applied to a copy of the
-# release's RTL, model, testbench and vectors under build/eco1/src. rtl/,
-# tb/, model/ and tests/ stay as release 1.1 built them.
-ECO_BUILD := $(BUILD)/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
-
-include $(sort $(wildcard tools/*.mk))
+include $(filter-out tools/top_eco1.mk,$(sort $(wildcard tools/*.mk)))
 
 # stricter antenna run on the top's GDS, tiles and SRAMs in
 # A copy of the kit's antenna deck counts a diode only from the metal step at
@@ -193,23 +147,6 @@ antenna-strict-bad:
 		cat $(ANTENNA_OUT)/bad.log; echo "the antenna report passed a ratio of 250"; exit 1; fi
 	grep -E '^FAIL +1 nets over an antenna ratio of 220' $(ANTENNA_OUT)/bad.log \
 		|| { cat $(ANTENNA_OUT)/bad.log; echo "the antenna report failed for another reason"; exit 1; }
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/stamp
-
-$(ECO_BUILD)/key/sources: FORCE
-	$(call update_key,$(ECO_INPUTS))
-
-$(ECO_SRC)/stamp: $(ECO_BUILD)/key/sources
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
-	done
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py $(ECO_SRC)/tests/cases
-	for case in tests/cases/*.hex; do cmp $$case $(ECO_SRC)/$$case || exit 1; done
-	@touch $@
 
 # floorplan and scan targets of the compact top (release 2.0)
 COMPACT_BAD_DEF = $(COMPACT_BUILD)/reports/compact_rows_swapped.def

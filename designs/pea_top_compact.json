@@ -1,20 +1,20 @@
 {
   "top": "pea_top",
   "files": [
-    "build/eco1/src/rtl/pea_pkg.sv",
-    "build/eco1/src/rtl/pea_clock_gate.sv",
-    "build/eco1/src/rtl/pea_pe.sv",
-    "build/eco1/src/rtl/pea_tile.sv",
-    "build/eco1/src/rtl/pea_sync.sv",
-    "build/eco1/src/rtl/pea_reset_sync.sv",
-    "build/eco1/src/rtl/pea_sram_256x64.sv",
-    "build/eco1/src/rtl/pea_sram_256x32.sv",
-    "build/eco1/src/rtl/pea_stream_in.sv",
-    "build/eco1/src/rtl/pea_slice.sv",
-    "build/eco1/src/rtl/pea_op_port.sv",
-    "build/eco1/src/rtl/pea_stream_out.sv",
-    "build/eco1/src/rtl/pea_ring.sv",
-    "build/eco1/src/rtl/pea_top.sv"
+    "rtl/pea_pkg.sv",
+    "rtl/pea_clock_gate.sv",
+    "rtl/pea_pe.sv",
+    "rtl/pea_tile.sv",
+    "rtl/pea_sync.sv",
+    "rtl/pea_reset_sync.sv",
+    "rtl/pea_sram_256x64.sv",
+    "rtl/pea_sram_256x32.sv",
+    "rtl/pea_stream_in.sv",
+    "rtl/pea_slice.sv",
+    "rtl/pea_op_port.sv",
+    "rtl/pea_stream_out.sv",
+    "rtl/pea_ring.sv",
+    "rtl/pea_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,15 +44,15 @@
   "bench": {
     "top": "pea_tb",
     "files": [
-      "build/eco1/src/tb/pea_tb_ring_stage.sv",
-      "build/eco1/src/tb/pea_tb.sv"
+      "tb/pea_tb_ring_stage.sv",
+      "tb/pea_tb.sv"
     ],
     "inc": [],
     "defines": {
-      "PEA_CASES": "\"build/eco1/src/tests/cases\""
+      "PEA_CASES": "\"tests/cases\""
     },
     "data": [
-      "build/eco1/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/src/model/pea_model.py",
+  "model": "model/pea_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
