@@ -272,7 +272,7 @@ CHECK_GATING_EDIT = $(if $(CHECK_GATING_FAULT),sed -f $(CHECK_ROOT)/$(CHECK_GATI
 CHECK_POWER_SIM := $(CHECKS)/$(CHECK_LAYOUT)/power_sim/pea_power_dump
 
 # testbench files, and defines of the reset run, as an ECO's copy may set them
-CHECK_TB_FILES ?= $(CHECK_ROOT)/tb/pea_tb.sv
+CHECK_TB_FILES ?= $(CHECK_ROOT)/tb/pea_tb_ring_stage.sv $(CHECK_ROOT)/tb/pea_tb.sv
 CHECK_X_DEFINES ?=
 
 $(CHECK_POWER_SIM): $(CHECK_GATE_SOURCES) $(CHECK_TB_FILES) $(CHECK_ROOT)/scripts/power_dump.sv
@@ -563,16 +563,15 @@ own-checks-bad:
 	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
 	test -z "$$missed"
 
-# own checks on release 2.1, the tile and the compact top with spare cells,
-# with the patched RTL and testbench as for release 2.0
+# own checks on the tile and the compact top with spare cells
 SPARES_CHECK_TILE := $(CHECK_ROOT)/build/tile_spares
 SPARES_CHECK_TOP := $(CHECK_ROOT)/build/top_spares
 SPARES_CHECK_SETTINGS = CHECK_TILE_RESULTS=$(SPARES_CHECK_TILE)/orfs/results/ihp-sg13g2/pea_tile/base \
 	CHECK_TOP_RESULTS=$(SPARES_CHECK_TOP)/orfs/results/ihp-sg13g2/pea_top/base \
 	CHECK_TILE_STAGE=routed CHECK_TOP_STAGE=routed CHECK_TILE_VIEWS=$(SPARES_CHECK_TILE)/views \
 	CHECKS=$(CHECK_ROOT)/build/checks_spares \
-	CHECK_RTL="$(abspath $(ECO_RTL))" \
-	CHECK_TB_FILES="$(abspath $(ECO_SRC)/tb/pea_tb_ring_stage.sv $(ECO_SRC)/tb/pea_tb.sv)" \
+	CHECK_RTL="$(RTL_FILES)" \
+	CHECK_TB_FILES="$(PEA_ROOT)/tb/pea_tb_ring_stage.sv $(PEA_ROOT)/tb/pea_tb.sv" \
 	CHECK_X_DEFINES=+define+PEA_X_CAPTURE
 
 .PHONY: spares-own-checks spares-own-checks-bad own-checks-bad-spares

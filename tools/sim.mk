@@ -14,11 +14,13 @@ SIM_SOURCES := $(SIM_RTL) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/cells/sg13g2_slgcp_1.sv \
+  tb/pea_tb_ring_stage.sv \
   tb/pea_tb.sv
 
 # one entry a run, plusargs joined by commas as sign-off names the runs
 BENCH_RUNS := test=workload test=half test=idle test=simd test=ring \
-  test=backpressure,seed=1 test=backpressure,seed=2 test=coef test=reset_core test=reset_ring
+  test=backpressure,seed=1 test=backpressure,seed=2 test=coef test=reset_core test=reset_ring \
+  test=capture test=capture_reset
 
 # A run passes when its last line, apart from the simulator's own "- " report lines,
 # is BENCH PASS. $(1) is the command that takes the plusargs, $(2) the log folder.

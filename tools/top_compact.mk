@@ -1,5 +1,5 @@
-# Release 2.0: pea_top on the compact outline (level pea_top_compact), from
-# synthesis of the patched sources (make eco-sources) to GDS.
+# pea_top on the compact outline (level pea_top_compact), from synthesis
+# to GDS
 # COMPACT_SHAPE names another arrangement of the shape study, in
 # flow/compact/SHAPE.mk, built under build/compact_SHAPE.
 
@@ -21,14 +21,14 @@ COMPACT_ORFS = $(ORFS) DESIGN_CONFIG=$(COMPACT_CONFIG_FILE) WORK_HOME=$(COMPACT_
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds
 
-# synthesis of the patched sources, shared by every shape
-$(COMPACT_SYNTH)/key: $(ECO_SRC)/stamp FORCE
-	$(call update_key,$(ECO_RTL) $(PEA_ROOT)/tools/synth_top.tcl $(PEA_ROOT)/flow/pea_top.sdc)
+# synthesis, shared by every shape
+$(COMPACT_SYNTH)/key: FORCE
+	$(call update_key,$(RTL_FILES) $(PEA_ROOT)/tools/synth_top.tcl $(PEA_ROOT)/flow/pea_top.sdc)
 
 $(COMPACT_SYNTH)/stamp: $(COMPACT_SYNTH)/key
 	@mkdir -p $(@D)
 	cd $(PEA_ROOT) && $(SYNTH_ENV) $(SYNTH) --run-record $(COMPACT_SYNTH)/run.json \
-		tools/synth_top.tcl $(COMPACT_SYNTH) $(ECO_RTL) > $(COMPACT_SYNTH)/synth.log 2>&1 \
+		tools/synth_top.tcl $(COMPACT_SYNTH) $(RTL_FILES) > $(COMPACT_SYNTH)/synth.log 2>&1 \
 		|| (tail -30 $(COMPACT_SYNTH)/synth.log; false)
 	grep -E 'FLOW-040|^cells|^registers|^area' $(COMPACT_SYNTH)/synth.log
 	@touch $@
@@ -109,20 +109,20 @@ check-route-compact: $(COMPACT_BUILD)/stamp/final
 	$(call route_check,top_compact,$(COMPACT_BUILD),$(COMPACT_RESULTS)/6_final.odb,$(COMPACT_RESULTS)/6_final.spef,\
 		$(STD_SLOW_LIB) $(TOP_SLOW_LIBS),$(STD_FAST_LIB) $(TOP_FAST_LIBS),check_route)
 
-# The reference is the patched RTL, synthesized as the netlist was.
+# The reference is the RTL, synthesized as the netlist was.
 compact-route-equiv: $(COMPACT_BUILD)/stamp/final
 	$(call route_equiv,top,$(COMPACT_BUILD),$(COMPACT_RESULTS),--blackbox pea_tile \
 		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
 		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
-		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off",$(abspath $(ECO_RTL)))
+		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off",$(RTL_FILES))
 
 compact-gate-merge-bad: $(COMPACT_BUILD)/stamp/final
 	$(call gate_merge_bad,$(COMPACT_BUILD),$(COMPACT_RESULTS))
 
-# own checks on the compact top, with the patched RTL and testbench
+# own checks on the compact top
 COMPACT_CHECK_SETTINGS = CHECK_TOP_RESULTS=$(COMPACT_RESULTS) CHECKS=$(PEA_ROOT)/build/checks_compact \
-	CHECK_RTL="$(abspath $(ECO_RTL))" \
-	CHECK_TB_FILES="$(abspath $(ECO_SRC)/tb/pea_tb_ring_stage.sv $(ECO_SRC)/tb/pea_tb.sv)" \
+	CHECK_RTL="$(RTL_FILES)" \
+	CHECK_TB_FILES="$(PEA_ROOT)/tb/pea_tb_ring_stage.sv $(PEA_ROOT)/tb/pea_tb.sv" \
 	CHECK_X_DEFINES=+define+PEA_X_CAPTURE
 
 compact-own-checks: $(COMPACT_BUILD)/stamp/gds

@@ -174,8 +174,8 @@ check-route-top-spares: $(TOP_SPARES_BUILD)/stamp/final
 
 check-route-spares: check-route-tile-spares check-route-top-spares
 
-# The references are those of the release: the tile's RTL, and the top's
-# patched RTL, synthesized as the netlists were. The synthesis hints are
+# The references are the tile's RTL and the top's RTL, synthesized as the
+# netlists were. The synthesis hints are
 # the release's.
 tile-spares-route-equiv: $(TILE_SPARES_BUILD)/stamp/final $(TILE_BUILD)/stamp/synth
 	ln -sfn $(TILE_BUILD)/synth $(TILE_SPARES_BUILD)/synth
@@ -186,7 +186,7 @@ top-spares-route-equiv: $(TOP_SPARES_BUILD)/stamp/final $(COMPACT_SYNTH)/stamp
 	$(call route_equiv,top,$(TOP_SPARES_BUILD),$(TOP_SPARES_RESULTS),--blackbox pea_tile \
 		$(foreach sram,$(SRAMS),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib),\
 		'$(STD_SLOW_LIB)'$(foreach sram,$(SRAMS),$(comma) '$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib'),\
-		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off",$(abspath $(ECO_RTL)))
+		'clk'$(comma) 'clk_ring',pea_tile,"control_rule: off",$(RTL_FILES))
 
 spares-gate-merge-bad: $(TOP_SPARES_BUILD)/stamp/final
 	$(call gate_merge_bad,$(TOP_SPARES_BUILD),$(TOP_SPARES_RESULTS))
