@@ -215,8 +215,8 @@ one domain leaves the other running:
   ring keeps running with its contents. A configuration transfer in
   progress completes after the reset with the whole new word.
 - ``rst_ring_n`` alone clears the ring's shift register, ``ring_out`` and
-  the transfer handshake, and ``ring_update`` is ignored for two
-  ``clk_ring`` cycles after it. The array keeps running and keeps either the
+  the transfer handshake. After it rises, shifts take effect from the third
+  ``clk_ring`` edge, and updates and captures from the fifth. The array keeps running and keeps either the
   old or the whole new configuration, never a mixture.
 
 The interface document (Resets) is the full statement.

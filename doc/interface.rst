@@ -348,7 +348,8 @@ Bits that the tables below do not list are ignored.
      - shift every window by one entry (systolic mode only)
    * - 11:9
      - ``step``
-     - window entry used as the sample operand (systolic mode only)
+     - window entry used as the sample operand (systolic mode only). A
+       ``step`` above T gives an unknown operand.
 
 .. list-table:: ``MAC`` fields
    :header-rows: 1
@@ -417,8 +418,9 @@ The sample operand ``a`` of PE n depends on the mode:
 - In systolic mode it is entry ``step`` of window p, where p is the PE's chain
   position.
 
-The broadcast operand of every PE is the sample operand of PE(0,0) in the same
-operation, in accumulator scale. It is the value taken with ``source`` = 3 and
+The broadcast operand of every PE is the sample operand that the mode gives
+PE(0,0) in the same operation, whether or not PE(0,0) is enabled, in
+accumulator scale. It is the value taken with ``source`` = 3 and
 the value that the switch input gives with source code 4.
 
 Windows
@@ -483,7 +485,8 @@ on the first beat as well.
 In a coefficient beat the word in bits 31:0 goes to the even address.
 
 Sample blocks go to bank 0, bank 1, bank 0 and so on. A sample block waits
-(``s_axis_tready`` low) until the array has released its bank. A coefficient
+until the array has released its bank. Meanwhile the input buffer takes up to
+two of its beats, and ``s_axis_tready`` is low for the rest. A coefficient
 block is accepted at one beat every two cycles at most. After reset the first
 sample block goes to bank 0 and the array reads bank 0 first.
 
@@ -548,8 +551,11 @@ and the results of one operation can share a beat with the next operation's.
 with ``last``. If that result is in bits 31:0, the beat is sent at once with
 bits 63:32 zero.
 
-The output FIFO holds the results of eight operations, and the packer those of
-a ninth. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast``
+The output FIFO holds the results of eight operations, and the packer and the
+output register at least those of a ninth. An emitting operation is accepted at
+most once every 2.2 cycles on average, since the eight FIFO credits return
+about 18 cycles after they are taken. A FIR with T = 1 or 2 therefore gives an
+output every 2.2 or 2.4 cycles. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast``
 hold their last value. After ``rst_n`` they are 0.
 
 Requests on one resource
@@ -578,6 +584,9 @@ Requests on one resource
      - the transfer completes after the reset, with the complete new word
    * - a distribution change and a block in progress
      - the block keeps the distribution of its first beat
+   * - a ``CLOAD`` whose coefficient block is on the stream behind a sample
+       block that waits for a release sent after the ``CLOAD``
+     - forbidden; the array stops
 
 Resets
 ------
@@ -597,13 +606,15 @@ synchronously inside the array. Both are held inactive inside the array while
 ``s_axis_tready``, ``m_axis_tvalid`` and ``op_ready`` are 0 during the reset.
 ``op_ready`` and ``s_axis_tready`` stay 0 for two to eight cycles after
 ``rst_n`` rises. Coefficient files, windows and SRAM contents are not cleared.
+A coefficient block that ``rst_n`` cuts leaves the addresses that it writes
+unknown.
 The ring, its shift register and its shadow keep running and keep their
 contents, so a ``ring_update`` pulse without shifting restores the word still
 held in the shift register.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
-handshake, and ``ring_update`` is ignored for two ``clk_ring`` cycles after the
-reset ends. The shadow register is not cleared. The ``clk`` domain keeps
+handshake. After ``rst_ring_n`` rises, shifts take effect from the third
+``clk_ring`` edge, and updates and captures from the fifth. The shadow register is not cleared. The ``clk`` domain keeps
 running.
 
 Ports of ``pea_tile``

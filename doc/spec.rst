@@ -48,7 +48,9 @@ one output every five cycles, which is exactly the sample rate.
 The sizing parameter ``PES_PER_TILE`` in ``pea_pkg`` may be 1 or 2. The design
 is built and verified at 2. At 1 the mesh is 1 x 4, a pass holds at most 32
 taps, and the ring closure is not offered, since its return would cross three
-tiles in one cycle.
+tiles in one cycle. At 1 the chain runs PE(0,0) to PE(0,3) at positions 0 to
+3, with one window each. Bit 1 of a ``CLOAD``'s ``rows`` has no effect. The
+configuration bits of PEs 4 to 7 are kept and read back, and have no effect.
 
 Processing element
 ------------------
@@ -112,7 +114,7 @@ entry T of window p, and window 0 takes one new sample from tile 0's bank.
 Because the chain carries the history, one read pointer walks the banks and
 blocks join without overlap.
 
-For T = 5 and x[0] read in period 0, the PE at position 2 uses x[N-12] to
+For T = 5 and x[0] read by the priming ``NOP``, the PE at position 2 uses x[N-12] to
 x[N-16] in period N, so its window holds x[N-12] to x[N-17], and entry 5
 (x[N-17]) moves on to position 3 at the next shift, where it becomes x[(N+1)-18].
 
