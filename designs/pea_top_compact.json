@@ -67,7 +67,11 @@
       "+test=reset_ring",
       "+test=coef",
       "+test=capture",
-      "+test=capture_reset"
+      "+test=capture_reset",
+      "+test=apply_edge",
+      "+test=release_early",
+      "+test=cload_ahead",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/spec.rst",

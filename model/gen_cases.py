@@ -39,6 +39,8 @@ DELAY = 0x44
 DELAY_CLK = 0x45
 PHASE = 0x46
 FIGURE = 0x47
+OUTPUT_HOLD = 0x48
+READ_AFTER = 0x49
 CORE_ASSERT = 0x50
 CORE_RELEASE = 0x51
 RING_ASSERT = 0x52
@@ -62,6 +64,9 @@ OUTPUT_STALLS = 4
 
 FIGURE_POWER_FROM = 0
 FIGURE_POWER_TO = 1
+
+# what an expected beat shows, named by the bench when it differs
+NOTE_LATE_CLOAD = 1
 
 SETTLE_RING_CYCLES = 20
 RING_PERIOD_IN_CLK = 40.0 / 6.51
@@ -111,6 +116,10 @@ class Scenario:
                 self.measure_from = len(expect)
             self.result_counts[len(expect)] = count
             expect.append(record(EXP_BEAT, int(last), data))
+
+    def note(self, code):
+        """Tags the last expected beat for the bench's failure message."""
+        self.scripts["expect"][-1] |= code << 67
 
     def measure_start(self):
         self.measure_from = "next"
@@ -1399,8 +1408,159 @@ def capture_reset():
     return scenario
 
 
+def apply_edge():
+    scenario = Scenario("apply_edge", 112)
+    rng = scenario.rng
+    base = dict(mode=0, taps=1, enable=0xFF, sources=rows_sources(RX_EAST, RX_WEST))
+    simd_setup(scenario, Config(distribution=1, emit=0xFF, **base))
+    quiet = Config(distribution=0, emit=0x00, **base)
+    loud = Config(distribution=0, emit=0x01, **base)
+    scenario.ring_update(quiet)
+    scenario.sample_block(random_beats(rng, 4))
+    scenario.sample_block(random_beats(rng, 4))
+    scenario.op(nop_word(read=True))
+
+    # An emitting MAC offered 0 to 9 cycles after the first clk edge that follows the
+    # update, on an idle port with both banks full. It runs under the quiet word and
+    # emits nothing, or under the loud one and emits PE 0's result.
+    for offset in range(10):
+        scenario.ring_shift(loud)
+        scenario.add("ring", WAIT_OPS, 0, scenario.ops)
+        scenario.add("ring", DELAY, 0, 4)
+        scenario.add("ring", UPDATE, 3)
+        scenario.ring_marks += 1
+        scenario.add("ops", WAIT_MARK, RING, scenario.ring_marks)
+        scenario.ops_delay(offset)
+        scenario.fork(loud.encode())
+        scenario.op(mac_word(entry=offset % 4, source=SOURCE_ZERO, emit=True, last=True))
+        scenario.add("ring", SETTLE, 1, SETTLE_RING_CYCLES)
+        scenario.ring_mark()
+        scenario.model.set_config(loud.encode())
+        scenario.op(mac_word(entry=4 + offset % 4, source=SOURCE_ZERO, emit=True, last=True))
+        scenario.join()
+        scenario.ring_update(quiet)
+        scenario.cycles += 100
+
+    # the output FIFO's credits, with the output stalled
+    scenario.ring_update(loud)
+    scenario.add("ops", OUTPUT_HOLD, 0, 150)
+    for index in range(14):
+        scenario.op(mac_word(entry=index % 8, source=SOURCE_ACC if index % 3 else SOURCE_ZERO,
+                             emit=True, last=True))
+    scenario.cycles += 150
+    return scenario
+
+
+def release_early():
+    scenario = Scenario("release_early", 113)
+    rng = scenario.rng
+    base = dict(mode=0, taps=1, enable=0xFF, sources=rows_sources(RX_EAST, RX_WEST))
+    simd_setup(scenario, Config(distribution=1, emit=0xFF, **base))
+    scenario.ring_update(Config(distribution=0, emit=0x11, **base))
+
+    for delay in range(13):
+        # a release without a read, offered 0 to 12 cycles after the block's last beat
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        scenario.sample_block(random_beats(rng, 36))
+        scenario.add("ops", WAIT_BEATS, 0, scenario.beats)
+        scenario.ops_delay(delay)
+        scenario.op(nop_word(release=True))
+
+        # the other bank, read and released
+        scenario.sample_block(random_beats(rng, 6))
+        for index in range(4):
+            scenario.op(mac_word(entry=index, source=SOURCE_ZERO, emit=index % 2 == 1,
+                                 last=index == 3, read=True, release=index == 3))
+
+        # reads of the released bank, offered while its next block arrives at one
+        # beat every five cycles; the first must wait for the whole block
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        first = scenario.beats
+        scenario.sample_block(random_beats(rng, 8), beat_delay=4)
+        scenario.add("ops", READ_AFTER, 0, scenario.beats | (first << 32))
+        for index in range(8):
+            scenario.op(mac_word(entry=index, source=SOURCE_ACC if index % 2 else SOURCE_ZERO,
+                                 emit=index % 2 == 1, last=index == 7, read=True,
+                                 release=index == 7))
+    return scenario
+
+
+def cload_ahead():
+    scenario = Scenario("cload_ahead", 114)
+    rng = scenario.rng
+    scenario.ring_update(Config(mode=0, distribution=0, taps=1, enable=0xFF, emit=0x11,
+                                sources=rows_sources(RX_EAST, RX_WEST)))
+    scenario.sample_block(random_beats(rng, 1))
+    scenario.op(nop_word(read=True))
+    scenario.cstream(random_beats(rng, 1))
+
+    # Each block is matched by a CSTREAM only after its load, so the load is held by
+    # the block alone. A load of address 1 taken two or more edges after the last
+    # block's first beat must see that block's word.
+    def load_after(delay, entry, blocks):
+        scenario.add("ops", WAIT_BEATS, 0, scenario.beats)
+        scenario.ops_delay(delay)
+        scenario.op(cload_word(1, entry, 3))
+        scenario.op(mac_word(entry=entry, source=SOURCE_ZERO, emit=True, last=True))
+        scenario.note(NOTE_LATE_CLOAD)
+        for _ in range(blocks):
+            scenario.op(cstream_word())
+
+    # a one-beat block on an idle stream
+    for delay in range(1, 9):
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        beats = random_beats(rng, 1)
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        scenario.model.coef_block(beats)
+        load_after(delay, delay % 8, 1)
+
+    # a one-beat block close behind a 29-beat one, which writes address 1 as well
+    for index, (gap, delay) in enumerate(((0, 1), (0, 3), (0, 6), (0, 9), (2, 2), (4, 1),
+                                          (8, 4))):
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        beats = random_beats(rng, 29)
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        scenario.model.coef_block(beats)
+        scenario.stream_delay(gap)
+        beats = random_beats(rng, 1)
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        scenario.model.coef_block(beats)
+        load_after(delay, index % 8, 2)
+    return scenario
+
+
+def reset_transfer():
+    scenario = Scenario("reset_transfer", 115)
+    rng = scenario.rng
+    old = Config(mode=0, distribution=0, taps=1, enable=0x5A, emit=0x18,
+                 sources=rows_sources(RX_EAST, RX_WEST))
+    new = fir_config(5, 0xFF, 1 << 4, 0)
+
+    # rst_n from 21 ns to about 600 ns after the edge that takes the update, held 3 to
+    # 7 cycles, on an idle array with both banks full. The transfer must complete
+    # after the reset, so the capture reads the new word.
+    for index, edges in enumerate((0, 1, 2, 3, 4, 5, 6, 8, 11, 15, 20, 30, 45, 60, 75, 88)):
+        scenario.ring_update(old)
+        scenario.sample_block(random_beats(rng, 2))
+        scenario.sample_block(random_beats(rng, 2))
+        scenario.ring_shift(new)
+        scenario.add("ring", WAIT_BEATS, 0, scenario.beats)
+        scenario.add("ring", DELAY, 0, 2)
+        scenario.add("ring", UPDATE)
+        scenario.reset_at(False, edges)
+        scenario.core_reset_phase()
+        scenario.add("ring", DELAY_CLK, 0, 2 + index % 5)
+        scenario.add("ring", CORE_RELEASE)
+        scenario.model.set_config(new.encode())
+        scenario.add("ring", DELAY, 0, 30)
+        scenario.capture()
+        scenario.read(new.encode())
+        scenario.cycles += 600
+    return scenario
+
+
 RUNS = [workload, half, idle, simd, ring, backpressure, coef, reset_core, reset_ring, capture,
-        capture_reset]
+        capture_reset, apply_edge, release_early, cload_ahead, reset_transfer]
 
 
 def main():

@@ -31,6 +31,8 @@ module pea_tb;
   localparam logic [7:0] K_DELAY_CLK = 8'h45;
   localparam logic [7:0] K_PHASE = 8'h46;
   localparam logic [7:0] K_FIGURE = 8'h47;
+  localparam logic [7:0] K_OUTPUT_HOLD = 8'h48;
+  localparam logic [7:0] K_READ_AFTER = 8'h49;
   localparam logic [7:0] K_CORE_ASSERT = 8'h50;
   localparam logic [7:0] K_CORE_RELEASE = 8'h51;
   localparam logic [7:0] K_RING_ASSERT = 8'h52;
@@ -66,6 +68,7 @@ module pea_tb;
   localparam int READY_LOW_MIN = 2;
   localparam int READY_LOW_MAX = 8;
   localparam int READY_DECODE_CYCLES = 2;
+  localparam int DRAIN_CYCLES = 16;
 
   typedef logic [79:0] record_t;
 
@@ -171,6 +174,12 @@ module pea_tb;
   int boundary_low = 0;
   int boundary_candidate = 0;
   bit ready_upper_bound = 1'b1;
+  longint last_accept_cycle = 0;
+  bit drain_watch = 1'b0;
+  bit drain_low = 1'b0;
+  int read_after_first = -1;
+  int read_after_last = -1;
+  int output_hold = 0;
 
   int op_index = 1;
   int stream_index = 1;
@@ -327,6 +336,15 @@ module pea_tb;
           end
           op_index++;
         end
+        K_OUTPUT_HOLD: begin
+          output_hold = int'(data_of(value));
+          op_index++;
+        end
+        K_READ_AFTER: begin
+          read_after_first = int'(value[63:32]);
+          read_after_last = int'(value[31:0]);
+          op_index++;
+        end
         K_PHASE: return;
         K_END: begin
           ops_done = 1'b1;
@@ -430,6 +448,14 @@ module pea_tb;
     end
   endfunction
 
+  // what an expected beat shows, for the failure message
+  function automatic string beat_note(record_t value);
+    case (value[69:67])
+      3'd1: return ", the result of a coefficient that a CLOAD took after its block's first beat";
+      default: return "";
+    endcase
+  endfunction
+
   function automatic bit beat_matches(record_t value, logic [63:0] data, logic last);
     return kind_of(value) == K_EXP_BEAT && data === data_of(value) && last === value[64];
   endfunction
@@ -501,8 +527,9 @@ module pea_tb;
     case (kind_of(value))
       K_EXP_BEAT: begin
         if (!beat_matches(value, data, last)) begin
-          fail($sformatf("output beat %0d is %h last %b, expected %h last %b (record %0d)",
-                         beats_seen, data, last, data_of(value), value[64], expect_index));
+          fail($sformatf("output beat %0d is %h last %b, expected %h last %b%s (record %0d)",
+                         beats_seen, data, last, data_of(value), value[64], beat_note(value),
+                         expect_index));
         end
       end
       K_EXP_RESET: fail($sformatf("output beat %0d (%h) where only a reset was expected", beats_seen, data));
@@ -612,6 +639,13 @@ module pea_tb;
         op_valid = 1'b0;
         op_gap = draw_gap(OP_GAPS);
         last_progress = cycle;
+        last_accept_cycle = cycle;
+        if (read_after_last >= 0 && beats_accepted < read_after_last) begin
+          fail($sformatf("a read was accepted before its bank was full (%0d of %0d beats taken)",
+                         beats_accepted - read_after_first, read_after_last - read_after_first));
+        end
+        read_after_first = -1;
+        read_after_last = -1;
       end
       if (stream_due) begin
         stream_due = 1'b0;
@@ -655,7 +689,8 @@ module pea_tb;
         // the upper bound holds only for a word that needs no bank, block or FIFO entry
         op_ready_low = ready_after_reset(op_ready, op_ready_low, "op_ready",
                                          op_valid && (op_data[31:29] == 3'd3 ||
-                                                      (op_data[31:29] <= 3'd1 && !op_data[15] && !op_data[7])));
+                                                      (op_data[31:29] <= 3'd1 && !op_data[15] &&
+                                                       !op_data[14] && !op_data[7])));
         stream_ready_low = ready_after_reset(s_axis_tready, stream_ready_low, "s_axis_tready",
                                              s_axis_tvalid);
         if (output_stalled && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== output_data_before ||
@@ -687,8 +722,22 @@ module pea_tb;
         ready_low_seen = 1'b1;
       end
 
+      // the rise of op_ready after a transfer, timed from the last accepted word
+      if (drain_watch && op_ready !== 1'b1) begin
+        drain_low = 1'b1;
+      end else if (drain_watch && drain_low) begin
+        drain_watch = 1'b0;
+        if (cycle - last_accept_cycle < longint'(DRAIN_CYCLES)) begin
+          fail($sformatf("op_ready rose %0d cycles after an accepted word, inside a transfer's drain of %0d",
+                         cycle - last_accept_cycle, DRAIN_CYCLES));
+        end
+      end
+
       // output stalls
-      if ((run_flags & OUTPUT_STALLS) == 0) begin
+      if (output_hold > 0) begin
+        output_hold--;
+        m_axis_tready = 1'b0;
+      end else if ((run_flags & OUTPUT_STALLS) == 0) begin
         m_axis_tready = 1'b1;
       end else if (output_stall > 0) begin
         output_stall--;
@@ -799,6 +848,7 @@ module pea_tb;
   // clk_ring edges, and the count at the last capture edge
   longint ring_edges = 0;
   longint capture_edge = 0;
+  bit captured = 1'b0;
 
   always @(posedge clk_ring) begin
     ring_edges++;
@@ -837,6 +887,7 @@ module pea_tb;
     @(posedge clk_ring);
     #1;
     capture_edge = ring_edges;
+    captured = 1'b1;
     ring_shift = 1'b0;
     ring_update = 1'b0;
     ring_in = 1'b0;
@@ -883,12 +934,14 @@ module pea_tb;
       end
     end
     if (matched == 0) begin
-      fail($sformatf("read back %h, expected %h%s", word, ring_script[ring_index + 1][RING_BITS-1:0],
+      fail($sformatf("%s %h, expected %h%s", captured ? "the capture read back" : "read back", word,
+                     ring_script[ring_index + 1][RING_BITS-1:0],
                      count > 1 ? $sformatf(" or one of %0d more", count - 1) : ""));
     end else if (count > 1) begin
       $display("read back %h, outcome %0d of %0d", word, matched, count);
     end
     ring_index += count;
+    captured = 1'b0;
     ring_model = value[RING_BITS-1:0];
     ring_known = !chain;
     ring_zero_left = 0;
@@ -926,6 +979,16 @@ module pea_tb;
             @(posedge clk_ring);
             #1;
             ring_reset_assert();
+          end
+          // aux 3 marks the first clk edge after the edge that takes the update,
+          // and times the drain
+          if (aux_of(value) == 8'd3) begin
+            @(posedge clk_ring);
+            @(posedge clk);
+            #1;
+            marks[RING]++;
+            drain_low = 1'b0;
+            drain_watch = 1'b1;
           end
           @(negedge clk_ring);
           ring_update = 1'b0;
