@@ -27,7 +27,7 @@ help:
 # They cover the current release's levels, pea_tile_spares and
 # pea_top_spares, on release 2.0's flow of both levels.
 CI_STEPS := \
-  ci-function-tile-spares ci-function-top-spares \
+  ci-function-tile-spares ci-function-top-spares ci-rtl-checks \
   synth place route spares-route \
   ci-floorplan ci-route-check \
   ci-early-tile-spares ci-early-top-spares \
@@ -35,7 +35,7 @@ CI_STEPS := \
 
 .PHONY: ci ci-function-tile ci-function-compact ci-early-tile \
 	ci-early-compact ci-floorplan ci-route-check ci-route-equiv ci-function-tile-spares ci-function-top-spares \
-	ci-early-tile-spares ci-early-top-spares
+	ci-early-tile-spares ci-early-top-spares ci-rtl-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -63,6 +63,9 @@ ci-function-top-spares:
 	signoff run signoff/pea_top_spares.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/ci_top_spares_function
 
+# reset structure and elaboration at both sizes, with their bad inputs
+ci-rtl-checks: check-reset-structure check-reset-structure-bad check-sizes check-sizes-bad
+
 ci-floorplan: check-floorplan-tile check-floorplan-release-2.0 check-floorplan-release-2.1
 
 ci-route-check: check-route-bad check-route-spares spare-report spare-report-bad
@@ -81,6 +84,7 @@ signoff: route spares-gds
 	signoff run signoff/pea_top_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory check-reset-structure check-sizes || status=1; \
 	exit $$status
 
 ci-early-tile: tile-place
@@ -272,3 +276,70 @@ SPARE_PICTURE = $(or $(PYTHON_EXE),python3) doc/spare_picture.py --lef $(PLATFOR
 spare-pictures: $(TILE_SPARES_BUILD)/stamp/gds $(TOP_SPARES_BUILD)/stamp/gds
 	$(SPARE_PICTURE) --def $(TILE_SPARES_BUILD)/final.def --group 12 --out doc/pictures/spares_tile_12.png
 	$(SPARE_PICTURE) --def $(TOP_SPARES_BUILD)/final.def --group 01 --out doc/pictures/spares_top_01.png
+
+# reset structure of the top, on a netlist synthesized from CHECK_SOURCE_RTL
+# The coefficient files sit in pea_tile, where each entry's clock gate opens
+# on issue_cload, issue_entry, issue_rows and cfg_enable, so the trace ends
+# at those tile pins.
+CHECK_SOURCE_RTL ?= rtl
+CHECK_SOURCE_FILES = $(CHECK_SOURCE_RTL)/pea_pkg.sv $(filter-out %/pea_pkg.sv,$(sort $(wildcard $(CHECK_SOURCE_RTL)/*.sv)))
+RESET_CHECK_OUT := $(BUILD)/checks/reset_structure
+RESET_CHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+RESET_CHECK = $(PYTHON) scripts/reset_structure.py $(foreach lib,$(RESET_CHECK_LIBS),--liberty $(lib)) \
+	--top pea_top --reset rst_n --macro-pins RM_IHPSG13_1P_256x32_c2_bm_bist=A_MEN,A_WEN,A_REN,A_ADDR \
+	--block-pins pea_tile=issue_cload,issue_entry,issue_rows,cfg_enable --storage '^u_slice[0-9]+\..*window'
+
+# $(call reset_check_netlist,FOLDER) synthesizes the top into FOLDER
+define reset_check_netlist
+	@mkdir -p $(1)
+	$(SYNTH_ENV) THREADS=$(CHECK_THREADS) $(SYNTH) --run-record $(1)/run.json tools/synth_top.tcl $(1) \
+		$(abspath $(CHECK_SOURCE_FILES)) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }
+endef
+
+.PHONY: check-reset-structure check-reset-structure-bad check-sizes check-sizes-bad
+
+check-reset-structure:
+	$(call reset_check_netlist,$(RESET_CHECK_OUT)/synth)
+	$(RESET_CHECK) $(RESET_CHECK_OUT)/synth/pea_top.v
+
+# The check must fail a netlist in which slice 0's bus valid flop is reset
+# from the rst_n port, and name that flop with the coefficient SRAM's pins.
+check-reset-structure-bad:
+	$(call reset_check_netlist,$(RESET_CHECK_OUT)/bad)
+	sed -f tests/cases/checks/coef_valid_async_reset.sed $(RESET_CHECK_OUT)/bad/pea_top.v > $(RESET_CHECK_OUT)/bad/edited.v
+	! cmp -s $(RESET_CHECK_OUT)/bad/pea_top.v $(RESET_CHECK_OUT)/bad/edited.v \
+		|| { echo "the fault found no bus valid flop in slice 0"; exit 1; }
+	if $(RESET_CHECK) $(RESET_CHECK_OUT)/bad/edited.v > $(RESET_CHECK_OUT)/bad/check.log 2>&1; then \
+		cat $(RESET_CHECK_OUT)/bad/check.log; echo "the reset check passed a bus valid flop reset from rst_n"; exit 1; fi
+	grep -E '^FAIL +u_slice0\.bus_out_valid\S* reaches u_slice0\.u_coef\.u_macro/A_ADDR\[7:0\] A_MEN A_REN A_WEN$$' \
+		$(RESET_CHECK_OUT)/bad/check.log \
+		|| { grep '^FAIL' $(RESET_CHECK_OUT)/bad/check.log; echo "the reset check failed for another reason"; exit 1; }
+
+# elaboration at PES_PER_TILE = 1 and 2
+SIZES_CHECK_OUT := $(BUILD)/checks/sizes
+SIZES_CHECK_MODELS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/cells/sg13g2_slgcp_1.sv
+
+# $(call sizes_check,RTL FOLDER,OUTPUT FOLDER)
+sizes_check = $(PYTHON) scripts/elaborate_sizes.py --package $(1)/pea_pkg.sv --parameter PES_PER_TILE \
+	--value 1 --value 2 --top pea_top --define FUNCTIONAL --work $(2) \
+	$$(ls $(1)/*.sv | grep -v '/pea_pkg\.sv$$' | sort) $(SIZES_CHECK_MODELS)
+
+check-sizes:
+	@mkdir -p $(SIZES_CHECK_OUT)
+	$(call sizes_check,$(CHECK_SOURCE_RTL),$(SIZES_CHECK_OUT))
+
+# The check must fail a pea_slice that writes and reads row 1 whatever
+# PES_PER_TILE is, with both tools.
+check-sizes-bad:
+	rm -rf $(SIZES_CHECK_OUT)/bad && mkdir -p $(SIZES_CHECK_OUT)/bad/rtl
+	cp $(CHECK_SOURCE_RTL)/*.sv $(SIZES_CHECK_OUT)/bad/rtl/
+	sed -i -f tests/cases/checks/slice_row_one.sed $(SIZES_CHECK_OUT)/bad/rtl/pea_slice.sv
+	grep -q row_check $(SIZES_CHECK_OUT)/bad/rtl/pea_slice.sv || { echo "the fault did not apply to pea_slice"; exit 1; }
+	if $(call sizes_check,$(SIZES_CHECK_OUT)/bad/rtl,$(SIZES_CHECK_OUT)/bad) > $(SIZES_CHECK_OUT)/bad/check.log 2>&1; then \
+		cat $(SIZES_CHECK_OUT)/bad/check.log; echo "the elaboration check passed a slice with row 1 at PES_PER_TILE = 1"; exit 1; fi
+	grep -E '^FAIL +Verilator at PES_PER_TILE = 1: \S*pea_slice\.sv:[0-9]+: SELRANGE' $(SIZES_CHECK_OUT)/bad/check.log \
+		&& grep -E '^FAIL +Icarus at PES_PER_TILE = 1: \S*pea_slice\.sv:[0-9]+: (Index \S+ is out of range|Part select .* vector)' \
+			$(SIZES_CHECK_OUT)/bad/check.log \
+		|| { grep '^FAIL' $(SIZES_CHECK_OUT)/bad/check.log; echo "the elaboration check failed for another reason"; exit 1; }
