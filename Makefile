@@ -290,13 +290,7 @@ RESET_CHECK = $(PYTHON) scripts/reset_structure.py $(foreach lib,$(RESET_CHECK_L
 	--top pea_top --reset rst_n --macro-pins RM_IHPSG13_1P_256x32_c2_bm_bist=A_MEN,A_WEN,A_REN,A_ADDR \
 	--block-pins pea_tile=issue_cload,issue_entry,issue_rows,cfg_enable --storage '^u_slice[0-9]+\..*window'
 
-# $(call reset_check_netlist,FOLDER) synthesizes the top into FOLDER
-define reset_check_netlist
-	@mkdir -p $(1)
-	$(SYNTH_ENV) THREADS=$(CHECK_THREADS) $(SYNTH) --run-record $(1)/run.json tools/synth_top.tcl $(1) \
-		$(abspath $(CHECK_SOURCE_FILES)) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }
-endef
-
+# reset_check_netlist (tools/checks.mk) synthesizes the top for the check
 .PHONY: check-reset-structure check-reset-structure-bad check-sizes check-sizes-bad
 
 check-reset-structure:
