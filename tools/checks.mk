@@ -600,3 +600,11 @@ own-checks-bad-spares:
 	test -z "$$missed" || echo "faults not caught:$$missed"; \
 	echo "$$caught passed, $$(echo $$missed | wc -w) failed"; \
 	test -z "$$missed"
+
+# $(call reset_check_netlist,FOLDER) synthesizes the top from
+# CHECK_SOURCE_FILES into FOLDER, for the reset structure check
+define reset_check_netlist
+	@mkdir -p $(1)
+	$(SYNTH_ENV) THREADS=$(CHECK_THREADS) $(SYNTH) --run-record $(1)/run.json tools/synth_top.tcl $(1) \
+		$(abspath $(CHECK_SOURCE_FILES)) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; }
+endef
