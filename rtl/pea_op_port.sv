@@ -23,6 +23,7 @@ module pea_op_port
   // writer and output side
   input  logic [1:0]       bank_filled,
   output logic [1:0]       bank_released,
+  input  logic             coef_begin,
   input  logic             coef_request,
   output logic             coef_grant,
   input  logic             coef_filled,
@@ -80,7 +81,9 @@ module pea_op_port
 
   coef_state_t      coef_state;
   coef_state_t      coef_state_next;
-  logic             coef_block_next;
+  logic [1:0]       coef_open;
+  logic [1:0]       coef_open_next;
+  logic             coef_pending;
   logic             cload_slice;
   logic             cload_in_flight;
 
@@ -94,7 +97,6 @@ module pea_op_port
   logic             word_read;
   logic             word_release;
   logic             word_emit;
-  logic             word_cload;
   logic             word_cstream;
   logic             full_same;
   logic             full_other;
@@ -104,6 +106,8 @@ module pea_op_port
   logic             cstream_room_two;
   logic             cload_free_now;
   logic             cload_free_after;
+  logic [3:0]       ready_after;
+  logic             ready_cstream;
   logic             any_ready;
   logic             word_ready;
 
@@ -177,13 +181,23 @@ module pea_op_port
   assign credits_next = credits + {3'd0, fifo_credit} - {3'd0, port_emit};
   assign unmatched_next = unmatched + (port_cstream ? 4'sd1 : 4'sd0) - (coef_filled ? 4'sd1 : 4'sd0);
 
+  // Coefficient blocks open, from the edge that takes the first beat at the
+  // stream input until the last word is in the banks. At most three are open,
+  // because the writer starts a block only once the one before it is written
+  // and the stream input holds two beats. coef_begin comes from the west end
+  // without relays, so that op_ready falls one word after a first beat.
+  assign coef_open_next = coef_open + {1'b0, coef_begin} - {1'b0, coef_filled};
+  assign coef_pending = coef_begin | (coef_open > {1'b0, coef_filled});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'(FIFO_OPS);
       unmatched <= 4'sd0;
+      coef_open <= 2'd0;
     end else begin
       credits <= credits_next;
       unmatched <= unmatched_next;
+      coef_open <= coef_open_next;
     end
   end
 
@@ -216,8 +230,6 @@ module pea_op_port
     endcase
   end
 
-  assign coef_block_next = (coef_state_next == COEF_DRAIN) | (coef_state_next == COEF_GRANT);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_state <= COEF_IDLE;
@@ -230,7 +242,8 @@ module pea_op_port
     end
   end
 
-  // configuration drain
+  // Configuration drain. config_apply is set only on an edge with op_ready
+  // low, which takes no word, so no word straddles the change.
   assign drained = idle_count == 5'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,7 +257,7 @@ module pea_op_port
       end else if (!drained) begin
         idle_count <= idle_count + 5'd1;
       end
-      config_apply <= config_request & drained & ~config_apply;
+      config_apply <= config_request & drained & ~op_ready & ~config_apply;
       apply_settle <= {apply_settle[0], config_apply};
     end
   end
@@ -260,7 +273,6 @@ module pea_op_port
   assign word_read = word_feed & op_data[F_READ];
   assign word_release = word_feed & op_data[F_RELEASE];
   assign word_emit = (word_opcode == OP_MAC) & op_data[F_EMIT] & emit_any;
-  assign word_cload = word_opcode == OP_CLOAD;
   assign word_cstream = word_opcode == OP_CSTREAM;
 
   // resources once the port register has been decoded
@@ -270,35 +282,45 @@ module pea_op_port
   assign credit_two = credits_next > 4'd1;
   assign cstream_room_one = unmatched_next < 4'sd3;
   assign cstream_room_two = unmatched_next < 4'sd2;
-  assign cload_free_now = ~coef_block_next & (unmatched_next <= 4'sd0);
-  assign cload_free_after = ~coef_block_next & (unmatched_next < 4'sd0);
+  assign cload_free_now = ~coef_pending & (unmatched_next <= 4'sd0);
+  assign cload_free_after = ~coef_pending & (unmatched_next < 4'sd0);
 
-  // ready for every word, counting the word taken on this edge
+  // Ready for every word, counting the word taken on this edge. The margins
+  // are formed from state alone, indexed by the taken word's release and emit
+  // bits, and op_valid and op_data only select one, because they arrive late.
+  assign ready_after[0] = ~config_hold & full_same & credit_one & cstream_room_one & cload_free_now;
+  assign ready_after[1] = ~config_hold & full_same & credit_two & cstream_room_one & cload_free_now;
+  assign ready_after[2] = ~config_hold & full_other & credit_one & cstream_room_one & cload_free_now;
+  assign ready_after[3] = ~config_hold & full_other & credit_two & cstream_room_one & cload_free_now;
+  assign ready_cstream = ~config_hold & full_same & credit_one & cstream_room_two & cload_free_after;
+
   always_comb begin
-    any_ready = ~config_hold;
-    if (accept & word_release) begin
-      any_ready = any_ready & full_other;
+    if (!accept) begin
+      any_ready = ready_after[0];
+    end else if (word_cstream) begin
+      any_ready = ready_cstream;
     end else begin
-      any_ready = any_ready & full_same;
-    end
-    if (accept & word_emit) begin
-      any_ready = any_ready & credit_two;
-    end else begin
-      any_ready = any_ready & credit_one;
-    end
-    if (accept & word_cstream) begin
-      any_ready = any_ready & cstream_room_two & cload_free_after;
-    end else begin
-      any_ready = any_ready & cstream_room_one & cload_free_now;
+      any_ready = ready_after[{word_release, word_emit}];
     end
   end
 
   // ready for the word held at the port
-  assign word_ready = ~config_hold
-                    & (~word_read | full_same)
-                    & (~word_emit | credit_one)
-                    & (~word_cstream | cstream_room_one)
-                    & (~word_cload | cload_free_now);
+  always_comb begin
+    case (word_opcode)
+      OP_NOP, OP_MAC: begin
+        word_ready = ~config_hold & (~(word_read | word_release) | full_same) & (~word_emit | credit_one);
+      end
+      OP_CLOAD: begin
+        word_ready = ~config_hold & cload_free_now;
+      end
+      OP_CSTREAM: begin
+        word_ready = ~config_hold & cstream_room_one;
+      end
+      default: begin
+        word_ready = ~config_hold;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,8 +330,9 @@ module pea_op_port
     end
   end
 
-  // decoded operation to the slices
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decoded operation to the slices. These bits enable the slices' address
+  // registers for the coefficient bank, so they reset on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       decoded_mac <= 1'b0;
       decoded_cload <= 1'b0;
@@ -366,10 +389,14 @@ module pea_op_port
   // bookkeeping checks
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
-      if (port_read) begin
+      if (port_read | port_release) begin
         assert (bank_full[read_bank])
-          else $error("read of bank %0d, which is not full", read_bank);
+          else $error("read or release of bank %0d, which is not full", read_bank);
       end
+      assert (!(coef_begin && !coef_filled && coef_open == 2'd3))
+        else $error("more than three coefficient blocks open");
+      assert (!(coef_filled && coef_open == 2'd0))
+        else $error("coefficient block written without a first beat");
       assert (credits <= 4'(FIFO_OPS))
         else $error("output FIFO credits above %0d", FIFO_OPS);
       assert (!(port_emit && credits == 4'd0))

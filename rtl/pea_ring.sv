@@ -4,6 +4,13 @@
 // operation port has drained the array. The shadow changes only while both
 // sides of the handshake are idle, so clk only ever sees whole words.
 //
+// rst_n clears the active configuration. The clk side then raises cleared
+// until it next takes a word, and the ring side repeats the transfer of the
+// shadow if it sees cleared while the last update is recent, which is for
+// 19 clk_ring cycles after it and for three cycles after a transfer or
+// capture still in flight then. So a reset soon after an update, whenever
+// it meets the handshake, ends with the new word.
+//
 // From release 1.2 a capture (ring_update and ring_shift both 1 on an idle
 // ring) reads the active configuration back: a second four-phase handshake
 // has clk load a read-back register from config_word, and the ring side
@@ -45,6 +52,11 @@ module pea_ring
   logic             request_seen;
   logic             take;
   logic             clk_active;
+
+  logic             cleared;
+  logic             cleared_seen;
+  logic [4:0]       repeat_window;
+  logic             repeat_start;
 
   logic             ring_busy;
   logic             capture_start;
@@ -91,16 +103,38 @@ module pea_ring
     shadow <= shift_reg;
   end
 
-  // request, ring side
+  // Request, ring side. An update or a capture on the same edge goes before
+  // a repeat.
+  assign repeat_start = cleared_seen & (repeat_window != 5'd0) & ~ring_busy & ~ring_update;
+
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       request <= 1'b0;
-    end else if (shadow_load) begin
+    end else if (shadow_load | repeat_start) begin
       request <= 1'b1;
     end else if (acknowledge_seen) begin
       request <= 1'b0;
     end
   end
+
+  // Repeat window. It holds at three while the ring is busy, so that a reset
+  // met by a transfer or capture is still seen after the synchronizer.
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      repeat_window <= 5'd0;
+    end else if (shadow_load) begin
+      repeat_window <= 5'd19;
+    end else if ((repeat_window > 5'd3) | ((repeat_window != 5'd0) & ~ring_busy)) begin
+      repeat_window <= repeat_window - 5'd1;
+    end
+  end
+
+  pea_sync u_sync_cleared (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (cleared),
+    .q     (cleared_seen)
+  );
 
   // The acknowledge synchronizer resets to 1, so after a ring reset the ring
   // side takes no update until it has seen the clk side idle.
@@ -127,14 +161,28 @@ module pea_ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      config_load <= 1'b0;
     end else begin
       if (take) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
-      config_load <= take;
+    end
+  end
+
+  // The slices copy config_word on config_load, which rst_n holds high, so
+  // their copies clear with it. It changes on clock edges only, because the
+  // copies hold the PE enables of the coefficient-file writes.
+  always_ff @(posedge clk) begin
+    config_load <= take | ~rst_n;
+  end
+
+  // active configuration cleared by rst_n and not yet taken again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b1;
+    end else if (take) begin
+      cleared <= 1'b0;
     end
   end
 

@@ -17,9 +17,9 @@ module pea_slice
   input  logic              config_load,
   input  logic              config_mode,
   input  logic [2:0]        config_taps,
-  input  logic [1:0]        config_enable,
-  input  logic [1:0]        config_emit,
-  input  logic [5:0]        config_source,
+  input  logic [PES_PER_TILE-1:0]   config_enable,
+  input  logic [PES_PER_TILE-1:0]   config_emit,
+  input  logic [3*PES_PER_TILE-1:0] config_source,
 
   // decoded operation
   input  logic              decoded_mac,
@@ -66,7 +66,10 @@ module pea_slice
 
   // window chain: row 0 runs east, row 1 runs west
   output logic [31:0]       chain_east_out,
+  // unused with one PE a tile
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       chain_east_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]       chain_west_out,
 
   // broadcast operand and result train, west to east
@@ -76,21 +79,21 @@ module pea_slice
   output logic              train_out_last,
 
   // tile pins
-  output logic [5:0]        cfg_source,
-  output logic [1:0]        cfg_enable,
-  output logic [1:0]        cfg_emit,
+  output logic [3*PES_PER_TILE-1:0]  cfg_source,
+  output logic [PES_PER_TILE-1:0]    cfg_enable,
+  output logic [PES_PER_TILE-1:0]    cfg_emit,
   output logic              issue_mac,
   output logic              issue_cload,
   output logic [2:0]        issue_entry,
   output logic [1:0]        issue_source,
   output logic [1:0]        issue_send,
   output logic              issue_emit,
-  output logic [1:0]        issue_rows,
-  output logic [63:0]       feed_sample,
+  output logic [PES_PER_TILE-1:0]    issue_rows,
+  output logic [32*PES_PER_TILE-1:0] feed_sample,
   output logic [31:0]       feed_coef,
   output logic [31:0]       feed_bcast,
-  input  logic [1:0]        res_valid,
-  input  logic [63:0]       res_data
+  input  logic [PES_PER_TILE-1:0]    res_valid,
+  input  logic [32*PES_PER_TILE-1:0] res_data
 );
 
   localparam int WINDOW = ENTRIES + 1;
@@ -117,7 +120,7 @@ module pea_slice
   logic [1:0]  stage2_source;
   logic [1:0]  stage2_send;
   logic        stage2_emit;
-  logic [1:0]  stage2_rows;
+  logic [PES_PER_TILE-1:0] stage2_rows;
   logic        stage2_bank;
   logic [7:0]  stage2_address;
   logic        stage2_half;
@@ -132,7 +135,7 @@ module pea_slice
   logic [1:0]  stage3_source;
   logic [1:0]  stage3_send;
   logic        stage3_emit;
-  logic [1:0]  stage3_rows;
+  logic [PES_PER_TILE-1:0] stage3_rows;
   logic        stage3_bank;
   logic        stage3_half;
   logic [2:0]  stage3_step;
@@ -159,42 +162,36 @@ module pea_slice
   logic [PES_PER_TILE-1:0][WINDOW-1:0][31:0] shifted;
   logic [PES_PER_TILE-1:0][31:0]             operand;
   logic [ENTRIES-1:0][31:0]                  east_tail;
-  logic [ENTRIES-1:0][31:0]                  west_tail;
 
   logic        clk_bcast;
   logic [31:0] bcast_source;
 
-  logic [1:0]  own_valid;
-  logic [63:0] own_data;
+  logic [PES_PER_TILE-1:0]    own_valid;
+  logic [32*PES_PER_TILE-1:0] own_data;
   logic        train_load;
   logic        clk_train;
 
-  // configuration copy
+  // Configuration copy. It has no reset of its own, because config_load is
+  // high during rst_n and loads the cleared configuration.
   pea_clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (config_load | ~rst_n),
+    .enable      (config_load),
     .test_enable (scan_en),
     .gated_clk   (clk_config)
   );
 
-  always_ff @(posedge clk_config or negedge rst_n) begin
-    if (!rst_n) begin
-      mode <= 1'b0;
-      taps <= '0;
-      cfg_enable <= '0;
-      cfg_emit <= '0;
-      cfg_source <= '0;
-    end else begin
-      mode <= config_mode;
-      taps <= config_taps;
-      cfg_enable <= config_enable;
-      cfg_emit <= config_emit;
-      cfg_source <= config_source;
-    end
+  always_ff @(posedge clk_config) begin
+    mode <= config_mode;
+    taps <= config_taps;
+    cfg_enable <= config_enable;
+    cfg_emit <= config_emit;
+    cfg_source <= config_source;
   end
 
-  // sample bus stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sample bus stage. The valid bit drives the coefficient bank's enables
+  // and address select, so it resets on a clock edge, and a write that
+  // rst_n cuts ends at the first edge after the reset asserts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_out_valid <= 1'b0;
     end else begin
@@ -222,14 +219,21 @@ module pea_slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_mac <= 1'b0;
-      stage2_cload <= 1'b0;
       stage2_read <= 1'b0;
       stage2_shift <= 1'b0;
     end else begin
       stage2_mac <= decoded_mac;
-      stage2_cload <= decoded_cload;
       stage2_read <= decoded_read & ((INDEX == 0) | ~mode);
       stage2_shift <= decoded_shift & mode;
+    end
+  end
+
+  // the coefficient bank's read enable, reset on a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_cload <= 1'b0;
+    end else begin
+      stage2_cload <= decoded_cload;
     end
   end
 
@@ -245,7 +249,7 @@ module pea_slice
     stage2_source <= decoded_source;
     stage2_send <= decoded_send;
     stage2_emit <= decoded_emit;
-    stage2_rows <= decoded_rows;
+    stage2_rows <= decoded_rows[PES_PER_TILE-1:0];
     stage2_bank <= decoded_bank;
     stage2_address <= decoded_address;
     stage2_half <= decoded_half;
@@ -287,8 +291,10 @@ module pea_slice
     .read_data  (bank1_dout)
   );
 
-  // edge 3, the SRAMs take the address
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Edge 3, the SRAMs take the address. These bits enable the coefficient
+  // word, the issue fields, the read registers and the windows, so they
+  // reset on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_mac <= 1'b0;
       stage3_cload <= 1'b0;
@@ -372,15 +378,9 @@ module pea_slice
 
   // sample windows of chain positions INDEX (row 0) and 7 - INDEX (row 1)
   assign row_in[0] = (INDEX == 0) ? recent_sample : chain_west_in;
-  assign row_in[1] = chain_east_in;
 
-  always_comb begin
-    for (int r = 0; r < PES_PER_TILE; r++) begin
-      shifted[r][0] = row_in[r];
-      for (int j = 1; j < WINDOW; j++) begin
-        shifted[r][j] = window[r][j-1];
-      end
-    end
+  for (genvar r = 0; r < PES_PER_TILE; r++) begin : g_shift
+    assign shifted[r] = {window[r][WINDOW-2:0], row_in[r]};
   end
 
   pea_clock_gate u_gate_window (
@@ -396,9 +396,18 @@ module pea_slice
 
   // entry T (taps + 1) leaves for the next chain position
   assign east_tail = window[0][WINDOW-1:1];
-  assign west_tail = window[1][WINDOW-1:1];
   assign chain_east_out = east_tail[taps];
-  assign chain_west_out = west_tail[taps];
+
+  // row 1, which runs west, only with two PEs a tile
+  if (PES_PER_TILE > 1) begin : g_west_row
+    logic [ENTRIES-1:0][31:0] west_tail;
+
+    assign row_in[1] = chain_east_in;
+    assign west_tail = window[1][WINDOW-1:1];
+    assign chain_west_out = west_tail[taps];
+  end else begin : g_west_row
+    assign chain_west_out = '0;
+  end
 
   // systolic operand, entry step after the operation's own shift
   pea_clock_gate u_gate_operand (
@@ -408,8 +417,8 @@ module pea_slice
     .gated_clk   (clk_operand)
   );
 
-  always_ff @(posedge clk_operand) begin
-    for (int r = 0; r < PES_PER_TILE; r++) begin
+  for (genvar r = 0; r < PES_PER_TILE; r++) begin : g_operand
+    always_ff @(posedge clk_operand) begin
       if (stage3_shift) begin
         operand[r] <= shifted[r][stage3_step];
       end else begin
@@ -431,12 +440,13 @@ module pea_slice
     end
   end
 
-  assign feed_sample = ({64{feed_choice[0]}} & read_word0)
-                     | ({64{feed_choice[1]}} & read_word1)
-                     | ({64{feed_choice[2]}} & operand);
+  assign feed_sample = ({(32*PES_PER_TILE){feed_choice[0]}} & read_word0[32*PES_PER_TILE-1:0])
+                     | ({(32*PES_PER_TILE){feed_choice[1]}} & read_word1[32*PES_PER_TILE-1:0])
+                     | ({(32*PES_PER_TILE){feed_choice[2]}} & operand);
 
-  // issue registers, edge 4
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Issue registers, edge 4. issue_cload and issue_mac open the coefficient
+  // files' gates in the tile, so they reset on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_mac <= 1'b0;
       issue_cload <= 1'b0;
@@ -485,8 +495,8 @@ module pea_slice
     assign own_valid = res_valid;
     assign own_data = res_data;
   end else begin : g_own
-    logic [INDEX-1:0][1:0]  delay_valid;
-    logic [INDEX-1:0][63:0] delay_data;
+    logic [INDEX-1:0][PES_PER_TILE-1:0]    delay_valid;
+    logic [INDEX-1:0][32*PES_PER_TILE-1:0] delay_data;
     logic                   delay_load;
     logic                   clk_delay;
 

@@ -22,6 +22,7 @@ module pea_stream_in
   // from the active configuration and the operation port
   input  logic        distribution,
   input  logic [1:0]  bank_released,
+  output logic        coef_begin,
   output logic        coef_request,
   input  logic        coef_grant,
 
@@ -107,6 +108,15 @@ module pea_stream_in
   end
 
   assign tag_end = s_axis_tlast | (in_block & limit_reached);
+
+  // first beat of a coefficient block taken, for the operation port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_begin <= 1'b0;
+    end else begin
+      coef_begin <= accept & ~in_block & s_axis_tuser;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +282,9 @@ module pea_stream_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bus valid bit enables slice 0's bus stage, which drives the
+  // coefficient bank, so it resets on a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
     end else begin

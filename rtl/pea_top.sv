@@ -1,7 +1,8 @@
 // Top level of the array: four tiles over four feeder slices, with the stream
 // input at the west end, the operation port and the configuration ring at the
 // centre and the stream output at the east end. Control signals that cross
-// half the die between those units pass two relay registers on the way.
+// half the die between those units pass two relay registers on the way, all
+// but the start of a coefficient block.
 module pea_top
   import pea_pkg::*;
 (
@@ -73,6 +74,7 @@ module pea_top
   // bookkeeping events and their relays
   logic [1:0]                          bank_released;
   logic                                coef_grant;
+  logic                                coef_begin;
   logic                                coef_request;
   logic                                fifo_credit;
   logic [1:0]                          bank_filled_east;
@@ -102,22 +104,27 @@ module pea_top
   logic [TILES:0][32*PES-1:0]          train_data;
   logic [TILES:0]                      train_last;
 
+  // each slice's part of the configuration, row r of tile t being PE 4r + t
+  logic [TILES-1:0][3*PES_PER_TILE-1:0]  slice_source;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    slice_enable;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    slice_emit;
+
   // tile pins
-  logic [TILES-1:0][5:0]               cfg_source;
-  logic [TILES-1:0][1:0]               cfg_enable;
-  logic [TILES-1:0][1:0]               cfg_emit;
+  logic [TILES-1:0][3*PES_PER_TILE-1:0]  cfg_source;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    cfg_enable;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    cfg_emit;
   logic [TILES-1:0]                    issue_mac;
   logic [TILES-1:0]                    issue_cload;
   logic [TILES-1:0][2:0]               issue_entry;
   logic [TILES-1:0][1:0]               issue_source;
   logic [TILES-1:0][1:0]               issue_send;
   logic [TILES-1:0]                    issue_emit;
-  logic [TILES-1:0][1:0]               issue_rows;
-  logic [TILES-1:0][63:0]              feed_sample;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    issue_rows;
+  logic [TILES-1:0][32*PES_PER_TILE-1:0] feed_sample;
   logic [TILES-1:0][31:0]              feed_coef;
   logic [TILES-1:0][31:0]              feed_bcast;
-  logic [TILES-1:0][1:0]               res_valid;
-  logic [TILES-1:0][63:0]              res_data;
+  logic [TILES-1:0][PES_PER_TILE-1:0]    res_valid;
+  logic [TILES-1:0][32*PES_PER_TILE-1:0] res_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0][LINK_W-1:0]            sw_east;
   logic [TILES-1:0][LINK_W-1:0]            sw_west;
@@ -173,6 +180,7 @@ module pea_top
     .config_apply    (config_apply),
     .bank_filled     (east_relay[1][1:0]),
     .bank_released   (bank_released),
+    .coef_begin      (coef_begin),
     .coef_request    (request_relay[1]),
     .coef_grant      (coef_grant),
     .coef_filled     (east_relay[1][2]),
@@ -205,6 +213,7 @@ module pea_top
     .s_axis_tready (s_axis_tready),
     .distribution  (writer_relay[1][3]),
     .bank_released (writer_relay[1][1:0]),
+    .coef_begin    (coef_begin),
     .coef_request  (coef_request),
     .coef_grant    (writer_relay[1][2]),
     .bus_valid     (bus_valid[0]),
@@ -236,7 +245,9 @@ module pea_top
   assign bank_filled_east[1] = bus_valid[TILES] & bus_end[TILES] & ~bus_coef[TILES] & bus_bank[TILES];
   assign coef_filled_east = bus_valid[TILES] & bus_end[TILES] & bus_coef[TILES];
 
-  // relays between the centre and the ends
+  // Relays between the centre and the ends. The start of a coefficient block
+  // goes to the port without them, because op_ready must fall on the edge
+  // after the block's first beat.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       writer_relay <= '0;
@@ -249,6 +260,14 @@ module pea_top
       request_relay[1] <= request_relay[0];
       east_relay[0] <= {fifo_credit, coef_filled_east, bank_filled_east};
       east_relay[1] <= east_relay[0];
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_slice_config
+    for (genvar r = 0; r < PES_PER_TILE; r++) begin : g_row
+      assign slice_source[t][3*r +: 3] = config_word[C_SOURCE + 3*(TILES*r + t) +: 3];
+      assign slice_enable[t][r] = config_word[C_ENABLE + TILES*r + t];
+      assign slice_emit[t][r] = config_word[C_EMIT + TILES*r + t];
     end
   end
 
@@ -266,9 +285,9 @@ module pea_top
     .config_load     (config_load),
     .config_mode     (config_word[C_MODE]),
     .config_taps     (config_word[C_TAPS +: 3]),
-    .config_enable   ({config_word[C_ENABLE + TILES], config_word[C_ENABLE]}),
-    .config_emit     ({config_word[C_EMIT + TILES], config_word[C_EMIT]}),
-    .config_source   ({config_word[C_SOURCE + 3*TILES +: 3], config_word[C_SOURCE +: 3]}),
+    .config_enable   (slice_enable[0]),
+    .config_emit     (slice_emit[0]),
+    .config_source   (slice_source[0]),
     .decoded_mac     (decoded_mac),
     .decoded_cload   (decoded_cload),
     .decoded_read    (decoded_read),
@@ -335,9 +354,9 @@ module pea_top
     .config_load     (config_load),
     .config_mode     (config_word[C_MODE]),
     .config_taps     (config_word[C_TAPS +: 3]),
-    .config_enable   ({config_word[C_ENABLE + TILES + 1], config_word[C_ENABLE + 1]}),
-    .config_emit     ({config_word[C_EMIT + TILES + 1], config_word[C_EMIT + 1]}),
-    .config_source   ({config_word[C_SOURCE + 3*(TILES + 1) +: 3], config_word[C_SOURCE + 3*1 +: 3]}),
+    .config_enable   (slice_enable[1]),
+    .config_emit     (slice_emit[1]),
+    .config_source   (slice_source[1]),
     .decoded_mac     (decoded_mac),
     .decoded_cload   (decoded_cload),
     .decoded_read    (decoded_read),
@@ -404,9 +423,9 @@ module pea_top
     .config_load     (config_load),
     .config_mode     (config_word[C_MODE]),
     .config_taps     (config_word[C_TAPS +: 3]),
-    .config_enable   ({config_word[C_ENABLE + TILES + 2], config_word[C_ENABLE + 2]}),
-    .config_emit     ({config_word[C_EMIT + TILES + 2], config_word[C_EMIT + 2]}),
-    .config_source   ({config_word[C_SOURCE + 3*(TILES + 2) +: 3], config_word[C_SOURCE + 3*2 +: 3]}),
+    .config_enable   (slice_enable[2]),
+    .config_emit     (slice_emit[2]),
+    .config_source   (slice_source[2]),
     .decoded_mac     (decoded_mac),
     .decoded_cload   (decoded_cload),
     .decoded_read    (decoded_read),
@@ -473,9 +492,9 @@ module pea_top
     .config_load     (config_load),
     .config_mode     (config_word[C_MODE]),
     .config_taps     (config_word[C_TAPS +: 3]),
-    .config_enable   ({config_word[C_ENABLE + TILES + 3], config_word[C_ENABLE + 3]}),
-    .config_emit     ({config_word[C_EMIT + TILES + 3], config_word[C_EMIT + 3]}),
-    .config_source   ({config_word[C_SOURCE + 3*(TILES + 3) +: 3], config_word[C_SOURCE + 3*3 +: 3]}),
+    .config_enable   (slice_enable[3]),
+    .config_emit     (slice_emit[3]),
+    .config_source   (slice_source[3]),
     .decoded_mac     (decoded_mac),
     .decoded_cload   (decoded_cload),
     .decoded_read    (decoded_read),
