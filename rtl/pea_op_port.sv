@@ -18,6 +18,7 @@ module pea_op_port
   // active configuration and transfer handshake
   input  logic [CFG_W-1:0] config_word,
   input  logic             config_request,
+  input  logic             config_wait,
   output logic             config_apply,
 
   // writer and output side
@@ -265,7 +266,7 @@ module pea_op_port
   // Words wait two cycles more after the new configuration is applied, the
   // time its distribution field takes to reach the stream input, so that
   // op_ready rising again means that every unit uses the new word.
-  assign config_hold = config_request | (|apply_settle);
+  assign config_hold = config_request | config_wait | (|apply_settle);
 
   // presented word
   assign word_opcode = op_data[31:29];

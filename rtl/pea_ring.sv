@@ -36,6 +36,7 @@ module pea_ring
   output logic [CFG_W-1:0] config_word,
   output logic             config_load,
   output logic             config_request,
+  output logic             config_wait,
   input  logic             config_apply
 );
 
@@ -56,7 +57,11 @@ module pea_ring
   logic             cleared;
   logic             cleared_seen;
   logic [4:0]       repeat_window;
+  logic [4:0]       repeat_window_next;
   logic             repeat_start;
+  logic             request_next;
+  logic             repeat_open;
+  logic             repeat_open_seen;
 
   logic             ring_busy;
   logic             capture_start;
@@ -107,25 +112,39 @@ module pea_ring
   // a repeat.
   assign repeat_start = cleared_seen & (repeat_window != 5'd0) & ~ring_busy & ~ring_update;
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      request <= 1'b0;
-    end else if (shadow_load | repeat_start) begin
-      request <= 1'b1;
+  always_comb begin
+    if (shadow_load | repeat_start) begin
+      request_next = 1'b1;
     end else if (acknowledge_seen) begin
-      request <= 1'b0;
+      request_next = 1'b0;
+    end else begin
+      request_next = request;
     end
   end
 
   // Repeat window. It holds at three while the ring is busy, so that a reset
   // met by a transfer or capture is still seen after the synchronizer.
+  always_comb begin
+    if (shadow_load) begin
+      repeat_window_next = 5'd19;
+    end else if ((repeat_window > 5'd3) | ((repeat_window != 5'd0) & ~ring_busy)) begin
+      repeat_window_next = repeat_window - 5'd1;
+    end else begin
+      repeat_window_next = repeat_window;
+    end
+  end
+
+  // repeat_open tells clk that a repeat may still come, and stays up while
+  // its request is out
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
+      request <= 1'b0;
       repeat_window <= 5'd0;
-    end else if (shadow_load) begin
-      repeat_window <= 5'd19;
-    end else if ((repeat_window > 5'd3) | ((repeat_window != 5'd0) & ~ring_busy)) begin
-      repeat_window <= repeat_window - 5'd1;
+      repeat_open <= 1'b0;
+    end else begin
+      request <= request_next;
+      repeat_window <= repeat_window_next;
+      repeat_open <= request_next | (repeat_window_next != 5'd0);
     end
   end
 
@@ -157,6 +176,18 @@ module pea_ring
 
   assign config_request = request_seen & ~acknowledge;
   assign take = config_apply & config_request;
+
+  // After rst_n, words wait while a repeat of the transfer may still come,
+  // so that none runs under the cleared word. This synchronizer has no
+  // reset, since it must show the ring's state as soon as rst_n ends.
+  pea_sync u_sync_repeat (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (repeat_open),
+    .q     (repeat_open_seen)
+  );
+
+  assign config_wait = cleared & repeat_open_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

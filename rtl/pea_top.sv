@@ -53,6 +53,7 @@ module pea_top
   logic [CFG_W-1:0]                    config_word;
   logic                                config_load;
   logic                                config_request;
+  logic                                config_wait;
   logic                                config_apply;
 
   // operation port to the slices
@@ -164,6 +165,7 @@ module pea_top
     .config_word    (config_word),
     .config_load    (config_load),
     .config_request (config_request),
+    .config_wait    (config_wait),
     .config_apply   (config_apply)
   );
 
@@ -177,6 +179,7 @@ module pea_top
     .op_ready        (op_ready),
     .config_word     (config_word),
     .config_request  (config_request),
+    .config_wait     (config_wait),
     .config_apply    (config_apply),
     .bank_filled     (east_relay[1][1:0]),
     .bank_released   (bank_released),
