@@ -212,8 +212,13 @@ one domain leaves the other running:
   configuration. ``s_axis_tready``, ``m_axis_tvalid`` and ``op_ready`` are 0
   while it is asserted, and ``op_ready`` stays 0 for two to eight cycles
   after it. Coefficient files, windows and SRAM contents are kept, and the
-  ring keeps running with its contents. A configuration transfer in
-  progress completes after the reset with the whole new word.
+  ring keeps running with its contents. The coefficient banks' enables and
+  address select, and the write enables of the coefficient files and
+  windows, change only on ``clk`` edges, so a coefficient write that the
+  reset cuts stops at the first edge. A configuration transfer in progress,
+  or an update less than 16 ``clk_ring`` cycles before the reset, completes
+  after the reset with the whole new word, and ``op_ready`` stays 0 until
+  that word is in effect.
 - ``rst_ring_n`` alone clears the ring's shift register, ``ring_out`` and
   the transfer handshake. After it rises, shifts take effect from the third
   ``clk_ring`` edge, and updates and captures from the fifth. The array keeps running and keeps either the

@@ -300,8 +300,9 @@ shift in those blocks (see the integration notes, configuration ring).
 
 The ``clk`` side applies a transferred word only between operations. Once it
 sees a transfer, ``op_ready`` falls and the port waits until every accepted
-operation has left the array (no operation accepted for 16 cycles). The whole
-word then takes effect on one edge, and ``op_ready`` rises again.
+operation has left the array (no operation accepted for 16 cycles, counting
+the edge that applies the word, which accepts none). The whole word then
+takes effect on one edge, and ``op_ready`` rises again.
 
 Operation port
 --------------
@@ -520,9 +521,12 @@ is missing for some word, it falls at most one word later.
      - a configuration transfer is pending
    * - ``read`` set
      - the bank that the read would use is not full
+   * - ``release`` set
+     - the bank that it returns is not full
    * - ``CLOAD``
      - a ``CSTREAM`` is not yet matched by a complete coefficient block, or a
-       coefficient block is being written
+       coefficient block is being written, which is from the edge that takes
+       its first beat until its last word is in the bank
    * - ``CSTREAM``
      - three ``CSTREAM`` words are already unmatched
    * - ``MAC`` with ``emit`` and at least one PE in both masks
@@ -535,6 +539,11 @@ are there. An operation that reads no bank is therefore never held up by an
 empty bank, and an operation that emits nothing is never held up by a full
 FIFO. While a resource stays missing, such words are accepted at one every two
 cycles, because ``op_ready`` falls again after each of them.
+
+A word that waits for a block is accepted at most 9 cycles (a read) or 18
+cycles (``CSTREAM`` or ``CLOAD``) after the block's last beat. A block that
+follows another closely waits for it to be written, and then this grows to 28
+cycles for a read and 47 for ``CSTREAM`` or ``CLOAD``.
 
 Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
 comes first. A block that completes before its ``CSTREAM`` is accepted still
@@ -605,12 +614,20 @@ synchronously inside the array. Both are held inactive inside the array while
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``op_ready`` are 0 during the reset.
 ``op_ready`` and ``s_axis_tready`` stay 0 for two to eight cycles after
-``rst_n`` rises. Coefficient files, windows and SRAM contents are not cleared.
+``rst_n`` rises, and ``op_ready`` stays 0 longer after a reset that meets a
+transfer, until the new word is in effect. Coefficient files, windows and SRAM contents are not cleared.
 A coefficient block that ``rst_n`` cuts leaves the addresses that it writes
 unknown.
 The ring, its shift register and its shadow keep running and keep their
 contents, so a ``ring_update`` pulse without shifting restores the word still
 held in the shift register.
+
+A ``rst_n`` that begins within 16 ``clk_ring`` cycles after an update, or
+while a transfer or capture is still in flight, leaves the complete new word
+after the reset. The transfer is then repeated: the new word takes effect
+about 20 ``clk`` cycles after ``rst_n`` rises, and ``ring_update`` is ignored
+until the 11th ``clk_ring`` edge after ``rst_n`` rises. A reset that begins
+later, with the ring idle, leaves the all-zero word.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
 handshake. After ``rst_ring_n`` rises, shifts take effect from the third

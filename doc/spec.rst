@@ -779,11 +779,23 @@ Testbench runs
      - a coefficient block and a distribution change armed in mid-block,
        ``CLOAD`` waiting for its block, blocks against loads in flight, a
        ``CSTREAM`` after reset with both banks empty, the drain of a burst
+   * - ``apply_edge``
+     - an emitting ``MAC`` offered 0 to 9 cycles after an update that makes
+       PE 0 emit: the word runs under one configuration, the drain lasts 16
+       cycles from the last accepted word, and no result goes without a FIFO
+       entry while the output is held
+   * - ``release_early``
+     - a ``NOP`` with ``release`` and no ``read`` offered 0 to 12 cycles
+       after its bank's last beat; the next read of that bank waits for the
+       whole of its next block
+   * - ``cload_ahead``
+     - a ``CLOAD`` 2 to 9 edges after a one-beat coefficient block's first
+       beat, alone and behind a 29-beat block, loads the block's word
+   * - ``reset_transfer``
+     - ``rst_n`` from 21 to about 594 ns after an update, held 3 to 7
+       cycles; a capture afterwards reads back the new word
 
-Release 1.2 adds two runs to the patched copy of the bench, and the patched
-model generates their vectors in that copy. The make rule that builds the
-copy checks that the release's vectors come out the same, byte for byte.
-Each read-back shifts the word out through ``ring_out`` and compares it with
+The capture runs read the active configuration back through the ring. Each read-back shifts the word out through ``ring_out`` and compares it with
 the model's word, or with the model's list of allowed words where the
 interface leaves the outcome open. Where a run times the load, the word held
 before the capture differs from the captured word in bit 44, so the load
@@ -922,6 +934,19 @@ These are listed so that nobody takes them as covered.
   slice 3's, and the own flat setup slack rose from +0.217 to +0.278 ns
   with it, although that path did not change (run spares-2). Any change that
   adds or removes flops moves the reference again.
+- The flops that drive the coefficient banks' controls and the coefficient
+  files' and windows' write enables reset on a ``clk`` edge from
+  ``rst_core_n``, which asserts without a clock. A ``rst_n`` that asserts
+  within such a flop's setup window can leave it metastable for that cycle,
+  and whether the write of that edge happens is open. The next edge clears
+  it, since the reset spans at least two edges.
+- While a coefficient block is open, from the edge that takes its first beat
+  until its last word is in the bank, ``op_ready`` falls after every word,
+  so words are taken at most one every two cycles, ``CLOAD`` or not.
+- The cycles from a block's last beat to the word that waits for it (9, 18,
+  28 and 47, interface document, Flow control) were derived from the
+  pipeline and seen in a short stimulus outside the bench. No run checks
+  them.
 
 RTL freeze
 ----------
@@ -939,8 +964,12 @@ Release 1.2 reads back the active configuration through the ring (interface
 document, configuration ring). The change was made as an ECO on release
 1.1's routed top, so the tile, the macros, the pins, the outline, the power
 grid and every placed cell of release 1.1 stay where they were. The RTL
-change is the patch ``eco/rtl.patch``, which make applies to a copy of
-``rtl/`` under ``build/eco1/src``; ``rtl/`` itself still builds release 1.1.
+change is the patch ``eco/rtl.patch`` to release 1.1's ``rtl/``, and
+``eco/bench.patch`` adds the capture runs to the bench and the model. Both
+patches are now part of ``rtl/``, ``tb/`` and ``model/``, so the ECO's
+patches and scripts (``eco/``, ``flow/top_eco1.tcl``,
+``tools/top_eco1.mk``) are outside the build. ``make signoff-release-1.2``
+runs them at commit ``4eb9f3c``.
 
 The ECO runs in four steps, each a make target.
 
@@ -983,13 +1012,13 @@ Compact outline
 ---------------
 
 Release 2.0 is release 1.2's top on a smaller outline, hardened as the level
-``pea_top_compact``. Its function is that of release 1.2: ``rtl/`` with
-``eco/rtl.patch`` applied, synthesized afresh, so the capture's cells are
-ordinary cells and its flops are stitched into the chains by the flow. The
+``pea_top_compact``. Its function is that of release 1.2, synthesized afresh, so the capture's
+cells are ordinary cells and its flops are stitched into the chains by the
+flow. The
 tile is release 1.1's, with its layout and views unchanged. Clocks, modes,
 ports, port edges, budgets and the IR split stay as described above. The
 top's floorplan, macro and pin positions, power grid, clock trunk, decap and
-layout are new. Release 1.2 still builds from the same checkout.
+layout are new.
 
 Release 1.2's height is set by the turned banks that stand in each slice's
 column. Outside the tiles and SRAMs its top has about 1.97 mm2 of cell rows
