@@ -793,7 +793,9 @@ Testbench runs
        beat, alone and behind a 29-beat block, loads the block's word
    * - ``reset_transfer``
      - ``rst_n`` from 21 to about 594 ns after an update, held 3 to 7
-       cycles; a capture afterwards reads back the new word
+       cycles: the emitting ``MAC`` words and ``CLOAD`` words offered as the
+       reset ends run under the new word, and a capture afterwards reads it
+       back
 
 The capture runs read the active configuration back through the ring. Each read-back shifts the word out through ``ring_out`` and compares it with
 the model's word, or with the model's list of allowed words where the

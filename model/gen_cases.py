@@ -67,6 +67,7 @@ FIGURE_POWER_TO = 1
 
 # what an expected beat shows, named by the bench when it differs
 NOTE_LATE_CLOAD = 1
+NOTE_RESET_TRANSFER = 2
 
 SETTLE_RING_CYCLES = 20
 RING_PERIOD_IN_CLK = 40.0 / 6.51
@@ -117,9 +118,11 @@ class Scenario:
             self.result_counts[len(expect)] = count
             expect.append(record(EXP_BEAT, int(last), data))
 
-    def note(self, code):
-        """Tags the last expected beat for the bench's failure message."""
-        self.scripts["expect"][-1] |= code << 67
+    def note(self, code, beats=1):
+        """Tags the last expected beats for the bench's failure message."""
+        expect = self.scripts["expect"]
+        for index in range(len(expect) - beats, len(expect)):
+            expect[index] |= code << 67
 
     def measure_start(self):
         self.measure_from = "next"
@@ -382,12 +385,12 @@ class Scenario:
         """Asserts rst_n or rst_ring_n after this many clk (or clk_ring) edges, 1 ns on."""
         self.add("ring", RESET_AT, int(ring) | (int(ring_edges) << 1), edges)
 
-    def core_reset_phase(self):
+    def core_reset_phase(self, bound_ready=True, strict=False, keep_windows=False):
         """Moves the other scripts on at a reset of the clk domain with the port idle."""
-        self.add("ops", PHASE)
+        self.add("ops", PHASE, int(not bound_ready))
         self.add("stream", PHASE)
-        self.scripts["expect"].append(record(EXP_RESET))
-        self.model.reset()
+        self.scripts["expect"].append(record(EXP_RESET, int(strict)))
+        self.model.reset(keep_windows=keep_windows)
         self.model.forget_sample_banks()
         self.ops = 0
         self.beats = 0
@@ -1534,11 +1537,23 @@ def reset_transfer():
     rng = scenario.rng
     old = Config(mode=0, distribution=0, taps=1, enable=0x5A, emit=0x18,
                  sources=rows_sources(RX_EAST, RX_WEST))
-    new = fir_config(5, 0xFF, 1 << 4, 0)
+    new = fir_config(5, 0xFF, 0x99, 0)
+
+    # coefficient files, spare words in the coefficient bank for the loads after each
+    # reset, and every window filled, so that words without read give known results
+    simd_setup(scenario, Config(mode=0, distribution=1, taps=1, enable=0xFF, emit=0,
+                                sources=rows_sources(RX_EAST, RX_WEST)))
+    scenario.cstream(random_beats(rng, 4 * 64))
+    scenario.ring_update(new)
+    scenario.sample_block(random_beats(rng, 32))
+    scenario.op(nop_word(read=True))
+    for index in range(8 * 6):
+        scenario.op(nop_word(read=True, release=index == 47, shift=True))
 
     # rst_n from 21 ns to about 600 ns after the edge that takes the update, held 3 to
     # 7 cycles, on an idle array with both banks full. The transfer must complete
-    # after the reset, so the capture reads the new word.
+    # after the reset, so the capture reads the new word, and the words offered from
+    # the reset on must all wait for it.
     for index, edges in enumerate((0, 1, 2, 3, 4, 5, 6, 8, 11, 15, 20, 30, 45, 60, 75, 88)):
         scenario.ring_update(old)
         scenario.sample_block(random_beats(rng, 2))
@@ -1548,13 +1563,46 @@ def reset_transfer():
         scenario.add("ring", DELAY, 0, 2)
         scenario.add("ring", UPDATE)
         scenario.reset_at(False, edges)
-        scenario.core_reset_phase()
+        scenario.core_reset_phase(bound_ready=False, strict=True, keep_windows=True)
         scenario.add("ring", DELAY_CLK, 0, 2 + index % 5)
         scenario.add("ring", CORE_RELEASE)
+
+        # words that need no bank, block or FIFO entry under the cleared word
+        words = [mac_word(entry=index % 8, source=SOURCE_ZERO, emit=True, last=True,
+                          step=index % 6),
+                 cload_word(4 * index, (index + 3) % 8, 1 + index % 3),
+                 cload_word(4 * index + 1, (index + 5) % 8, 3),
+                 mac_word(entry=(index + 3) % 8, source=SOURCE_ACC, emit=True,
+                          step=(index + 2) % 6),
+                 mac_word(entry=(index + 5) % 8, source=SOURCE_ACC, send=SEND_SUM, emit=True,
+                          last=True, step=(index + 4) % 6)]
+        final = mac_word(entry=(index + 7) % 8, source=SOURCE_ACC, emit=True, last=True, step=5)
+
+        # Any number of these words taken under the cleared word must change the first beat.
+        outcomes = []
+        for taken in range(len(words) + 1):
+            model = copy.deepcopy(scenario.model)
+            beats = []
+            for position, word in enumerate(words + [final]):
+                if position == taken:
+                    model.set_config(new.encode())
+                beats.extend(model.operation(word))
+            outcomes.append(beats[0])
+        if outcomes[0] in outcomes[1:]:
+            raise ValueError("words taken under the cleared word would go unseen")
+
         scenario.model.set_config(new.encode())
+        for word in words:
+            before = len(scenario.scripts["expect"])
+            scenario.op(word)
+            scenario.note(NOTE_RESET_TRANSFER, len(scenario.scripts["expect"]) - before)
         scenario.add("ring", DELAY, 0, 30)
         scenario.capture()
         scenario.read(new.encode())
+
+        # a word that runs under the new word in any case, so that outputs follow
+        scenario.ring_mark()
+        scenario.op(final)
         scenario.cycles += 600
     return scenario
 

@@ -452,6 +452,8 @@ module pea_tb;
   function automatic string beat_note(record_t value);
     case (value[69:67])
       3'd1: return ", the result of a coefficient that a CLOAD took after its block's first beat";
+      3'd2: return {", the result of a word offered as rst_n ended inside a configuration",
+                    " transfer, which must wait for the new word and run under it"};
       default: return "";
     endcase
   endfunction
@@ -579,7 +581,8 @@ module pea_tb;
     choice_end = -1;
     index = next_record(EXPECT, expect_index, K_EXP_RESET);
     if (aux_of(expect_script[index]) == 8'd1 && index != expect_index) begin
-      fail($sformatf("outputs from record %0d on were lost in a reset", expect_index));
+      fail($sformatf("outputs from record %0d on were lost in a reset%s", expect_index,
+                     beat_note(expect_script[expect_index])));
     end
     expect_index = index + 1;
     op_index = next_record(OPS, op_index, K_PHASE) + 1;
