@@ -67,11 +67,7 @@
       "+test=reset_ring",
       "+test=coef",
       "+test=capture",
-      "+test=capture_reset",
-      "+test=apply_edge",
-      "+test=release_early",
-      "+test=cload_ahead",
-      "+test=reset_transfer"
+      "+test=capture_reset"
     ]
   },
   "spec": "doc/spec.rst",

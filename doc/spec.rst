@@ -771,31 +771,22 @@ Testbench runs
      - random stalls on all three interfaces (two seeds)
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic and during a transfer, then an access on
-       each port in the first cycle after it
+       each port in the first cycle after it; ``rst_n`` from 21 to about
+       594 ns after an update, held 3 to 7 cycles, where the emitting
+       ``MAC`` and ``CLOAD`` words offered as the reset ends run under the
+       new word and a capture reads it back
    * - ``reset_ring``
      - ``rst_ring_n`` alone in mid-traffic and during transfers; old or whole
        new configuration, then an access in the first cycle after it
    * - ``coef``
      - a coefficient block and a distribution change armed in mid-block,
        ``CLOAD`` waiting for its block, blocks against loads in flight, a
-       ``CSTREAM`` after reset with both banks empty, the drain of a burst
-   * - ``apply_edge``
-     - an emitting ``MAC`` offered 0 to 9 cycles after an update that makes
-       PE 0 emit: the word runs under one configuration, the drain lasts 16
-       cycles from the last accepted word, and no result goes without a FIFO
-       entry while the output is held
-   * - ``release_early``
-     - a ``NOP`` with ``release`` and no ``read`` offered 0 to 12 cycles
-       after its bank's last beat; the next read of that bank waits for the
-       whole of its next block
-   * - ``cload_ahead``
-     - a ``CLOAD`` 2 to 9 edges after a one-beat coefficient block's first
-       beat, alone and behind a 29-beat block, loads the block's word
-   * - ``reset_transfer``
-     - ``rst_n`` from 21 to about 594 ns after an update, held 3 to 7
-       cycles: the emitting ``MAC`` words and ``CLOAD`` words offered as the
-       reset ends run under the new word, and a capture afterwards reads it
-       back
+       ``CSTREAM`` after reset with both banks empty, the drain of a burst;
+       a ``NOP`` with ``release`` and no ``read`` 0 to 12 cycles after its
+       bank's last beat, after which the next read of that bank waits for
+       the whole of its next block; a ``CLOAD`` 2 to 9 edges after a
+       one-beat coefficient block's first beat, alone and behind a 29-beat
+       block, which loads the block's word
 
 The capture runs read the active configuration back through the ring. Each read-back shifts the word out through ``ring_out`` and compares it with
 the model's word, or with the model's list of allowed words where the
@@ -820,7 +811,10 @@ shows on ``ring_out``.
        allows; a release-1.1 ring stage (a plain shift register with a
        shadow) between the host and the block, whose word the capture edge
        moves by one bit, read and written back by the integration notes'
-       procedure, twice
+       procedure, twice; then an emitting ``MAC`` offered 0 to 9 cycles
+       after an update that makes PE 0 emit, which runs under one
+       configuration, with a drain of 16 cycles from the last accepted word
+       and no result without a FIFO entry while the output is held
    * - ``capture_reset``
      - ``rst_n`` asserted from 1 ns to 19 ``clk`` edges after the capture
        edge, held through the read-back or released within the 16 cycles:

@@ -1070,6 +1070,9 @@ def coef():
     for entry in range(4):
         scenario.op(mac_word(entry=entry, source=SOURCE_ZERO, emit=True, last=entry == 3,
                              read=entry == 0, release=entry == 3))
+
+    release_early(scenario)
+    cload_ahead(scenario)
     return scenario
 
 
@@ -1150,6 +1153,8 @@ def reset_core():
     for index in range(8):
         scenario.op(mac_word(entry=index % 5, source=SOURCE_ZERO if index % 2 else SOURCE_ACC,
                              emit=True, last=index == 7, read=True, release=index == 7))
+
+    reset_transfer(scenario)
     return scenario
 
 
@@ -1318,6 +1323,8 @@ def capture():
         chain_read(other, moved)
         chain_update()
     scenario.add("ring", CHAIN_ON, 0)
+
+    apply_edge(scenario)
     return scenario
 
 
@@ -1411,8 +1418,7 @@ def capture_reset():
     return scenario
 
 
-def apply_edge():
-    scenario = Scenario("apply_edge", 112)
+def apply_edge(scenario):
     rng = scenario.rng
     base = dict(mode=0, taps=1, enable=0xFF, sources=rows_sources(RX_EAST, RX_WEST))
     simd_setup(scenario, Config(distribution=1, emit=0xFF, **base))
@@ -1451,11 +1457,12 @@ def apply_edge():
         scenario.op(mac_word(entry=index % 8, source=SOURCE_ACC if index % 3 else SOURCE_ZERO,
                              emit=True, last=True))
     scenario.cycles += 150
-    return scenario
 
 
-def release_early():
-    scenario = Scenario("release_early", 113)
+def release_early(scenario):
+    # each release must return the bank that the block before it filled
+    if any(scenario.model.bank_full):
+        raise ValueError("the early releases need both banks empty")
     rng = scenario.rng
     base = dict(mode=0, taps=1, enable=0xFF, sources=rows_sources(RX_EAST, RX_WEST))
     simd_setup(scenario, Config(distribution=1, emit=0xFF, **base))
@@ -1485,11 +1492,9 @@ def release_early():
             scenario.op(mac_word(entry=index, source=SOURCE_ACC if index % 2 else SOURCE_ZERO,
                                  emit=index % 2 == 1, last=index == 7, read=True,
                                  release=index == 7))
-    return scenario
 
 
-def cload_ahead():
-    scenario = Scenario("cload_ahead", 114)
+def cload_ahead(scenario):
     rng = scenario.rng
     scenario.ring_update(Config(mode=0, distribution=0, taps=1, enable=0xFF, emit=0x11,
                                 sources=rows_sources(RX_EAST, RX_WEST)))
@@ -1529,11 +1534,9 @@ def cload_ahead():
         scenario.beat_records(beats, 1, True, True, False, 0, None)
         scenario.model.coef_block(beats)
         load_after(delay, index % 8, 2)
-    return scenario
 
 
-def reset_transfer():
-    scenario = Scenario("reset_transfer", 115)
+def reset_transfer(scenario):
     rng = scenario.rng
     old = Config(mode=0, distribution=0, taps=1, enable=0x5A, emit=0x18,
                  sources=rows_sources(RX_EAST, RX_WEST))
@@ -1604,11 +1607,10 @@ def reset_transfer():
         scenario.ring_mark()
         scenario.op(final)
         scenario.cycles += 600
-    return scenario
 
 
 RUNS = [workload, half, idle, simd, ring, backpressure, coef, reset_core, reset_ring, capture,
-        capture_reset, apply_edge, release_early, cload_ahead, reset_transfer]
+        capture_reset]
 
 
 def main():
