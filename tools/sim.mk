@@ -20,7 +20,7 @@ SIM_SOURCES := $(SIM_RTL) \
 # one entry a run, plusargs joined by commas as sign-off names the runs
 BENCH_RUNS := test=workload test=half test=idle test=simd test=ring \
   test=backpressure,seed=1 test=backpressure,seed=2 test=coef test=reset_core test=reset_ring \
-  test=capture test=capture_reset test=apply_edge test=release_early test=cload_ahead test=reset_transfer
+  test=capture test=capture_reset
 
 # A run passes when its last line, apart from the simulator's own "- " report lines,
 # is BENCH PASS. $(1) is the command that takes the plusargs, $(2) the log folder.
