@@ -119,6 +119,11 @@ from = ["u_ring.capture_request", "u_ring.capture_taken"]
 reason = "the four-phase handshake of the capture, each side through pea_sync; the clk side has no rst_n"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cleared", "u_ring.repeat_open"]
+reason = "the repeat of a transfer that rst_n met: cleared goes to clk_ring and repeat_open to clk, each through pea_sync; the clk side's synchronizer has no reset, so that it shows the ring's state as soon as rst_n ends"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]

@@ -119,6 +119,11 @@ from = ["u_ring.capture_request", "u_ring.capture_taken"]
 reason = "the four-phase handshake of the capture, each side through pea_sync; the clk side has no rst_n"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cleared", "u_ring.repeat_open"]
+reason = "the repeat of a transfer that rst_n met: cleared goes to clk_ring and repeat_open to clk, each through pea_sync; the clk side's synchronizer has no reset, so that it shows the ring's state as soon as rst_n ends"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
@@ -142,8 +147,8 @@ from = ["u_ring.readback"]
 to = ["u_ring.shift_reg"]
 reason = "the read-back register loads when the capture request is first seen and holds until the next capture; the shift register loads it only once the synchronized acknowledge is seen"
 
-# Release 2.0's routed top is the start. The spares are the only cells
-# added; no release cell may move or go, and the clock tree keeps its cells,
+# The compact top of the same build is the start. The spares are the only
+# cells added; no release cell may move or go, and the clock tree keeps its cells,
 # places and sinks but for the spare flops that its ungated leaves take.
 [frozen]
 start = "build/compact/final.def"
