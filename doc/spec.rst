@@ -786,7 +786,10 @@ Testbench runs
        bank's last beat, after which the next read of that bank waits for
        the whole of its next block; a ``CLOAD`` 2 to 9 edges after a
        one-beat coefficient block's first beat, alone and behind a 29-beat
-       block, which loads the block's word
+       block, which loads the block's word; a ``CSTREAM`` matched at once by
+       a block written earlier, then a ``CLOAD`` on the next edge while a
+       second block over the same addresses is open, which loads the second
+       block's word
 
 The capture runs read the active configuration back through the ring. Each read-back shifts the word out through ``ring_out`` and compares it with
 the model's word, or with the model's list of allowed words where the

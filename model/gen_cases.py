@@ -1535,6 +1535,28 @@ def cload_ahead(scenario):
         scenario.model.coef_block(beats)
         load_after(delay, index % 8, 2)
 
+    # A CSTREAM and a load on back-to-back edges while a second block that writes the
+    # same addresses is open. The CSTREAM is matched at once by the first block, which
+    # completed without one, so only the open block can hold the load back. The load
+    # reads one of the second block's last words and must see it.
+    for delay in range(8):
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        beats = random_beats(rng, 16)
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        scenario.model.coef_block(beats)
+        scenario.stream_delay(20)
+        first = scenario.beats + 1
+        beats = random_beats(rng, 16)
+        scenario.beat_records(beats, 1, True, True, False, 0, None)
+        scenario.model.coef_block(beats)
+        scenario.add("ops", WAIT_BEATS, 0, first)
+        scenario.ops_delay(delay)
+        scenario.op(cstream_word())
+        scenario.op(cload_word(31 - delay % 4, delay, 3))
+        scenario.op(mac_word(entry=delay, source=SOURCE_ZERO, emit=True, last=True))
+        scenario.note(NOTE_LATE_CLOAD)
+        scenario.op(cstream_word())
+
 
 def reset_transfer(scenario):
     rng = scenario.rng
