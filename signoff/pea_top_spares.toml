@@ -156,8 +156,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "spare_*: the spare groups of the specification's section Spare cells (gates, a flop in the groups that have an ungated clock leaf with room in reach, their ties), added for metal-only ECOs; each spare flop is a new sink of an ungated clock leaf, and every spare input is tied low, so no release cell's function changes"
 
-# Goals from the stage's plan (plan.txt of the plan-only run), set before
-# the first sign-off run: no start cell moved or removed, and the nets
+# Goals from the stage's plan on release 2.0's top (plan.txt of the
+# plan-only run), set before the first sign-off run and kept for the top of
+# release 2.2, whose plan has 96 changed nets (32 spare flops): no start cell moved or removed, and the nets
 # rerouted bounded by the plan's 87 changed nets (64 tie nets, 23 clock
 # leaves that take a spare flop, no net whose Metal1 or Via1 crosses a
 # spare's sites) with three times as many again for wires that the router
