@@ -15,17 +15,17 @@ help:
 	@echo "make synth          synthesis of the tile and the compact top"
 	@echo "make place          both levels through global placement"
 	@echo "make route          both levels through detailed routing and GDS"
-	@echo "make spares-gds     release 2.0's levels, then the spare stages, to GDS"
+	@echo "make spares-gds     the tile and the compact top, then the spare stages, to GDS"
 	@echo "make spare-report   the spares of both levels: groups, ties, clocks, distances, decap"
 	@echo "make spares-own-checks  the project's checks beside sign-off, on the top with spares"
 	@echo "make handoff        views for chip integration in build/handoff"
-	@echo "make signoff        release 2.1 from a clean checkout, then sign-off"
+	@echo "make signoff        the current release from a clean checkout, then sign-off"
 	@echo "make ci             what CI runs"
 
 # CI steps
 # Every step runs, and the last line counts them.
 # They cover the current release's levels, pea_tile_spares and
-# pea_top_spares, on release 2.0's flow of both levels.
+# pea_top_spares, on the flow of both levels.
 CI_STEPS := \
   ci-function-tile-spares ci-function-top-spares ci-rtl-checks \
   synth place route spares-route \
@@ -76,8 +76,9 @@ ci-route-equiv: spares-route-equiv
 # SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
 
-# Release 2.1 is release 2.0 with spare cells at both levels, signed off
-# with the own checks on the top with spares.
+# The release is the tile and the compact top with spare cells, signed off
+# with the own checks on the top with spares, the spare report and the RTL
+# checks.
 signoff: route spares-gds
 	@status=0; \
 	signoff run signoff/pea_tile_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \

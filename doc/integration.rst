@@ -4,14 +4,14 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,747.04 x 1,398.60 um
 (3.84 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 2.1,
+two supplies and two clocks. The figures below are those of release 2.2,
 the compact top with spare cells (levels ``pea_tile_spares`` and
-``pea_top_spares``, run spares-2), unless a run is named. Release 2.1 is
-release 2.0 with spare groups in both levels for metal-only changes (see
-Spare cells), and its function, outline, pins, budgets and every release
-cell's place are release 2.0's. Release 2.0's function, ports, budgets and
-tile are those of release 1.2; only the outline, the pin positions and what
-lies inside changed.
+``pea_top_spares``, run release-6), unless a run is named. Release 2.2 is
+release 2.1 with six faults of the top's RTL mended and the top laid out
+again by the same flow; its outline, pins, budgets and tile are release
+2.1's. Release 2.1 added spare groups in both levels for metal-only changes
+(see Spare cells) to release 2.0, whose ports, budgets and tile are those
+of release 1.2 on a new outline.
 
 Outline and pins
 ----------------
@@ -71,20 +71,20 @@ analysis, so the chip's own grid may take up to 1.5% on its way to the
 stripes.
 
 The block carries decap cells, placed before detailed routing where its
-cells switch: 191 pF in each tile and 891 pF in the top outside the tiles
-(22,553 ``sg13g2_decap_8`` at 35.5 fF and 5,066 ``sg13g2_decap_4`` at
-17.9 fF, typical corner), 1,656 pF in all. The spare stage took out the
-decaps under its groups, 9.0 pF in each tile and 19.4 pF in the top (56 pF
-in all, from release 2.0's 1,711 pF). The compact top has 40% fewer free
+cells switch: 191 pF in each tile and 890 pF in the top outside the tiles
+(22,585 ``sg13g2_decap_8`` at 35.5 fF and 4,946 ``sg13g2_decap_4`` at
+17.9 fF, typical corner), 1,655 pF in all. The spare stage took out the
+decaps under its groups, 9.0 pF in each tile and 21.3 pF in the top (57 pF
+in all). The compact top has 40% fewer free
 rows than release 1.2's, which held 1,188 pF. With the capacitance that its
 idle cells, wires, n-well and grid bring (about 1,850 pF, release 1.2's
-estimate, not made again), the block holds about 3,506 pF between ``VDD``
-and ``VSS``. At full load it draws 131.4 mW in sign-off's power run (SRAMs
-included), 109 mA at 1.2 V, and switches 713 pC in each cycle. If half of
+estimate, not made again), the block holds about 3,505 pF between ``VDD``
+and ``VSS``. At full load it draws 132.4 mW in sign-off's power run (SRAMs
+included), 110 mA at 1.2 V, and switches 718 pC in each cycle. If half of
 that is drawn in the first nanosecond after the clock edge, the block's own
 capacitance holds the droop to about 102 mV (8.5%, against 8.3% in release
-2.0 and 7.8% in release 1.2). For 5% the chip must bring about 146 pC
-within that nanosecond (141 pC for release 2.0, 128 pC for release 1.2),
+2.0 and 7.8% in release 1.2). For 5% the chip must bring about 149 pC
+within that nanosecond (146 pC for release 2.1, 128 pC for release 1.2),
 from its own decap or capacitors next to the block, besides the mean
 current. The derivation is in the specification (Decoupling, under
 Power). No dynamic IR-drop analysis was run.
@@ -101,15 +101,15 @@ TopMetal1 and TopMetal2 under 25% (run density-tile, on an earlier tile).
 Sign-off's timing is extracted without fill.
 
 We measured what fill does to the timing (run fill-1, and again on the
-compact top of release 2.0, run release-4). Both routed levels
+top of release 2.2, run release-6). Both routed levels
 were filled with the flow's density fill and the platform's fill rules, and
 the fill was drawn as grounded wires so that the extraction counts it.
 Grounded fill loads a net more than the chip's floating fill, so the figures
-below bound the effect from above. With those rules the fill reaches 23% to
-37% per layer over the block, short of the kit's 35% minimum on Metal1 to
-Metal4 and of 25% on TopMetal1, so the chip's fill has to be denser than
-this. Scaled by three, the largest shortfall, the effect still leaves
-positive slack in both modes.
+below bound the effect from above. With those rules drawn metal and fill
+together reach 30% to 53% per layer over the top, and Metal2 stays 0.1
+points under the kit's 35% minimum, so the chip's fill may have to be
+denser than this. Scaled by three, the effect still leaves positive slack
+in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +119,17 @@ positive slack in both modes.
      - with grounded fill
      - fill effect scaled by three
    * - ``func`` setup
-     - +0.217 ns
-     - +0.194 ns
-     - +0.148 ns
+     - +0.289 ns
+     - +0.256 ns
+     - +0.190 ns
    * - ``shift`` setup
-     - +2.203 ns
-     - +2.197 ns
-     - +2.185 ns
+     - +1.463 ns
+     - +1.460 ns
+     - +1.454 ns
    * - hold, fast corner
-     - +0.100 ns
-     - +0.087 ns
-     - +0.061 ns
+     - +0.105 ns
+     - +0.104 ns
+     - +0.102 ns
 
 We chose to deliver the block unfilled and to leave the fill to the chip,
 because the chip's fill must follow the whole die's density windows anyway.
@@ -157,11 +157,11 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 1.97 to 2.47 ns
-     - 0.82 to 1.01 ns
+     - 2.06 to 2.42 ns
+     - 0.83 to 1.01 ns
    * - ``clk_ring``
-     - 0.57 to 0.59 ns
-     - 0.23 to 0.26 ns
+     - 0.54 to 0.59 ns
+     - 0.22 to 0.25 ns
 
 The block's port budgets are given against the mean clock arrival at its
 port registers, so the chip's tree should deliver ``clk`` to the pin early
@@ -299,14 +299,14 @@ What the chip must add
 Spare cells
 -----------
 
-Release 2.1 carries spare cells for metal-only changes: 25 groups in each
-tile and 64 in the top outside the tiles, 338 and 855 cells, placed by the
-spare stage on release 2.0's routed layouts (the specification, Spare
+The block carries spare cells for metal-only changes: 25 groups in each
+tile and 64 in the top outside the tiles, 338 and 864 cells, placed by the
+spare stage on the routed tile and compact top (the specification, Spare
 cells, gives the grid and how it was derived). A group holds two
 ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
 of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
 ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, its own ``sg13g2_tielo`` and
-``sg13g2_tiehi``, and in 13 of the tile's groups and 23 of the top's a
+``sg13g2_tiehi``, and in 13 of the tile's groups and 32 of the top's a
 ``sg13g2_sdfrbpq_1``. Every spare instance is named ``spare_GG_KIND`` and
 every group's tie net ``spare_GG_lo``.
 
@@ -327,10 +327,10 @@ every group's tie net ``spare_GG_lo``.
      - 304 cells, 3,322 um2, 9.0 pF
    * - ``pea_top`` outside the tiles
      - 64
-     - 23
-     - 155 um
-     - 571 um
-     - 586 cells, 7,024 um2, 19.4 pF
+     - 32
+     - 150 um
+     - 506 um
+     - 651 cells, 7,708 um2, 21.3 pF
 
 The hand-off's ``pea_top_spares.csv`` lists every spare with its cell,
 place, orientation, group, tie net and, for a flop, its clock leaf. The
@@ -439,13 +439,12 @@ Known weaknesses
 The specification (Known weaknesses) lists the mutants that survive and what
 the testbench does not reach. For integration these matter most:
 
-- The clock skew inside the block is 0.539 ns at the slow corner, within its
+- The clock skew inside the block is 0.360 ns at the slow corner, within its
   0.7 ns limit but above the 0.3 ns aim.
-- The thinnest flat margin is ``shift`` setup at the slow corner, +0.320 ns
-  without fill and about +0.10 ns with the fill's effect bounded as above. A
-  slower ``clk`` or ``clk_ring`` edge at the pin than the SDC's driver gives
-  can use it up.
-- The block's own capacitance holds the typical supply burst to about 7.8%
+- The thinnest flat margin is ``func`` setup at the slow corner, +0.289 ns
+  without fill and +0.256 ns with the fill's effect bounded as above. A
+  slower ``clk`` edge at the pin than the SDC's driver gives can use it up.
+- The block's own capacitance holds the typical supply burst to about 8.5%
   droop. No dynamic IR-drop analysis was run.
 - Sign-off ran the kit's DRC deck without its extra rules and without the
   density rules, and its ``rtl`` check rests on random cycles for the

@@ -200,7 +200,8 @@ moves a whole word through in 45 shifts. Several blocks can be chained through
 On a rising edge with ``ring_update`` = 1 and ``ring_shift`` = 0, the shift
 register is copied into the shadow register and a transfer to the ``clk``
 domain starts. A transfer ends within 16 ``clk_ring`` cycles, drain included,
-and a host must leave at least 16 ``clk_ring`` cycles between updates.
+unless ``rst_n`` holds it (see Resets), and a host must leave at least 16
+``clk_ring`` cycles between updates.
 
 .. list-table:: Configuration word
    :header-rows: 1
@@ -625,8 +626,11 @@ held in the shift register.
 A ``rst_n`` that begins within 16 ``clk_ring`` cycles after an update, or
 while a transfer or capture is still in flight, leaves the complete new word
 after the reset. The transfer is then repeated: the new word takes effect
-about 20 ``clk`` cycles after ``rst_n`` rises, and ``ring_update`` is ignored
-until the 11th ``clk_ring`` edge after ``rst_n`` rises. A reset that begins
+about 20 ``clk`` cycles after ``rst_n`` rises, and the transfer ends by the
+11th ``clk_ring`` edge after ``rst_n`` rises. Until then, and while
+``rst_n`` is asserted, ``ring_update`` is ignored, except within the first
+three ``clk_ring`` edges of a reset that finds the ring idle, where an update
+is taken and its word is the one that takes effect. A reset that begins
 later, with the ring idle, leaves the all-zero word.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer

@@ -858,14 +858,12 @@ These are listed so that nobody takes them as covered.
   because the ring's own reset lasts at least two ``clk_ring`` edges, and
   on the first of them that flop takes the first flop's reset value.
 
-- Six mutants of the default draw survive at both levels together and change
-  nothing at the ports: the coefficient wrapper's read enable during a write
-  (no write falls between a ``CLOAD``'s read and its execution), the missing
-  reset of ``decoded_read`` in the port, the two-cycle settle after a
-  configuration takes effect (the interface gives no time for ``op_ready``'s
-  rise), and the missing resets of the tile's pipeline valid bits (every
-  reset lasts at least two clock edges inside the tile with the PE clocks
-  running, so the bits reload from cleared stages).
+- Four mutants of the default draw survive at both levels together and
+  change nothing at the ports (run release-6): the coefficient wrapper's
+  read enable during a write (no write falls between a ``CLOAD``'s read and
+  its execution), and the missing resets of three of the tile's pipeline
+  valid bits (every reset lasts at least two clock edges inside the tile
+  with the PE clocks running, so the bits reload from cleared stages).
 - With ``--seed 2`` a control mutant in ``op_ready``'s "both banks full during
   a transfer" term survives without a test. It lets one more word in when a
   releasing word is taken on the edge at which the transfer request arrives.
@@ -884,17 +882,17 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
-- The clock skew (0.539 ns) meets its 0.7 ns limit but not the 0.3 ns
-  aim. What is left is the top's own tree, from the slices' window registers
+- The clock skew (0.360 ns on the top of release 2.2) meets its 0.7 ns
+  limit but not the 0.3 ns aim. What is left is the top's own tree, from the slices' window registers
   to the output FIFO. The spine ECO counts each buffer's routed wire from one
   measured figure (route-6), not from the layout. In one build with decaps
   the tiles' clocks came out 0.19 ns late (run decap-1); the ECO now clears
   decaps under its new cells and keeps them 40 um from the spine driver, and
   the tiles sit among the SRAM clock pins again, but the whole cause of that
   move was not traced.
-- The thinnest flat margin is ``shift`` setup at the slow corner, +0.320 ns
-  from the ring port to its clock gates, or about +0.10 ns with the chip's
-  fill bounded as run fill-1 does.
+- The thinnest flat margin is ``func`` setup at the slow corner, +0.289 ns
+  inside the tiles' product registers, or +0.256 ns with the chip's fill
+  bounded as run fill-1 does (run release-6).
 - The block's own capacitance holds the typical supply burst to about 7.8%
   droop, not 5%; the chip's supply must bring the rest (Decoupling).
 - In one build the top's ECO stage left two nets routed in two pieces, which
@@ -911,28 +909,22 @@ These are listed so that nobody takes them as covered.
 - On the compact top the block's own capacitance holds the typical supply
   burst to about 8.3% droop, against 7.8% in release 1.2, so the chip must
   bring about 141 pC (integration notes, Supplies). With the spares' decap
-  taken out (release 2.1) it is 8.5% and 146 pC.
+  taken out and release 2.2's power it is 8.5% and 149 pC.
 - The tile's spare flops sit behind the root gate and one or two finer
   gates, not the root gate alone, and four of each tile's thirteen see no
   clock edge in the full-load run. A change that needs a free-running
   register in the tile must move the spare's clock to another leaf.
 - The top's spare groups in the SRAM channels hold no flop, so a site
-  there is up to 571 um from a spare flop, and the tile's east edge is
+  there is up to 506 um from a spare flop, and the tile's east edge is
   241 um from one (Spare cells).
-- The top's worst clock-pin slew at the typical corner is a spare flop's
-  (139.9 ps against 150 ps, 139 um of stub). Three spare flops are over
-  130 ps.
 - A spare flop on a leaf with a weak driver delays the release flops on it.
-  ``spare_11_dff``, 157 um from a leaf driven by an ``sg13g2_buf_1``,
-  makes ``u_slice2.issue_mac``'s clock 114 ps later, and the top's
-  slow-corner hold slack falls from +0.282 to +0.245 ns on that flop's scan
-  input (run spares-2). The stage does not weigh a leaf's driver, and the
-  other leaves that took a spare flop were not compared one by one.
+  On release 2.1's top one made a slice flop's clock 114 ps later (run
+  spares-2). The stage does not weigh a leaf's driver, and the leaves that
+  took a spare flop in release 2.2 were not compared one by one.
 - The port budgets count from the register nearest the clock tree's mean
-  arrival, which the spare flops moved from a tile register to one of
-  slice 3's, and the own flat setup slack rose from +0.217 to +0.278 ns
-  with it, although that path did not change (run spares-2). Any change that
-  adds or removes flops moves the reference again.
+  arrival, which the spare flops move, so any change that adds or removes
+  flops moves the reference and the own flat setup slack with it, although
+  no path changes (run spares-2).
 - The flops that drive the coefficient banks' controls and the coefficient
   files' and windows' write enables reset on a ``clk`` edge from
   ``rst_core_n``, which asserts without a clock. A ``rst_n`` that asserts
@@ -1503,7 +1495,7 @@ its point. The top's spare flops need an ungated leaf, and the SRAM channels
 have none in reach, so the channels' groups hold no flop.
 
 The spare report (``make spare-report``) gives the figures below from the
-routed levels (run spares-2). It fails on a spare input that is not tied to
+routed levels (run release-6). It fails on a spare input that is not tied to
 its group's tielo, a spare flop without an allowed clock leaf, a grid point
 without its group, a group more than 100 um (tile) or 70 um (top) from its
 point in x or y, or a site farther from a group or a spare flop than the
@@ -1527,10 +1519,10 @@ row outside hard blockages.
      - 240.5 um (limit 250)
    * - ``pea_top_spares``
      - 64
-     - 23
-     - 855
-     - 155.3 um (limit 160)
-     - 570.9 um (limit 600)
+     - 32
+     - 864
+     - 150.1 um (limit 160)
+     - 506.4 um (limit 600)
 
 By cell, the tile holds 50 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1`` and
 ``sg13g2_nor2_1`` and 25 of each other gate and tie, and the top 128 and 64.
@@ -1538,8 +1530,8 @@ The tile's largest distance to a group is at its east edge (660.0, 368.6),
 where group 19 stands halfway to its flop, and to a flop at the east edge
 (660.0, 153.1), since no row east of x = 540 um has room for one. The top's
 largest distance to a group is at the corner of the operation region
-(1532.6, 5.7), and to a flop in the west channel of rows 1 and 2
-(736.8, 130.4). The limits follow from the grids: the tile's grid leaves
+(1532.6, 5.7), and to a flop in a channel of rows 1 and 2
+(794.4, 130.4). The limits follow from the grids: the tile's grid leaves
 86 um at the core's corners, the top's feeder line 133 um at the band's
 edges and the passage's foot 137 um at the operation region, and a group
 with a flop stands up to half the flop's reach nearer the flop.
@@ -1565,13 +1557,13 @@ tile's thirteen sit on leaves of coefficient-entry gates, which stay shut
 in the testbench's full-load run.
 
 In the top, spare flops hang on ungated register leaves of ``clk`` with
-room, of which the release has 47 of 52 across its width, and count as
+room, of which the release has 71 of 72 across its width, and count as
 ungated. The own power check counts the spare flops' clock pins: at full
-load 59 of the block's 75 spare flops are clocked and draw 0.18 mW, about
-3 uW each (run spares-2).
+load 68 of the block's 84 spare flops are clocked and draw 0.21 mW, about
+3 uW each (run release-6).
 
 The slew at every clock pin stays under the 150 ps of the typical corner
-(run spares-2):
+(run release-6):
 
 .. list-table::
    :header-rows: 1
@@ -1583,8 +1575,8 @@ The slew at every clock pin stays under the 150 ps of the typical corner
      - 86.8 ps (``spare_08_dff``, 7 loads on its leaf)
      - 86.8 ps (release 2.0: 75.4 ps)
    * - ``pea_top_spares``
-     - 139.9 ps (``spare_06_dff``, 3 loads, 139 um from the leaf)
-     - 139.9 ps (release 2.0: 135.0 ps)
+     - 95.2 ps (``spare_05_dff``, 3 loads on its leaf)
+     - 105.0 ps (``u_slice2.read_word0[39]``)
 
 Decap taken out
 ~~~~~~~~~~~~~~~
@@ -1604,12 +1596,12 @@ cannot hold a group (its free runs are mostly one or two sites long).
      - 3,322 um2 of 73,470 um2
      - 9.0 pF of 200 pF
    * - ``pea_top_spares`` outside the tiles
-     - 586 (509 ``sg13g2_decap_8``, 77 ``sg13g2_decap_4``)
-     - 7,024 um2
-     - 19.4 pF of 911 pF
+     - 651 (548 ``sg13g2_decap_8``, 103 ``sg13g2_decap_4``)
+     - 7,708 um2
+     - 21.3 pF of 912 pF
 
-With four tiles the block loses about 56 pF, and holds about
-1,656 pF of decap. The integration notes give the charge that the chip must
+With four tiles the block loses about 57 pF, and holds about
+1,655 pF of decap. The integration notes give the charge that the chip must
 then bring.
 
 Nets that change
@@ -1622,7 +1614,8 @@ room. Because a group avoids sites under signal wires on Metal1, the plan
 (run spares-plan) finds 15 nets over the spares' sites in the tile and none
 in the top. Sign-off's goal on ``nets_rerouted`` allows four times the
 planned changes: 4 x (25 + 13 + 15) = 212 in the tile and 4 x (64 + 23) =
-348 in the top.
+348 in the top. The top of release 2.2 plans 64 + 32 changed nets and
+stays within the same goal.
 
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1659,7 +1652,7 @@ rebuilt to GDS at both levels, signed off at both levels with the release
 bars and checked by the project's own scripts and the hand-off checks. In
 release 1.2 the top that is signed off and handed over is the one after
 ECO 1, from release 2.0 the compact top, and from release 2.1 the tile
-and top with spares.
+and top with spares. Releases up to 2.1 are built at commit ``4eb9f3c``.
 Commits after a release that change only documents, run records or targets
 that the build does not read leave the release as it is.
 
@@ -1706,3 +1699,11 @@ that the build does not read leave the release as it is.
        182 and 240 nets rerouted. The function, outline, pins and targets
        are release 2.0's.
      - release-5
+   * - 2.2
+     - ``a7017b7``
+     - six faults of the top's RTL mended (interface document, Flow
+       control and Resets; run repair-1), the top synthesized afresh and
+       laid out by release 2.1's flow, spare stage included: 64 groups
+       (864 cells, 32 spare flops), none moved or removed, 252 nets
+       rerouted. The tile, outline, pins and targets are release 2.1's.
+     - release-6

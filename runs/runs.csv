@@ -73,3 +73,10 @@ spares-2,ba8c45a,pea_top_spares,spare stage to GDS and whole sign-off --record,0
 antenna-4,ba8c45a,pea_top_spares,stricter antenna deck on the top's GDS with spares (spares-2 build),,,,,0,3842010,"no marker; worst net ratio 199.74, limit 200 (220 may stand); 32 min"
 release-5,4eb9f3c,pea_tile_spares,whole sign-off --release (clean checkout of 4eb9f3c),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS with the release bars (30 passed); 182 nets rerouted, none moved or removed; 25 groups, 13 spare flops"
 release-5,4eb9f3c,pea_top_spares,whole sign-off --release (clean checkout of 4eb9f3c),0.278,0.000,0.100,0,0,3842010,"SIGNOFF PASS with the release bars (32 passed); 240 nets rerouted, none moved or removed; own checks 7 of 7; spare report 0 failed; hand-off checks pass; 50.7 min"
+repair-1,8dcfb4e,pea_top,RTL mends with their testbench runs and own checks,,,,,,,"4 new runs failed on release 2.1 and pass; reset structure 24 flops -> 0; elaboration at PES_PER_TILE = 1 6 findings -> 0; synthesized top 16650 cells, 8218 registers"
+repair-layout-1,3c151ec,pea_tile_spares,make signoff --release on the working build (repaired top; tile unchanged),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS (30 passed)"
+repair-layout-1,3c151ec,pea_top_spares,make signoff --release on the working build: compact flow and spare stage on the repaired RTL,0.319,0.000,0.105,0,0,3842010,"SIGNOFF FAIL on record only (excepted_endpoints 400 against 392 recorded); own checks 7 of 7; spare report 0 failed; RTL checks pass; flow's final report +0.34 ns"
+record-1,3c151ec,pea_top_spares,whole sign-off --record on the repair-layout-1 build,0.319,0.000,0.105,0,0,3842010,"SIGNOFF PASS (31 passed); 252 nets rerouted (goal 348); 0 moved or removed; 132.42 mW"
+antenna-5,3c151ec,pea_top_spares,stricter antenna deck on the top's GDS (repair-layout-1 build; DEFs equal release-6's),,,,,0,3842010,"no marker; worst net ratio 199.62, limit 200 (220 may stand); 18 min"
+release-6,a7017b7,pea_tile_spares,whole sign-off --release (clean checkout of a7017b7),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS with the release bars (30 passed); tile unchanged from release 2.1"
+release-6,a7017b7,pea_top_spares,whole sign-off --release (clean checkout of a7017b7),0.319,0.000,0.105,0,0,3842010,"SIGNOFF PASS with the release bars (32 passed); 252 nets rerouted, none moved or removed; own checks 7 of 7; spare report 0 failed; RTL checks pass; 29.6 min"
