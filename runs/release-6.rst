@@ -9,7 +9,12 @@ top, the layouts of the tile and the compact top to GDS, the spare stages
 of both levels, the sign-off command on ``pea_tile_spares`` and
 ``pea_top_spares`` with the release bars, the own checks on the top with
 spares, the spare report and the RTL checks. It took 29.6 minutes, with the
-stricter antenna run (antenna-5) on the working folder beside it.
+stricter antenna run (antenna-5) on the working folder beside it. ``make
+handoff`` and ``make check-handoff`` then ran on the same build: the
+views' netlists match the proven ones (32,687 and 17,139 instances, with
+909 and 475 antenna diodes more), the top's Liberty views are within
+0.025 ns of flat timing at every corner, and the spare list holds the 864
+and 338 spares.
 
 The top is a new layout, not an ECO on release 2.1's. The same flow and
 settings that built release 2.1 ran on the mended RTL, so the compact
@@ -30,6 +35,9 @@ Verdicts
     0 failed                                (make spare-report: each level at the typical and fast corners)
     PASS  reset structure: 0 flops with an asynchronous reset from rst_n reach controls of storage it keeps (84 pins traced)
     PASS  elaboration at PES_PER_TILE = 1 and 2: 0 findings
+    PASS  hand-off files                    (make handoff, make check-handoff, 46 s)
+    PASS  hand-off timing views
+    PASS  spare list /work/release22/build/handoff/pea_top_spares.csv
 
 The first working run (repair-layout-1) failed only sign-off's ``record``
 check: the count of excepted endpoints was 400 against release 2.1's
