@@ -50,7 +50,8 @@ compact outline and spare stage included, as a new run rather than an ECO.
 A clean clone was rebuilt to GDS and both levels were signed off with the
 release bars in run release-6: `pea_tile_spares` and `pea_top_spares` gave
 SIGNOFF PASS, and the project's own checks, the spare report and the RTL
-checks passed, with `signoff/pending` empty. The stricter antenna run on
+checks passed, with `signoff/pending` empty. The hand-off views were written
+and checked on the same build. The stricter antenna run on
 the top's GDS found no marker (worst ratio 199.62, run antenna-5, on a build
 whose DEFs equal release-6's). The record is `runs/release-6.rst`.
 
