@@ -5,6 +5,8 @@
 // commands on the sample bus through the slices: one a beat for samples, two
 // for coefficients. Sample blocks alternate between the banks and wait for a
 // released bank, and a coefficient block waits for the operation port's grant.
+// No beat of a later block is taken while a sample block waits for its bank,
+// so a coefficient block's first beat is taken only when it can be written.
 module pea_stream_in
   import pea_pkg::*;
 (
@@ -81,7 +83,14 @@ module pea_stream_in
   logic        head_take;
 
   logic        write_bank;
+  logic        write_bank_next;
   logic [1:0]  bank_free;
+  logic [1:0]  bank_free_next;
+  logic        port_valid_next;
+  logic        port_coef_next;
+  logic        port_first_next;
+  logic        in_block_next;
+  logic        hold_next;
   logic        coef_half;
   coef_state_t coef_state;
 
@@ -187,6 +196,16 @@ module pea_stream_in
     skid_end <= port_end;
   end
 
+  // Hold for a waiting block. With the skid register empty on the next edge,
+  // the port register is the head; if it then holds a whole sample block that
+  // waits for its bank, the next beat would start a later block.
+  assign port_valid_next = s_axis_tready ? s_axis_tvalid : port_valid;
+  assign port_coef_next = accept ? tag_coef : port_coef;
+  assign port_first_next = accept ? ~in_block : (port_beat == 10'd0);
+  assign in_block_next = accept ? ~tag_end : in_block;
+  assign hold_next = port_valid_next & ~port_coef_next & port_first_next & ~in_block_next
+                   & ~bank_free_next[write_bank_next];
+
   // A coefficient beat is followed by a cycle with s_axis_tready low, which
   // keeps the port at the writer's rate of two SRAM writes a beat.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,7 +214,7 @@ module pea_stream_in
       s_axis_tready <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
-      s_axis_tready <= ~skid_valid_next & ~(accept & tag_coef);
+      s_axis_tready <= ~skid_valid_next & ~(accept & tag_coef) & ~hold_next;
     end
   end
 
@@ -223,21 +242,27 @@ module pea_stream_in
   end
 
   // bank ping-pong
+  assign write_bank_next = write_bank ^ (sample_go & head_end);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (sample_go & head_first & (write_bank == 1'(b))) begin
+        bank_free_next[b] = 1'b0;
+      end else if (bank_released[b]) begin
+        bank_free_next[b] = 1'b1;
+      end else begin
+        bank_free_next[b] = bank_free[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
       bank_free <= 2'b11;
     end else begin
-      if (sample_go & head_end) begin
-        write_bank <= ~write_bank;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (sample_go & head_first & (write_bank == 1'(b))) begin
-          bank_free[b] <= 1'b0;
-        end else if (bank_released[b]) begin
-          bank_free[b] <= 1'b1;
-        end
-      end
+      write_bank <= write_bank_next;
+      bank_free <= bank_free_next;
     end
   end
 
@@ -313,5 +338,16 @@ module pea_stream_in
       bus_data[31:0] <= head_data[31:0];
     end
   end
+
+`ifndef SYNTHESIS
+  // The port register is written only while s_axis_tready is 1, so the writer
+  // must not take it as the head while s_axis_tready is 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(head_take && !skid_valid && !s_axis_tready))
+        else $error("port beat written while s_axis_tready is low");
+    end
+  end
+`endif
 
 endmodule
