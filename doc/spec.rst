@@ -789,7 +789,12 @@ Testbench runs
        block, which loads the block's word; a ``CSTREAM`` matched at once by
        a block written earlier, then a ``CLOAD`` on the next edge while a
        second block over the same addresses is open, which loads the second
-       block's word
+       block's word; a one-beat sample block waiting for the bank in use
+       (either bank) with a coefficient block of 1 to 7 beats behind it, and
+       a ``CLOAD`` offered 1 to 25 cycles after that block's first beat,
+       ahead of the reads that release the bank, where every word and both
+       blocks are taken, the ``CLOAD`` loads the bank's earlier word and no
+       coefficient beat is taken before the release
 
 The capture runs read the active configuration back through the ring. Each read-back shifts the word out through ``ring_out`` and compares it with
 the model's word, or with the model's list of allowed words where the

@@ -41,6 +41,7 @@ PHASE = 0x46
 FIGURE = 0x47
 OUTPUT_HOLD = 0x48
 READ_AFTER = 0x49
+BEAT_AFTER = 0x4A
 CORE_ASSERT = 0x50
 CORE_RELEASE = 0x51
 RING_ASSERT = 0x52
@@ -68,6 +69,7 @@ FIGURE_POWER_TO = 1
 # what an expected beat shows, named by the bench when it differs
 NOTE_LATE_CLOAD = 1
 NOTE_RESET_TRANSFER = 2
+NOTE_EARLIER_WORD = 3
 
 SETTLE_RING_CYCLES = 20
 RING_PERIOD_IN_CLK = 40.0 / 6.51
@@ -1073,6 +1075,7 @@ def coef():
 
     release_early(scenario)
     cload_ahead(scenario)
+    cload_behind_samples(scenario)
     return scenario
 
 
@@ -1556,6 +1559,69 @@ def cload_ahead(scenario):
         scenario.op(mac_word(entry=delay, source=SOURCE_ZERO, emit=True, last=True))
         scenario.note(NOTE_LATE_CLOAD)
         scenario.op(cstream_word())
+
+
+def cload_behind_samples(scenario):
+    rng = scenario.rng
+    model = scenario.model
+    while any(model.bank_full):
+        scenario.op(nop_word(release=True))
+    scenario.ring_update(Config(mode=0, distribution=0, taps=1, enable=0xFF, emit=0xFF,
+                                sources=rows_sources(RX_EAST, RX_WEST)))
+
+    # Both banks full and every CSTREAM matched. A one-beat sample block taken on
+    # cycle 0 waits for the bank in use, a coefficient block is offered behind it from
+    # cycle 1, and a CLOAD on the given cycle, then three reads that release the bank,
+    # three of the other bank, three of the one-beat block and the CSTREAM. The CLOAD
+    # has no block of its own, so it must be taken and load the bank's earlier word,
+    # and no coefficient beat may be taken before the release. Banks alternate by case.
+    for length, offer, gap in ((2, 2, 12), (4, 25, 12), (7, 3, 0), (1, 4, 4), (5, 6, 12),
+                               (3, 9, 0), (6, 14, 4), (1, 26, 12), (7, 19, 12), (2, 25, 0)):
+        if any(model.bank_full) or model.cstream_open or model.blocks_ahead:
+            raise ValueError("each case starts with both banks empty and every CSTREAM matched")
+        release = scenario.ops + 4
+        scenario.add("stream", WAIT_OPS, 0, scenario.ops)
+        scenario.sample_block(random_beats(rng, 7))
+        scenario.sample_block(random_beats(rng, 36))
+        scenario.stream_delay(gap)
+        waiting = random_beats(rng, 1)
+        scenario.beat_records(waiting, 0, True, False, False, 0, None)
+        coefficients = random_beats(rng, length)
+        scenario.add("stream", BEAT_AFTER, 0, release)
+        scenario.beat_records(coefficients, 1, True, True, False, 0, None)
+
+        address = rng.randrange(2 * length)
+        entry = rng.randrange(8)
+        earlier = model.coef_bank[0][address]
+        later = (coefficients[address // 2] >> (32 * (address % 2))) & 0xFFFFFFFF
+        if earlier is None or earlier == later:
+            raise ValueError("the load must tell the bank's earlier word from the block's")
+
+        # load and reads
+        scenario.add("ops", WAIT_BEATS, 0, scenario.beats - length)
+        scenario.ops_delay(offer - 1)
+        scenario.op(cload_word(address, entry, 3))
+        for index in range(9):
+            if index == 3:
+                model.sample_block(waiting)
+                model.coef_block(coefficients)
+            before = len(scenario.scripts["expect"])
+            scenario.op(mac_word(entry=entry if index % 3 == 0 else (entry + index) % 8,
+                                 source=SOURCE_ZERO if index % 3 == 0 else SOURCE_ACC,
+                                 emit=True, last=index % 3 == 2, read=True,
+                                 release=index in (2, 5)))
+            if index == 0:
+                scenario.note(NOTE_EARLIER_WORD, len(scenario.scripts["expect"]) - before)
+        scenario.op(cstream_word())
+
+        # the coefficient block's words, then the one-beat block's bank released
+        addresses = sorted({0, address, 2 * length - 1})
+        for position, word_address in enumerate(addresses):
+            scenario.op(cload_word(word_address, position, 3))
+        for position in range(len(addresses)):
+            final = position == len(addresses) - 1
+            scenario.op(mac_word(entry=position, source=SOURCE_ZERO, emit=True, last=final,
+                                 release=final))
 
 
 def reset_transfer(scenario):

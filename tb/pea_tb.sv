@@ -33,6 +33,7 @@ module pea_tb;
   localparam logic [7:0] K_FIGURE = 8'h47;
   localparam logic [7:0] K_OUTPUT_HOLD = 8'h48;
   localparam logic [7:0] K_READ_AFTER = 8'h49;
+  localparam logic [7:0] K_BEAT_AFTER = 8'h4a;
   localparam logic [7:0] K_CORE_ASSERT = 8'h50;
   localparam logic [7:0] K_CORE_RELEASE = 8'h51;
   localparam logic [7:0] K_RING_ASSERT = 8'h52;
@@ -179,6 +180,8 @@ module pea_tb;
   bit drain_low = 1'b0;
   int read_after_first = -1;
   int read_after_last = -1;
+  int beat_after_ops = -1;
+  int ops_before_edge = 0;
   int output_hold = 0;
 
   int op_index = 1;
@@ -406,6 +409,10 @@ module pea_tb;
           stream_delay = -1;
           stream_index++;
         end
+        K_BEAT_AFTER: begin
+          beat_after_ops = int'(data_of(value));
+          stream_index++;
+        end
         K_PHASE: return;
         K_END: begin
           stream_done = 1'b1;
@@ -454,6 +461,8 @@ module pea_tb;
       3'd1: return ", the result of a coefficient that a CLOAD took after its block's first beat";
       3'd2: return {", the result of a word offered as rst_n ended inside a configuration",
                     " transfer, which must wait for the new word and run under it"};
+      3'd3: return {", the result of a CLOAD taken while a coefficient block waited behind",
+                    " a sample block, which must load the bank's earlier word"};
       default: return "";
     endcase
   endfunction
@@ -590,6 +599,7 @@ module pea_tb;
     stream_index = next_record(STREAM, stream_index, K_PHASE) + 1;
     op_delay = -1;
     stream_delay = -1;
+    beat_after_ops = -1;
     op_valid = 1'b0;
     s_axis_tvalid = 1'b0;
     ops_accepted = 0;
@@ -634,6 +644,7 @@ module pea_tb;
       cycle++;
 
       // transfers on the last rising edge
+      ops_before_edge = ops_accepted;
       if (op_due) begin
         op_due = 1'b0;
         ops_accepted++;
@@ -658,6 +669,13 @@ module pea_tb;
         if (stream_due_coefficient) begin
           last_coefficient_cycle = cycle;
         end
+        // A block behind a sample block that waits for its bank must not start
+        // before the operation that releases the bank was accepted.
+        if (beat_after_ops >= 0 && ops_before_edge < beat_after_ops) begin
+          fail($sformatf("a beat behind a waiting sample block was taken before operation %0d freed its bank",
+                         beat_after_ops));
+        end
+        beat_after_ops = -1;
         beats_accepted++;
         stream_index++;
         s_axis_tvalid = 1'b0;
