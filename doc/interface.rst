@@ -488,7 +488,8 @@ In a coefficient beat the word in bits 31:0 goes to the even address.
 
 Sample blocks go to bank 0, bank 1, bank 0 and so on. A sample block waits
 until the array has released its bank. Meanwhile the input buffer takes up to
-two of its beats, and ``s_axis_tready`` is low for the rest. A coefficient
+two of its beats, and ``s_axis_tready`` is low for the rest and for the
+blocks behind it. A coefficient
 block is accepted at one beat every two cycles at most. After reset the first
 sample block goes to bank 0 and the array reads bank 0 first.
 
