@@ -218,7 +218,9 @@ one domain leaves the other running:
   reset cuts stops at the first edge. A configuration transfer in progress,
   or an update less than 16 ``clk_ring`` cycles before the reset, completes
   after the reset with the whole new word, and ``op_ready`` stays 0 until
-  that word is in effect.
+  that word is in effect. A reset that begins more than 17 cycles after the
+  last update leaves the all-zero word, and the first update during such a
+  reset takes effect after it.
 - ``rst_ring_n`` alone clears the ring's shift register, ``ring_out`` and
   the transfer handshake. After it rises, shifts take effect from the third
   ``clk_ring`` edge, and updates and captures from the fifth. The array keeps running and keeps either the

@@ -598,6 +598,10 @@ Requests on one resource
    * - a ``CLOAD`` whose coefficient block is on the stream behind a sample
        block that waits for a release sent after the ``CLOAD``
      - forbidden; the array stops
+   * - a ``CSTREAM`` sent while three are unmatched, when the next
+       coefficient block on the stream is behind a sample block that waits
+       for a release sent after that ``CSTREAM``
+     - forbidden; the array stops
 
 Resets
 ------
@@ -625,14 +629,20 @@ contents, so a ``ring_update`` pulse without shifting restores the word still
 held in the shift register.
 
 A ``rst_n`` that begins within 16 ``clk_ring`` cycles after an update, or
-while a transfer or capture is still in flight, leaves the complete new word
-after the reset. The transfer is then repeated: the new word takes effect
-about 20 ``clk`` cycles after ``rst_n`` rises, and the transfer ends by the
-11th ``clk_ring`` edge after ``rst_n`` rises. Until then, and while
-``rst_n`` is asserted, ``ring_update`` is ignored, except within the first
-three ``clk_ring`` edges of a reset that finds the ring idle, where an update
-is taken and its word is the one that takes effect. A reset that begins
-later, with the ring idle, leaves the all-zero word.
+while that update's transfer or a capture begun within those cycles is in
+flight, leaves the complete new word after the reset, and one that begins
+more than 17 cycles after the last update leaves the all-zero word. In
+between, either word is left. Where the new word is left, the transfer is
+repeated and the word takes effect about 20 ``clk`` cycles after ``rst_n``
+rises.
+
+While ``rst_n`` is asserted, ``ring_update`` is ignored if the reset leaves
+the new word, except on its first three ``clk_ring`` edges, where an update
+is taken and its word is the one that takes effect. During any other reset
+the first update is taken and its word takes effect after the reset, and
+later ones are ignored. A transfer that ``rst_n`` repeats or holds ends by
+the 11th ``clk_ring`` edge after ``rst_n`` rises, and ``ring_update`` is
+ignored until then.
 
 ``rst_ring_n`` clears the shift register, ``ring_out`` and the transfer
 handshake. After ``rst_ring_n`` rises, shifts take effect from the third
