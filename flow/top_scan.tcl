@@ -181,12 +181,64 @@ foreach inst [scan_flops $block] {
     dict lappend groups $slice [list $y $x $inst]
 }
 
+# first entry of a half that can end a chain, counted from the split
+proc scan_half_end {members strict from_end} {
+    set count [llength $members]
+    for {set step 0} {$step < $count} {incr step} {
+        set index [expr {$from_end ? $count - 1 - $step : $step}]
+        if {[scan_can_end [lindex $members $index 2] $strict]} {
+            return $index
+        }
+    }
+    return -1
+}
+
+proc scan_half_count {members strict} {
+    set count 0
+    foreach entry $members {
+        incr count [scan_can_end [lindex $entry 2] $strict]
+    }
+    return $count
+}
+
+# A half with no flop that can end its chain swaps its flop nearest the
+# split for the other half's nearest one that can, since the flops with a
+# live reset gather where the stream input and the operation port sit.
+proc scan_split {ranked} {
+    set half [expr {[llength $ranked] / 2}]
+    set lower [lrange $ranked 0 [expr {$half - 1}]]
+    set upper [lrange $ranked $half end]
+    foreach strict {1 0} {
+        if {[scan_half_end $upper $strict 0] < 0 && [scan_half_count $lower $strict] > 1} {
+            set index [scan_half_end $lower $strict 1]
+            if {$index >= 0} {
+                set moved [lindex $lower $index]
+                set lower [lreplace $lower $index $index [lindex $upper 0]]
+                set upper [lreplace $upper 0 0 $moved]
+                utl::info FLW 925 "[[lindex $moved 2] getName] moves to the upper half to end its chain"
+            }
+        }
+        if {[scan_half_end $lower $strict 1] < 0 && [scan_half_count $upper $strict] > 1} {
+            set index [scan_half_end $upper $strict 0]
+            if {$index >= 0} {
+                set moved [lindex $upper $index]
+                set upper [lreplace $upper $index $index [lindex $lower end]]
+                set lower [lreplace $lower end end $moved]
+                utl::info FLW 925 "[[lindex $moved 2] getName] moves to the lower half to end its chain"
+            }
+        }
+        if {[scan_half_end $upper $strict 0] >= 0 && [scan_half_end $lower $strict 1] >= 0} {
+            break
+        }
+    }
+    list $lower $upper
+}
+
 foreach slice [lsort -integer [dict keys $groups]] {
     set tile [lindex $tiles $slice]
     set centre [lindex $tile_centres $slice]
     set ranked [lsort -real -index 0 [dict get $groups $slice]]
-    set half [expr {[llength $ranked] / 2}]
-    foreach inner {0 1} members [list [lrange $ranked 0 [expr {$half - 1}]] [lrange $ranked $half end]] {
+    foreach inner {0 1} members [scan_split $ranked] {
         set chain [expr {2 * $slice + $inner}]
         set west {}
         set east {}
