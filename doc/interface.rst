@@ -544,8 +544,10 @@ cycles, because ``op_ready`` falls again after each of them.
 
 A word that waits for a block is accepted at most 9 cycles (a read) or 18
 cycles (``CSTREAM`` or ``CLOAD``) after the block's last beat. A block that
-follows another closely waits for it to be written, and then this grows to 28
-cycles for a read and 47 for ``CSTREAM`` or ``CLOAD``.
+follows others closely waits for them to be written, and then this grows to
+17 cycles for a read and 36 for ``CSTREAM`` or ``CLOAD`` behind one block, and
+to 28 and 47 behind two or more. The same bounds hold for a block behind a
+sample block that waits for its bank.
 
 Each ``CSTREAM`` is matched with one coefficient block, in order, whichever
 comes first. A block that completes before its ``CSTREAM`` is accepted still

@@ -939,10 +939,11 @@ These are listed so that nobody takes them as covered.
 - While a coefficient block is open, from the edge that takes its first beat
   until its last word is in the bank, ``op_ready`` falls after every word,
   so words are taken at most one every two cycles, ``CLOAD`` or not.
-- The cycles from a block's last beat to the word that waits for it (9, 18,
-  28 and 47, interface document, Flow control) were derived from the
-  pipeline and seen in a short stimulus outside the bench. No run checks
-  them.
+- The cycles from a block's last beat to the word that waits for it
+  (interface document, Flow control) were measured outside the bench, in
+  about 12 million short runs in SIMD mode with no other traffic on the
+  operation port and the stream never idle (run repair-2). No bench run
+  checks them.
 
 RTL freeze
 ----------
