@@ -212,7 +212,7 @@ TOP_CTS_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_clock_tree.tcl post_cts.tcl t
 TOP_ROUTE_HOOKS := $(addprefix $(PEA_ROOT)/flow/,top_global_route.tcl antenna_diodes.tcl)
 TOP_ECO_DESIGN := $(PEA_ROOT)/flow/top_eco_design.tcl
 TOP_ECO_HOOKS := $(addprefix $(PEA_ROOT)/flow/,eco.tcl eco_decaps.tcl corner_parasitics.tcl via_resistance.tcl top_tile_clocks.tcl \
-	antenna_diodes.tcl) $(TOP_ECO_DESIGN) \
+	antenna_diodes.tcl top_memory_clocks.tcl top_port_clocks.tcl) $(TOP_ECO_DESIGN) \
 	$(PEA_ROOT)/tools/eco_clock_tree.tcl $(TILE_VIEWS)/pea_tile_latency_slow.txt
 
 $(TOP_BUILD)/stamp/tile_views: $(TILE_BUILD)/stamp/views
