@@ -36,22 +36,26 @@ proc net_shapes {block} {
     return $shapes
 }
 
+source $::env(PEA_FLOW)/eco_decaps.tcl
+extract_corners
+
+# clock tree evening, where the level asks
+# The plain fill stays in until the tree is evened. The tree repair
+# legalizes each round and fills the gaps it leaves with the fill cells it
+# finds in the design; with only decaps there it met a gap of one to three
+# sites and undid the round (DPL-0002).
+if {[env_var_exists_and_non_empty PEA_ECO_TREE_TCL]} {
+    source $::env(PEA_ECO_TREE_TCL)
+    extract_corners
+}
+
 # plain fill out, decaps stay
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
         odb::dbInst_destroy $inst
     }
 }
-source $::env(PEA_FLOW)/eco_decaps.tcl
 set known_cells [cell_names $block]
-
-extract_corners
-
-# clock tree evening, where the level asks
-if {[env_var_exists_and_non_empty PEA_ECO_TREE_TCL]} {
-    source $::env(PEA_ECO_TREE_TCL)
-    extract_corners
-}
 
 # tile clock pins
 # The nets changed here stay open until the repair's nets are routed below.
