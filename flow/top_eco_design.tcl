@@ -56,6 +56,35 @@ global_route -start_incremental
 set ::tree_refresh {}
 set ::port_clock_lag 0.1
 source $::env(PEA_FLOW)/top_memory_clocks.tcl
+
+# steep register clocks
+# The tree repair can leave a leaf driver hundreds of microns from its
+# registers (500 um on one slice's read registers), and sign-off allows
+# 0.15 ns of clock slew at the typical corner, about 0.19 ns at the slow one.
+# A driver whose register clock pins pass 0.17 ns here gets the next size.
+set leaf_sizes [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 \
+    sg13g2_inv_8 sg13g2_inv_16]
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.17} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set leaf [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$leaf eq "NULL" || [lsearch -exact $leaves $leaf] >= 0} continue
+    set master [[$leaf getMaster] getName]
+    if {![dict exists $leaf_sizes $master]} continue
+    $leaf swapMaster [[ord::get_db] findMaster [dict get $leaf_sizes $master]]
+    clear_decaps_under $leaf
+    lappend leaves $leaf
+}
+utl::info FLW 948 "[llength $leaves] clock leaf drivers made stronger"
+
+# setup and hold repair
+# The setup repair keeps 0.05 ns in hand, because the clock changes above
+# move the read paths and sign-off read the last setup miss 0.016 ns worse
+# than this round's own extraction.
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
 
 # slew and load repair
@@ -68,75 +97,111 @@ repair_timing -hold -hold_margin $::env(PEA_ECO_HOLD_MARGIN)
 # net that our timer passed). Nets driven by a tile's output are left out:
 # the repair can't speed up the tile's driver, and its buffers on them came
 # out slower than the nets were (0.896 ns).
-set tile_outputs {}
-foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "pea_tile"} continue
-    foreach pin [$tile getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [[$pin getMTerm] getIoType] eq "OUTPUT" && ![$net isDoNotTouch]} {
-            lappend tile_outputs $net
-            $net setDoNotTouch 1
+proc slew_repair {block} {
+    set tile_outputs {}
+    foreach tile [$block getInsts] {
+        if {[[$tile getMaster] getName] ne "pea_tile"} continue
+        foreach pin [$tile getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [[$pin getMTerm] getIoType] eq "OUTPUT" && ![$net isDoNotTouch]} {
+                lappend tile_outputs $net
+                $net setDoNotTouch 1
+            }
         }
     }
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10
+    set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
+    foreach net $tile_outputs {
+        $net setDoNotTouch 0
+    }
+    utl::info FLW 937 "[llength $tile_outputs] tile output nets kept from the slew repair"
 }
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10
-set_case_analysis [expr {$::env(PEA_MODE) eq "shift"}] [get_ports scan_mode]
-foreach net $tile_outputs {
-    $net setDoNotTouch 0
-}
-utl::info FLW 937 "[llength $tile_outputs] tile output nets kept from the slew repair"
 
 # antenna diodes at new gates behind tiles
-set diodes 0
-foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "pea_tile"} continue
-    foreach pin [$tile getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT"} continue
-        foreach sink [$net getITerms] {
-            set cell [$sink getInst]
-            if {![$sink isInputSignal] || [[$cell getMaster] isBlock] || [dict exists $cells [$cell getName]]} continue
-            set box [$cell getBBox]
-            antenna_diode $net [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
-                [diode_name "[$cell getName]/[[$sink getMTerm] getName]"]
-            incr diodes
+proc tile_output_diodes {block cells} {
+    set diodes 0
+    foreach tile [$block getInsts] {
+        if {[[$tile getMaster] getName] ne "pea_tile"} continue
+        foreach pin [$tile getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT"} continue
+            foreach sink [$net getITerms] {
+                set cell [$sink getInst]
+                if {![$sink isInputSignal] || [[$cell getMaster] isBlock] || [dict exists $cells [$cell getName]]} continue
+                set box [$cell getBBox]
+                antenna_diode $net [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                    [diode_name "[$cell getName]/[[$sink getMTerm] getName]"]
+                incr diodes
+            }
         }
     }
+    utl::info FLW 932 "$diodes antenna diodes at new gates on tile outputs"
 }
-utl::info FLW 932 "$diodes antenna diodes at new gates on tile outputs"
-clear_decaps $block $cells
-detailed_placement
-check_placement -verbose
 
-set after [net_shapes $block]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# placement and wires of what changed
+proc route_changes {block cells before} {
+    clear_decaps $block $cells
+    detailed_placement
+    check_placement -verbose
+
+    set after [net_shapes $block]
+    set touched 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
     }
-    incr touched
+    utl::info FLW 933 "$touched nets touched by the repair"
+    global_route -end_incremental
+
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_design_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} {
+        lappend arguments -or_seed $::env(OR_SEED)
+    }
+    detailed_route {*}$arguments
+    repair_antennas
+    detailed_route {*}$arguments
+    check_antennas
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
 }
-utl::info FLW 933 "$touched nets touched by the repair"
-global_route -end_incremental
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_design_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
+proc limit_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    puts $text
+    regexp -all {VIOLATED} $text
 }
-detailed_route {*}$arguments
-repair_antennas
-detailed_route {*}$arguments
-check_antennas
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+slew_repair $block
+tile_output_diodes $block $cells
+route_changes $block $cells $before
 extract_corners
-report_check_types -max_slew -max_capacitance -violators
+
+# last slew pass
+# This round's own routing can detour a net over the SRAM rows again (an
+# SRAM address at 1.09 ns after the second round), so nets over a limit now
+# get one more slew repair and are routed again.
+if {[limit_misses]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set cells [cell_names $block]
+    set before [net_shapes $block]
+    global_route -start_incremental
+    slew_repair $block
+    tile_output_diodes $block $cells
+    route_changes $block $cells $before
+    extract_corners
+    limit_misses
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -2,8 +2,15 @@
 
 # A late memory clock leaves the read path too little of the period, and one
 # over 0.1 ns early eats into the address and data hold. A late memory moves
-# one level up its tree, and an early one gets a buffer of its own.
+# one level up its tree, and an early one gets a buffer of its own. Where
+# the level above is full, or the clock's slew is over 0.45 ns (the SRAM's
+# limit is 0.6 ns less margin), the memory's own buffer is made stronger
+# instead, since the tree repair can leave a one-drive buffer on the long
+# wire to a memory.
 set reserve 0.1
+set slew_limit 0.45
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8]
 set corner [lindex $::env(CORNERS) 0]
 
 # parasitics of changed clock nets, unless the caller set them
@@ -34,6 +41,19 @@ proc reader_arrival {memory corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# decaps under a buffer that grew
+proc clear_decaps_under {inst} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_decap_* [[$other getMaster] getName]]} continue
+        set area [$other getBBox]
+        if {[$area xMax] > [$box xMin] && [$area xMin] < [$box xMax]
+            && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+            odb::dbInst_destroy $other
+        }
+    }
+}
+
 set block [ord::get_db_block]
 set moves 0
 set memories [lmap inst [$block getInsts] {
@@ -46,14 +66,22 @@ foreach memory $memories {
     for {set round 0} {$round < 4} {incr round} {
         set pin [get_pins $name/A_CLK]
         set early [expr {$target - [memory_arrival $pin $corner]}]
-        if {$early >= 0 && $early <= $reserve} break
+        set steep [expr {[get_property $pin slew_max] <= $slew_limit}]
+        if {$early >= 0 && $early <= $reserve && $steep} break
         set clock_pin [$memory findITerm A_CLK]
-        if {$early < 0} {
+        set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm A]
+        set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        set full [expr {$parent eq "NULL" || [llength [$parent getITerms]] >= 8}]
+        if {!$steep || ($early < 0 && $full)} {
+            # stronger buffer
+            if {![dict exists $stronger $master]} break
+            $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+            clear_decaps_under $driver
+        } elseif {$early < 0} {
             # one level up the tree
-            set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-            set parent [[$driver findITerm A] getNet]
-            if {[llength [$parent getITerms]] >= 8} break
+            if {![string match sg13g2_buf_* $master]} break
             set old_net [$clock_pin getNet]
             $clock_pin disconnect
             $clock_pin connect $parent
@@ -69,8 +97,8 @@ foreach memory $memories {
         incr moves
         {*}$::tree_refresh
     }
-    utl::info FLW 943 [format "%s: clock early by %.3f ns on its read registers" $name \
-        [expr {$target - [memory_arrival [get_pins $name/A_CLK] $corner]}]]
+    utl::info FLW 943 [format "%s: clock early by %.3f ns on its read registers, slew %.3f ns" $name \
+        [expr {$target - [memory_arrival [get_pins $name/A_CLK] $corner]}] [get_property [get_pins $name/A_CLK] slew_max]]
 }
 utl::info FLW 944 "$moves changes to the memory clocks"
 
