@@ -80,16 +80,16 @@ pea_top_eco1,wire_length_um,3.15195e+06
 pea_top_spares,bench_cycles_per_output,5
 pea_top_spares,bench_power_from_ns,10370
 pea_top_spares,bench_power_to_ns,57308
-pea_top_spares,cell_area_um2,751708
+pea_top_spares,cell_area_um2,746123
 pea_top_spares,core_area_um2,2.24541e+06
 pea_top_spares,die_area_um2,3.84201e+06
 pea_top_spares,excepted_endpoints,400
 pea_top_spares,exceptions,10
-pea_top_spares,hold_slack_ns,0.104909
+pea_top_spares,hold_slack_ns,0.070278
 pea_top_spares,max_delays_ns,26.51
 pea_top_spares,period_ns,6.51
-pea_top_spares,power_mw,132.42
-pea_top_spares,setup_slack_ns,0.319074
-pea_top_spares,synth_cells,16634
-pea_top_spares,timed_endpoints,38371
-pea_top_spares,wire_length_um,3.28346e+06
+pea_top_spares,power_mw,131.453
+pea_top_spares,setup_slack_ns,0.096578
+pea_top_spares,synth_cells,16652
+pea_top_spares,timed_endpoints,38369
+pea_top_spares,wire_length_um,3.30726e+06
