@@ -948,9 +948,12 @@ These are listed so that nobody takes them as covered.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``eb97563``, the last change to ``rtl/``. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, and coverage runs in CI. The outlines were redrawn after the freeze,
+The RTL was frozen at commit ``eb97563``. From there on an RTL change needs
+a reason from a report, a review or a failing test, and coverage runs in
+CI. Since then ``rtl/`` has changed for ECO 1 (release 1.2, folded into the
+tree at ``bb2ba7e``) and for faults that a failing test showed: release
+2.2's six (run repair-1) and release 2.3's stream input hold (run
+repair-2, commit ``698d6a6``). The outlines were redrawn after the freeze,
 without an RTL change, to meet the tile's 68% utilization; they are those of
 the route-5 build (commit 58636f2) and are listed under Floorplan.
 
