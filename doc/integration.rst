@@ -4,12 +4,12 @@ Gooding-PEA integration notes
 ``pea_top`` is delivered as a hard block of 2,747.04 x 1,398.60 um
 (3.84 mm2) for the baseband chip. It holds the four ``pea_tile`` instances
 and the twelve SRAMs, so the chip places one macro and connects its ports,
-two supplies and two clocks. The figures below are those of release 2.2,
+two supplies and two clocks. The figures below are those of release 2.3,
 the compact top with spare cells (levels ``pea_tile_spares`` and
-``pea_top_spares``, run release-6), unless a run is named. Release 2.2 is
-release 2.1 with six faults of the top's RTL mended and the top laid out
-again by the same flow; its outline, pins, budgets and tile are release
-2.1's. Release 2.1 added spare groups in both levels for metal-only changes
+``pea_top_spares``, run release-7), unless a run is named. Release 2.3 is
+release 2.2 with the stream input's hold mended and the top laid out again,
+and release 2.2 is release 2.1 with six faults of the top's RTL mended; the
+outline, pins, budgets and tile are release 2.1's. Release 2.1 added spare groups in both levels for metal-only changes
 (see Spare cells) to release 2.0, whose ports, budgets and tile are those
 of release 1.2 on a new outline.
 
@@ -66,25 +66,26 @@ Metal4 supply pins; both ``VDD!`` and ``VDDARRAY!`` of each SRAM are tied to
 
 The 3% static IR-drop budget is split as 1.5% in the tile and 1.5% at the
 top, since the drops add. With ideal supplies at the TopMetal2 stripes the
-top drops 0.17% (``VSS``; ``VDD`` 0.16%) and the tile 0.11% in sign-off's
+top drops 0.18% (``VDD``; ``VSS`` 0.17%) and the tile 0.11% in sign-off's
 analysis, so the chip's own grid may take up to 1.5% on its way to the
 stripes.
 
 The block carries decap cells, placed before detailed routing where its
-cells switch: 191 pF in each tile and 890 pF in the top outside the tiles
-(22,585 ``sg13g2_decap_8`` at 35.5 fF and 4,946 ``sg13g2_decap_4`` at
-17.9 fF, typical corner), 1,655 pF in all. The spare stage took out the
-decaps under its groups, 9.0 pF in each tile and 21.3 pF in the top (57 pF
+cells switch: 191 pF in each tile and 906 pF in the top outside the tiles
+(22,943 ``sg13g2_decap_8`` at 35.5 fF and 5,104 ``sg13g2_decap_4`` at
+17.9 fF, typical corner), 1,670 pF in all. The spare stage took out the
+decaps under its groups, 9.0 pF in each tile and 20.4 pF in the top (56 pF
 in all). The compact top has 40% fewer free
 rows than release 1.2's, which held 1,188 pF. With the capacitance that its
 idle cells, wires, n-well and grid bring (about 1,850 pF, release 1.2's
-estimate, not made again), the block holds about 3,505 pF between ``VDD``
-and ``VSS``. At full load it draws 132.4 mW in sign-off's power run (SRAMs
-included), 110 mA at 1.2 V, and switches 718 pC in each cycle. If half of
+estimate, not made again), the block holds about 3,520 pF between ``VDD``
+and ``VSS``. At full load it draws 131.5 mW in sign-off's power run (SRAMs
+included), 110 mA at 1.2 V, and switches 713 pC in each cycle. If half of
 that is drawn in the first nanosecond after the clock edge, the block's own
-capacitance holds the droop to about 102 mV (8.5%, against 8.3% in release
-2.0 and 7.8% in release 1.2). For 5% the chip must bring about 149 pC
-within that nanosecond (146 pC for release 2.1, 128 pC for release 1.2),
+capacitance holds the droop to about 101 mV (8.4%, against 8.5% in release
+2.2, 8.3% in release 2.0 and 7.8% in release 1.2). For 5% the chip must
+bring about 146 pC within that nanosecond (149 pC for release 2.2, 128 pC
+for release 1.2),
 from its own decap or capacitors next to the block, besides the mean
 current. The derivation is in the specification (Decoupling, under
 Power). No dynamic IR-drop analysis was run.
@@ -101,15 +102,16 @@ TopMetal1 and TopMetal2 under 25% (run density-tile, on an earlier tile).
 Sign-off's timing is extracted without fill.
 
 We measured what fill does to the timing (run fill-1, and again on the
-top of release 2.2, run release-6). Both routed levels
+top of release 2.3, run release-7). Both routed levels
 were filled with the flow's density fill and the platform's fill rules, and
 the fill was drawn as grounded wires so that the extraction counts it.
 Grounded fill loads a net more than the chip's floating fill, so the figures
 below bound the effect from above. With those rules drawn metal and fill
 together reach 30% to 53% per layer over the top, and Metal2 stays 0.1
 points under the kit's 35% minimum, so the chip's fill may have to be
-denser than this. Scaled by three, the effect still leaves positive slack
-in both modes.
+denser than this. Scaled by three, the effect leaves positive slack in
+``shift`` mode and in hold, but not in ``func`` setup, where the output
+stream's work registers lose 0.057 ns to the grounded fill.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +121,17 @@ in both modes.
      - with grounded fill
      - fill effect scaled by three
    * - ``func`` setup
-     - +0.289 ns
-     - +0.256 ns
-     - +0.190 ns
+     - +0.095 ns
+     - +0.038 ns
+     - -0.076 ns
    * - ``shift`` setup
-     - +1.463 ns
-     - +1.460 ns
-     - +1.454 ns
+     - +1.551 ns
+     - +1.547 ns
+     - +1.539 ns
    * - hold, fast corner
-     - +0.105 ns
-     - +0.104 ns
-     - +0.102 ns
+     - +0.071 ns
+     - +0.067 ns
+     - +0.059 ns
 
 We chose to deliver the block unfilled and to leave the fill to the chip,
 because the chip's fill must follow the whole die's density windows anyway.
@@ -157,11 +159,11 @@ from the pin to the block's registers and SRAM clock pins is given below
      - slow corner
      - fast corner
    * - ``clk``, every flop and SRAM clock pin
-     - 2.06 to 2.42 ns
-     - 0.83 to 1.01 ns
+     - 2.19 to 2.78 ns
+     - 0.88 to 1.11 ns
    * - ``clk_ring``
-     - 0.54 to 0.59 ns
-     - 0.22 to 0.25 ns
+     - 0.55 to 0.60 ns
+     - 0.23 to 0.26 ns
 
 The block's port budgets are given against the mean clock arrival at its
 port registers, so the chip's tree should deliver ``clk`` to the pin early
@@ -302,13 +304,13 @@ Spare cells
 -----------
 
 The block carries spare cells for metal-only changes: 25 groups in each
-tile and 64 in the top outside the tiles, 338 and 864 cells, placed by the
+tile and 64 in the top outside the tiles, 338 and 861 cells, placed by the
 spare stage on the routed tile and compact top (the specification, Spare
 cells, gives the grid and how it was derived). A group holds two
 ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
 of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
 ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, its own ``sg13g2_tielo`` and
-``sg13g2_tiehi``, and in 13 of the tile's groups and 32 of the top's a
+``sg13g2_tiehi``, and in 13 of the tile's groups and 29 of the top's a
 ``sg13g2_sdfrbpq_1``. Every spare instance is named ``spare_GG_KIND`` and
 every group's tie net ``spare_GG_lo``.
 
@@ -329,10 +331,10 @@ every group's tie net ``spare_GG_lo``.
      - 304 cells, 3,322 um2, 9.0 pF
    * - ``pea_top`` outside the tiles
      - 64
-     - 32
-     - 150 um
-     - 506 um
-     - 651 cells, 7,708 um2, 21.3 pF
+     - 29
+     - 158 um
+     - 566 um
+     - 618 cells, 7,365 um2, 20.4 pF
 
 The hand-off's ``pea_top_spares.csv`` lists every spare with its cell,
 place, orientation, group, tie net and, for a flop, its clock leaf. The
@@ -441,12 +443,12 @@ Known weaknesses
 The specification (Known weaknesses) lists the mutants that survive and what
 the testbench does not reach. For integration these matter most:
 
-- The clock skew inside the block is 0.360 ns at the slow corner, within its
+- The clock skew inside the block is 0.594 ns at the slow corner, within its
   0.7 ns limit but above the 0.3 ns aim.
-- The thinnest flat margin is ``func`` setup at the slow corner, +0.289 ns
-  without fill and +0.256 ns with the fill's effect bounded as above. A
+- The thinnest flat margin is ``func`` setup at the slow corner, +0.095 ns
+  without fill and +0.038 ns with the fill's effect bounded as above. A
   slower ``clk`` edge at the pin than the SDC's driver gives can use it up.
-- The block's own capacitance holds the typical supply burst to about 8.5%
+- The block's own capacitance holds the typical supply burst to about 8.4%
   droop. No dynamic IR-drop analysis was run.
 - Sign-off ran the kit's DRC deck without its extra rules and without the
   density rules, and its ``rtl`` check rests on random cycles for the

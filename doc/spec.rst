@@ -864,7 +864,7 @@ These are listed so that nobody takes them as covered.
   on the first of them that flop takes the first flop's reset value.
 
 - Four mutants of the default draw survive at both levels together and
-  change nothing at the ports (run release-6): the coefficient wrapper's
+  change nothing at the ports (run release-7): the coefficient wrapper's
   read enable during a write (no write falls between a ``CLOAD``'s read and
   its execution), and the missing resets of three of the tile's pipeline
   valid bits (every reset lasts at least two clock edges inside the tile
@@ -887,17 +887,23 @@ These are listed so that nobody takes them as covered.
   RTL's timing; the cancel path was reached, but no run forces it.
 - The bench never drives ``scan_en`` or ``scan_mode``; the project's scan-shift
   simulation covers the chains.
-- The clock skew (0.360 ns on the top of release 2.2) meets its 0.7 ns
-  limit but not the 0.3 ns aim. What is left is the top's own tree, from the slices' window registers
-  to the output FIFO. The spine ECO counts each buffer's routed wire from one
+- The clock skew (0.594 ns on the top of release 2.3, 0.360 ns on release
+  2.2's) meets its 0.7 ns limit but not the 0.3 ns aim. What is left is the
+  top's own tree, from the slices' read registers under the gate copies to
+  the output FIFO. On release 2.3's first layout a gate copy's tree of
+  one-drive inverters left its registers 0.6 ns late (0.932 ns of skew);
+  the ECO stage's tree repair and the design rounds' memory and leaf steps
+  mend what they find, so the skew moves from layout to layout. The spine
+  ECO counts each buffer's routed wire from one
   measured figure (route-6), not from the layout. In one build with decaps
   the tiles' clocks came out 0.19 ns late (run decap-1); the ECO now clears
   decaps under its new cells and keeps them 40 um from the spine driver, and
   the tiles sit among the SRAM clock pins again, but the whole cause of that
   move was not traced.
-- The thinnest flat margin is ``func`` setup at the slow corner, +0.289 ns
-  inside the tiles' product registers, or +0.256 ns with the chip's fill
-  bounded as run fill-1 does (run release-6).
+- The thinnest flat margin is ``func`` setup at the slow corner, +0.095 ns
+  on the output stream's work registers behind the read pointer's decode,
+  or +0.038 ns with the chip's fill bounded as run fill-1 does (run
+  release-7).
 - The block's own capacitance holds the typical supply burst to about 7.8%
   droop, not 5%; the chip's supply must bring the rest (Decoupling).
 - In one build the top's ECO stage left two nets routed in two pieces, which
@@ -914,18 +920,18 @@ These are listed so that nobody takes them as covered.
 - On the compact top the block's own capacitance holds the typical supply
   burst to about 8.3% droop, against 7.8% in release 1.2, so the chip must
   bring about 141 pC (integration notes, Supplies). With the spares' decap
-  taken out and release 2.2's power it is 8.5% and 149 pC.
+  taken out and release 2.3's power it is 8.4% and 146 pC.
 - The tile's spare flops sit behind the root gate and one or two finer
   gates, not the root gate alone, and four of each tile's thirteen see no
   clock edge in the full-load run. A change that needs a free-running
   register in the tile must move the spare's clock to another leaf.
 - The top's spare groups in the SRAM channels hold no flop, so a site
-  there is up to 506 um from a spare flop, and the tile's east edge is
+  there is up to 566 um from a spare flop, and the tile's east edge is
   241 um from one (Spare cells).
 - A spare flop on a leaf with a weak driver delays the release flops on it.
   On release 2.1's top one made a slice flop's clock 114 ps later (run
   spares-2). The stage does not weigh a leaf's driver, and the leaves that
-  took a spare flop in release 2.2 were not compared one by one.
+  took a spare flop in release 2.3 were not compared one by one.
 - The port budgets count from the register nearest the clock tree's mean
   arrival, which the spare flops move, so any change that adds or removes
   flops moves the reference and the own flat setup slack with it, although
@@ -1504,7 +1510,7 @@ its point. The top's spare flops need an ungated leaf, and the SRAM channels
 have none in reach, so the channels' groups hold no flop.
 
 The spare report (``make spare-report``) gives the figures below from the
-routed levels (run release-6). It fails on a spare input that is not tied to
+routed levels (run release-7). It fails on a spare input that is not tied to
 its group's tielo, a spare flop without an allowed clock leaf, a grid point
 without its group, a group more than 100 um (tile) or 70 um (top) from its
 point in x or y, or a site farther from a group or a spare flop than the
@@ -1528,10 +1534,10 @@ row outside hard blockages.
      - 240.5 um (limit 250)
    * - ``pea_top_spares``
      - 64
-     - 32
-     - 864
-     - 150.1 um (limit 160)
-     - 506.4 um (limit 600)
+     - 29
+     - 861
+     - 157.9 um (limit 160)
+     - 565.7 um (limit 600)
 
 By cell, the tile holds 50 each of ``sg13g2_inv_2``, ``sg13g2_nand2_1`` and
 ``sg13g2_nor2_1`` and 25 of each other gate and tie, and the top 128 and 64.
@@ -1540,7 +1546,7 @@ where group 19 stands halfway to its flop, and to a flop at the east edge
 (660.0, 153.1), since no row east of x = 540 um has room for one. The top's
 largest distance to a group is at the corner of the operation region
 (1532.6, 5.7), and to a flop in a channel of rows 1 and 2
-(794.4, 130.4). The limits follow from the grids: the tile's grid leaves
+(1999.2, 130.4). The limits follow from the grids: the tile's grid leaves
 86 um at the core's corners, the top's feeder line 133 um at the band's
 edges and the passage's foot 137 um at the operation region, and a group
 with a flop stands up to half the flop's reach nearer the flop.
@@ -1566,13 +1572,15 @@ tile's thirteen sit on leaves of coefficient-entry gates, which stay shut
 in the testbench's full-load run.
 
 In the top, spare flops hang on ungated register leaves of ``clk`` with
-room, of which the release has 71 of 72 across its width, and count as
-ungated. The own power check counts the spare flops' clock pins: at full
-load 68 of the block's 84 spare flops are clocked and draw 0.21 mW, about
-3 uW each (run release-6).
+room, and count as ungated. Where a flop spot has no such leaf in reach, a
+neighbouring group takes the flop, or none does: four spots in release 2.3
+and one in release 2.2, so the top holds 29 spare flops (32 in release
+2.2). The own power check counts the spare flops' clock pins: at full load
+65 of the block's 81 spare flops are clocked and draw 0.20 mW, about 3 uW
+each (run release-7).
 
 The slew at every clock pin stays under the 150 ps of the typical corner
-(run release-6):
+(sign-off, run release-7):
 
 .. list-table::
    :header-rows: 1
@@ -1584,8 +1592,8 @@ The slew at every clock pin stays under the 150 ps of the typical corner
      - 86.8 ps (``spare_08_dff``, 7 loads on its leaf)
      - 86.8 ps (release 2.0: 75.4 ps)
    * - ``pea_top_spares``
-     - 95.2 ps (``spare_05_dff``, 3 loads on its leaf)
-     - 105.0 ps (``u_slice2.read_word0[39]``)
+     - at most the level's worst
+     - 125.1 ps (``u_slice1.read_word1[16]``; release 2.2: 105.0 ps)
 
 Decap taken out
 ~~~~~~~~~~~~~~~
@@ -1605,12 +1613,12 @@ cannot hold a group (its free runs are mostly one or two sites long).
      - 3,322 um2 of 73,470 um2
      - 9.0 pF of 200 pF
    * - ``pea_top_spares`` outside the tiles
-     - 651 (548 ``sg13g2_decap_8``, 103 ``sg13g2_decap_4``)
-     - 7,708 um2
-     - 21.3 pF of 912 pF
+     - 618 (529 ``sg13g2_decap_8``, 89 ``sg13g2_decap_4``)
+     - 7,365 um2
+     - 20.4 pF of 926 pF
 
-With four tiles the block loses about 57 pF, and holds about
-1,655 pF of decap. The integration notes give the charge that the chip must
+With four tiles the block loses about 56 pF, and holds about
+1,670 pF of decap. The integration notes give the charge that the chip must
 then bring.
 
 Nets that change
@@ -1623,8 +1631,8 @@ room. Because a group avoids sites under signal wires on Metal1, the plan
 (run spares-plan) finds 15 nets over the spares' sites in the tile and none
 in the top. Sign-off's goal on ``nets_rerouted`` allows four times the
 planned changes: 4 x (25 + 13 + 15) = 212 in the tile and 4 x (64 + 23) =
-348 in the top. The top of release 2.2 plans 64 + 32 changed nets and
-stays within the same goal.
+348 in the top. The tops of releases 2.2 and 2.3 plan 64 + 32 and 64 + 29
+changed nets and stay within the same goal.
 
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1661,7 +1669,8 @@ rebuilt to GDS at both levels, signed off at both levels with the release
 bars and checked by the project's own scripts and the hand-off checks. In
 release 1.2 the top that is signed off and handed over is the one after
 ECO 1, from release 2.0 the compact top, and from release 2.1 the tile
-and top with spares. Releases up to 2.1 are built at commit ``4eb9f3c``.
+and top with spares. Releases up to 2.1 are built at commit ``4eb9f3c``,
+and release 2.2 at its own commit.
 Commits after a release that change only documents, run records or targets
 that the build does not read leave the release as it is.
 
@@ -1716,3 +1725,14 @@ that the build does not read leave the release as it is.
        (864 cells, 32 spare flops), none moved or removed, 252 nets
        rerouted. The tile, outline, pins and targets are release 2.1's.
      - release-6
+   * - 2.3
+     - ``5268ca7``
+     - the stream input takes no beat of a later block while a sample block
+       waits for its bank, which mends a ``CLOAD`` that waited for a block
+       behind that release (run repair-2); the top synthesized afresh and
+       laid out by release 2.2's flow with five mends to it (scan stitch,
+       tree repair, memory and leaf clocks, setup and slew in the design
+       rounds), spare stage included: 64 groups (861 cells, 29 spare
+       flops), none moved or removed, 243 nets rerouted. The tile, outline,
+       pins and targets are release 2.2's.
+     - release-7

@@ -80,3 +80,9 @@ record-1,3c151ec,pea_top_spares,whole sign-off --record on the repair-layout-1 b
 antenna-5,3c151ec,pea_top_spares,stricter antenna deck on the top's GDS (repair-layout-1 build; DEFs equal release-6's),,,,,0,3842010,"no marker; worst net ratio 199.62, limit 200 (220 may stand); 18 min"
 release-6,a7017b7,pea_tile_spares,whole sign-off --release (clean checkout of a7017b7),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS with the release bars (30 passed); tile unchanged from release 2.1"
 release-6,a7017b7,pea_top_spares,whole sign-off --release (clean checkout of a7017b7),0.319,0.000,0.105,0,0,3842010,"SIGNOFF PASS with the release bars (32 passed); 252 nets rerouted, none moved or removed; own checks 7 of 7; spare report 0 failed; RTL checks pass; 29.6 min"
+repair-2,00c6b0a,pea_top,stream input hold with its test in the coef run,,,,,,,"coef failed on release 2.2 (beat taken behind a waiting sample block; stall after 20000 cycles without that check) and passes; 12 of 12 runs two- and four-state; Flow control figures measured outside the bench (about 12 million runs): 9/18, 17/36 behind one block, 28/47 behind two"
+repair-layout-2,e52c1b2,pea_top_spares,new layout of the mended top with five flow mends (scan stitch, tree repair with fill, memory and leaf clocks, setup and slew in the design rounds),0.097,0.000,0.070,0,0,3842010,"first layout: scan stitch stopped (FLW-0922), then own skew 0.932 ns and flat setup -0.046 ns; after the mends sign-off timing groups pass, own skew 0.594 ns, flat +0.095 ns"
+record-2,e52c1b2,pea_top_spares,whole sign-off --record on the repair-layout-2 build,0.097,0.000,0.070,0,0,3842010,"SIGNOFF PASS (31 passed); 243 nets rerouted (goal 348); 0 moved or removed; 131.45 mW; tile SIGNOFF PASS (29 passed), figures unchanged"
+antenna-6,e52c1b2,pea_top_spares,stricter antenna deck on the top's GDS (repair-layout-2 build; DEFs equal release-7's),,,,,0,3842010,"no marker; worst net ratio 199.65, limit 200 (220 may stand); 19 min"
+release-7,5268ca7,pea_tile_spares,whole sign-off --release (clean checkout of 5268ca7),0.289,0.000,0.077,0,0,377132,"SIGNOFF PASS with the release bars (30 passed); tile unchanged from release 2.2"
+release-7,5268ca7,pea_top_spares,whole sign-off --release (clean checkout of 5268ca7),0.097,0.000,0.070,0,0,3842010,"SIGNOFF PASS with the release bars (32 passed); 243 nets rerouted, none moved or removed; own checks 7 of 7; spare report 0 failed; RTL checks pass; hand-off checks pass; 36.0 min"
