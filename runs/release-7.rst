@@ -130,6 +130,11 @@ reach and no neighbouring group to take the flop (one in release 2.2), so
 the top holds 29 spare flops and the farthest site from one is 566 um,
 within the report's 600 um.
 
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed 12 of 12
+steps in 16.0 minutes on ``afe51d2``, the commit that adds these records.
+Its top flow now takes longer than release 2.2's (12.1 minutes), since the
+tree repair's rounds are kept and the design rounds repair setup.
+
 The mutant check's default draw kept one survivor at the top (the
 coefficient wrapper's read enable during a write, listed before) and three
 in the tile (missing resets of pipeline valid bits, listed before). Branch

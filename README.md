@@ -191,7 +191,7 @@ release bars), `make spares-gds` (the levels with spares alone),
 (the RTL checks), `make handoff` (the views of the top with spares for chip
 integration under `build/handoff/`, with the list of spares),
 `make check-handoff` (each view against its source), `make antenna-strict`
-(the stricter antenna run on the top's GDS, about 35 minutes),
+(the stricter antenna run on the top's GDS, about 20 minutes),
 `make spares-own-checks`, `make bench`, `make route` and `make help`.
 
 Tools it needs:
