@@ -132,8 +132,9 @@ within the report's 600 um.
 
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed 12 of 12
 steps in 16.0 minutes on ``afe51d2``, the commit that adds these records.
-Its top flow now takes longer than release 2.2's (12.1 minutes), since the
-tree repair's rounds are kept and the design rounds repair setup.
+On release 2.2's commits it took 12.1 minutes; the top's ECO stage now
+keeps the tree repair's rounds and repairs setup in each design round, and
+the time of each step was not compared.
 
 The mutant check's default draw kept one survivor at the top (the
 coefficient wrapper's read enable during a write, listed before) and three
